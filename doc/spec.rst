@@ -1,0 +1,600 @@
+==========================================
+salerno-vse layered-depth view synthesis
+==========================================
+
+1. Design
+=========
+
+salerno-vse renders the eight horizontal-parallax views of a light-field
+panel from a colour-plus-depth stream of up to 3840 x 2160 pixels. A pixel
+enters on the input link at the west edge and is expanded to ARGB8888. The
+layer splitter looks at a 3x3 depth window around each pixel and, where the
+pixel is the near side of a depth edge, adds a background layer pixel that
+carries the colour and depth of the far side. The broadcast sends each
+position, with its foreground and optional background layer, to four
+identical slices. A slice serves two views. For each view it computes the
+disparity of both layers, splats each layer pixel over two destination pixels
+with coverage from its fractional position, and z-tests and blends the splat
+into a tile buffer. Finished tiles are drained in order with hole fill and
+composited over the background colour. The view interleaver builds each panel
+pixel from the subpixels of the views assigned to it and sends two pixels per
+output-link clock from the east edge.
+
+The sustained rate is one input pixel every two core cycles, which is the
+panel pixel rate. The core clock `core_clk` runs at 1.144 GHz in the base
+revision and 1.188 GHz in the ECO revision. The output link clock
+`olink_clk` runs at a quarter of that, asynchronous to the core.
+
+The design has two levels. The top level is `salerno_vse`. The hardened
+partition is `slice`, placed four times as `u_slice0` to `u_slice3`. Slice
+*i* serves the global views 2\ *i* and 2\ *i* + 1.
+
+2. Units
+========
+
+The top level contains the units of the following table.
+
+========== ============= ==========================================================
+Instance   Module        Function
+========== ============= ==========================================================
+u_fmt      in_fmt        Input capture at the pins, skid buffer, format expansion
+u_cfg      cfg_dec       Configuration decode, output-side register set, handshake
+u_split    layer_split   Line buffers, 3x3 depth window, background layer
+u_bcast    bcast         Spine pipeline to the four slices, broadcast credits
+u_ilv      view_ilv      Drain gather, output FIFO, panel timing, output registers
+u_slice*   slice         Splat, z-test, blend and drain for two views
+========== ============= ==========================================================
+
+Each slice contains the units of the following table. The per-view units are
+placed once for each view, and `bank_pipe` once for each bank of each view.
+
+============ ================ ===================================================
+Module       Copies           Function
+============ ================ ===================================================
+slice_in     1                Input FIFO, credit return, slice register copies
+disparity    1 per view       Disparity, destination, coverage and blend factors
+splat_issue  1 per view       Bank operation schedule, tile window, buffer interlock
+bank_pipe    2 per view       Read-modify-write pipeline with forwarding
+tile_drain   1 per view       Drain, hole fill, background composite, clear
+slice_out    1                Interleave mask, drain merge, output credits
+============ ================ ===================================================
+
+SRAM macros, clock gates and synchronizers are placed only through the
+wrappers `line_ram`, `tile_ram`, `clock_gate`, `sync_bit` and `reset_sync`.
+
+3. Ports
+========
+
+3.1 Top level
+-------------
+
+The ports of `salerno_vse` are listed by interface in the following table.
+
+================= ====== ===== ======================================================
+Port              Dir    Width Function
+================= ====== ===== ======================================================
+core_clk          in     1     Core clock
+core_rst_n        in     1     Core reset, low active, asynchronous assertion
+in_data           in     48    Pixel word or configuration packet
+in_valid          in     1     Word valid
+in_sof            in     1     First pixel of a frame
+in_eol            in     1     Last pixel of a line
+in_cfg            in     1     Word is a configuration packet
+in_ready          out    1     Word accepted on a rising edge with in_valid
+olink_clk         in     1     Output link clock
+olink_rst_n       in     1     Output link reset, low active, asynchronous assertion
+olink_pix0        out    24    Even panel pixel {R, G, B}
+olink_pix1        out    24    Odd panel pixel {R, G, B}
+olink_hsync       out    1     Horizontal sync, polarity by GCR.HSPOL
+olink_vsync       out    1     Vertical sync, polarity by GCR.VSPOL
+olink_de          out    1     Data enable, polarity by GCR.DEPOL
+scan_en           in     1     Scan shift enable
+scan_in           in     8     Scan chain inputs
+scan_out          out    8     Scan chain outputs
+================= ====== ===== ======================================================
+
+A pixel word carries ARGB or a packed format in `in_data[31:0]` and depth in
+`in_data[47:32]`. A configuration packet carries the register value in
+`in_data[31:0]` and the byte address in `in_data[43:32]`. For a packet,
+`in_sof` and `in_eol` are ignored. `in_ready` comes straight from a register,
+and every input is captured straight into a register.
+
+3.2 Slice
+---------
+
+The ports of `slice` are listed in the following table. Both directions use
+credits, and every port is registered at both ends.
+
+============ ====== ========== ==================================================
+Port         Dir    Width      Function
+============ ====== ========== ==================================================
+core_clk     in     1          Core clock
+rst_n        in     1          Synchronous reset, low active
+slice_id     in     2          Slice number, tied at the top
+bc_valid     in     1          Broadcast item valid
+bc_data      in     112        Broadcast item (section 6.1)
+bc_credit    out    1          One broadcast FIFO entry freed
+dr_valid     out    1          Drain item valid
+dr_data      out    48         Masked pixel of each local view (section 9.4)
+dr_tag       out    2          [0] first pixel of a line, [1] first of a frame
+dr_credit    in     1          One drain entry freed in `view_ilv`
+scan_en      in     1          Scan shift enable
+scan_in      in     2          Scan chain inputs
+scan_out     out    2          Scan chain outputs
+============ ====== ========== ==================================================
+
+The four slices are one netlist. The global view number of local view *v* of
+the slice with `slice_id` *i* is 2\ *i* + *v*. `slice_id` is tied to a
+constant at the top and is static in every mode.
+
+4. Input link and formats
+=========================
+
+4.1 Transfers
+-------------
+
+A word transfers on a rising edge of `core_clk` with `in_valid` and
+`in_ready` both high. `in_sof` marks the first pixel of a frame and `in_eol`
+the last pixel of a line. A line holds exactly SIZE.WIDTH pixels and the
+stream must mark its last pixel with `in_eol`. `in_sof` may come only on the
+first pixel of a line. Configuration packets may come between any two pixels
+and travel in stream order with them.
+
+`in_ready` is low during a core reset, and for at least the first cycle after
+it. The input may be offered at one word per cycle. The design accepts a
+sustained rate of one pixel every two cycles and may accept faster for a
+short time while its buffers fill.
+
+4.2 Format expansion
+--------------------
+
+`in_fmt` expands the pixel word to ARGB8888 by L1PFCR.PF, as the LTDC pixel
+format register describes (LTDC register block, L1PFCR). A field of *n* bits
+is widened to 8 bits by repeating its bits from the most significant end
+(for example, R5 becomes {R5, R5[4:2]}). The formats are listed in the
+following table. The colour look-up table of the LTDC is not implemented, so
+L8, AL44 and AL88 are expanded as grey levels.
+
+==== ========= ============================= ========================================
+PF   Format    Bits used of in_data[31:0]    Expansion
+==== ========= ============================= ========================================
+0    ARGB8888  [31:0]                        A [31:24], R [23:16], G [15:8], B [7:0]
+1    RGB888    [23:0]                        A = 255, R [23:16], G [15:8], B [7:0]
+2    RGB565    [15:0]                        A = 255, R5 [15:11], G6 [10:5], B5 [4:0]
+3    ARGB1555  [15:0]                        A = 255 if [15] else 0, R5 [14:10], G5 [9:5], B5 [4:0]
+4    ARGB4444  [15:0]                        A4 [15:12], R4 [11:8], G4 [7:4], B4 [3:0]
+5    L8        [7:0]                         A = 255, R = G = B = L8
+6    AL44      [7:0]                         A4 [7:4], R = G = B = L4 [3:0]
+7    AL88      [15:0]                        A [15:8], R = G = B = L [7:0]
+==== ========= ============================= ========================================
+
+Depth passes unchanged. A smaller depth value is nearer to the viewer.
+
+5. Registers and reload
+=======================
+
+5.1 Register map
+----------------
+
+Registers are written only, by configuration packets. The layout of the
+timing, global, reload, background and layer registers follows the LTDC
+register block (SSCR, BPCR, AWCR, TWCR, GCR, SRCR, BCCR, L1PFCR, L1CACR,
+L1BFCR, L2CACR, L2BFCR). Layer 1 is the foreground layer and layer 2 the
+background layer. Fields not listed are ignored. A write to an address not
+listed changes nothing and still travels in the stream. The registers are
+listed in the following table.
+
+======= ======== ================================================ ============ ==================
+Address Name     Fields                                           Reset        Used by
+======= ======== ================================================ ============ ==================
+0x008   SSCR     HSW [27:16], VSH [11:0]                          0x002B_0009  output side
+0x00C   BPCR     AHBP [27:16], AVBP [11:0]                        0x00BF_0051  output side
+0x010   AWCR     AAW [27:16], AAH [11:0]                          0x083F_08C1  output side
+0x014   TWCR     TOTALW [27:16], TOTALH [11:0]                    0x0897_08C9  output side
+0x018   GCR      HSPOL [31], VSPOL [30], DEPOL [29]               0x2000_0000  output side
+0x024   SRCR     IMR [0], VBR [1]                                 none         every unit
+0x02C   BCCR     BCRED [23:16], BCGREEN [15:8], BCBLUE [7:0]      0x0000_0000  slice, output side
+0x094   L1PFCR   PF [2:0]                                         0x0000_0000  in_fmt
+0x098   L1CACR   CONSTA [7:0]                                     0x0000_00FF  slice
+0x0A0   L1BFCR   BF1 [10:8], BF2 [2:0]                            0x0000_0607  slice
+0x118   L2CACR   CONSTA [7:0]                                     0x0000_00FF  slice
+0x120   L2BFCR   BF1 [10:8], BF2 [2:0]                            0x0000_0607  slice
+0x0C0   SIZE     WIDTH [27:16], HEIGHT [11:0]                     0x0F00_0870  layer_split, slice
+0x0C4   DEPTH    GAIN [23:16] (signed), ZPLANE [15:0]             0x0000_8000  slice
+0x0C8   EDGE     THRESH [15:0]                                    0x0000_1000  layer_split
+0x0CC   ILV      SLANT [10:8], OFFSET [2:0]                       0x0000_0000  slice
+======= ======== ================================================ ============ ==================
+
+The horizontal timing fields count `olink_clk` cycles, each of two pixels, and
+the vertical fields count lines, both as accumulated values less one in the
+manner of the LTDC. The reset values are the CTA 3840 x 2160 timing (2200
+clocks by 2250 lines). SIZE.WIDTH must be even and at most 3840, and
+SIZE.HEIGHT at least 2. The active area of the panel timing must equal SIZE.
+
+5.2 Shadow and active copies
+----------------------------
+
+Every unit that uses a register holds a shadow copy and an active copy of it.
+A configuration item reaches each unit in stream order and updates that
+unit's shadow copy when it passes. A write to SRCR is the reload marker.
+
+* With IMR set, each unit copies its shadow registers to its active registers
+  when the marker passes it. Items behind the marker use the new values.
+* With VBR set and IMR clear, each unit arms a reload and copies its shadow
+  registers when the next frame-start pixel reaches it, before using that
+  pixel. Writes that pass the unit between the marker and that pixel are
+  included.
+* With neither bit set, nothing is reloaded.
+
+`in_fmt`, the output side of `layer_split`, `slice_in` and `cfg_dec` switch
+when the marker reaches them. A slice applies its active DEPTH, CACR, BFCR
+and SIZE copies to each position as it leaves `slice_in`. It applies BCCR and
+ILV to whole lines: the drain of a line uses the copies that were active when
+the first position of that line left `slice_in`. The output side of `view_ilv` receives the
+output-side set (SSCR, BPCR, AWCR, TWCR, GCR, BCCR) from `cfg_dec` through a
+handshake each time a marker passes `cfg_dec`, and applies it at the start of
+its next vertical blanking period. The set carries the shadow values at the
+time the marker passed, whatever its kind.
+
+5.3 Order of items at the layer splitter
+----------------------------------------
+
+`layer_split` holds one line, so its output is the previous line. Its output
+stream is defined by its input stream as follows, with *y* the line number in
+the frame and *W* the active SIZE.WIDTH.
+
+* On input pixel (*x*, *y* + 1) with *x* >= 1, it emits position (*x* - 1, *y*).
+* On input pixel (*W* - 1, *y* + 1), it then also emits position (*W* - 1, *y*).
+* A configuration item is emitted at the point where it arrives.
+* When the last line of the frame ends (its `in_eol` with *y* = HEIGHT - 1),
+  the splitter emits that whole line with bottom replication before it
+  accepts further input.
+* An `in_sof` that arrives before HEIGHT lines have ended first flushes the
+  last complete line as the last line of its frame, then starts the new frame.
+* Lines after line HEIGHT - 1 and before the next `in_sof` are accepted and
+  dropped.
+
+The output side of `layer_split` uses the register copies that are active
+where each item is emitted. A configuration item therefore reaches the slices
+at its emitted place, which can be up to a line earlier in image terms than
+where it entered.
+
+6. Layer splitter and broadcast
+===============================
+
+6.1 Broadcast item
+------------------
+
+The broadcast item is 112 bits wide. Bit 0 is the kind (0 position, 1
+configuration). The fields are listed in the following table.
+
+======== ============ ==============================================
+Kind     Bits         Field
+======== ============ ==============================================
+both     [0]          Kind
+position [12:1]       Position *x* in the line
+position [13]         First position of a frame (*x* = 0, *y* = 0)
+position [14]         Last position of a line (*x* = WIDTH - 1)
+position [46:15]      Foreground ARGB8888
+position [62:47]      Foreground depth
+position [63]         Background layer present
+position [95:64]      Background ARGB8888 (zero when absent)
+position [111:96]     Background depth (zero when absent)
+config   [32:1]       Register value
+config   [44:33]      Register address
+config   [111:45]     Zero
+======== ============ ==============================================
+
+6.2 Background layer
+--------------------
+
+For position (*x*, *y*), let D(*i*, *j*) and C(*i*, *j*) be depth and
+expanded colour, with *i* clamped to [0, W - 1] and *j* clamped to the
+frame's lines. The splitter computes:
+
+* zc = D(*x*, *y*), zl = D(*x* - 1, *y*), zr = D(*x* + 1, *y*).
+* The far side xf is *x* - 1 when zl >= zr, else *x* + 1, and zf = D(xf, *y*).
+* An edge is present when zf > zc + THRESH, computed without overflow.
+
+The foreground layer is C(*x*, *y*) with depth zc. When an edge is present
+the background layer is present, with colour C(xf, *y*) and depth
+max(D(xf, *y* - 1), D(xf, *y*), D(xf, *y* + 1)).
+
+6.3 Line buffers
+----------------
+
+Depth is held for the two lines above the incoming line in four
+`fakeram_256x128` macros, eight 16-bit depths a word and two macros a line.
+Colour is held for one line in four macros, four ARGB8888 pixels a word and
+1024 pixels a macro. Each macro is single-ported and does at most one read
+and one write for each word of pixels passing, so it is idle at least half of
+the time at one pixel a cycle.
+
+6.4 Broadcast
+-------------
+
+`bcast` sends each item to the four slices at once. It holds one credit
+counter per slice, starting at BC_CREDITS (8), and sends only when every
+counter is non-zero. The spine has one register stage in `u_split`, one for
+each pair of slices and one inside each slice at its pins.
+
+7. Disparity, coverage and blend factors
+========================================
+
+7.1 Disparity
+-------------
+
+For global view *g* (0 to 7), the view factor is k = 2\ *g* - 7. For a layer
+of depth z the slice computes, in two's complement:
+
+* t = ZPLANE - z (17 bits)
+* p = t x GAIN (25 bits, GAIN signed)
+* q = p x k (28 bits)
+* d = q >>> 8, an arithmetic shift, so rounded towards minus infinity
+* d16 = min(max(d, -511), 511), in sixteenths of a pixel
+
+7.2 Destination and coverage
+----------------------------
+
+The destination is X = 16\ *x* + d16. The left pixel is p0 = X >>> 4 and the
+fraction f = X mod 16 (0 to 15). The splat has two operations: p0 with
+coverage w0 = 255 - 16\ f, and p0 + 1 with coverage w1 = 16\ f. An operation
+is issued only when its coverage is non-zero and its pixel lies in
+[0, WIDTH - 1].
+
+The background splat of a view is dropped when the foreground's and
+background's p0 differ by at most one, since the foreground and hole fill
+then cover it.
+
+7.3 Blend factors
+-----------------
+
+The factors depend only on the splat. With As the pixel alpha and CA the
+layer's CONSTA, both 8-bit:
+
+* a1 = CA when BF1 is 4, else div255(As x CA)
+* a2 = CA when BF2 is 5, else div255(As x CA)
+* F1 = div255(w x a1)
+* F2 = 255 - div255(w x a2)
+
+where div255(n) = (n + 128 + ((n + 128) >> 8)) >> 8, which equals n / 255
+rounded half up for 0 <= n <= 65025. The codes follow the LTDC blending
+factors register (LTDC register block, L1BFCR): 4 is the constant alpha and
+6 the pixel alpha times the constant alpha for BF1, and 5 and 7 their
+complements for BF2. Other codes act as 6 and 7.
+
+8. Tile buffers and blending
+============================
+
+8.1 Tiles
+---------
+
+A tile is 256 destination pixels of one line: tile *n* holds pixels 256\ *n*
+to 256\ *n* + 255. Even pixels go to the even bank and odd pixels to the odd
+bank, at word ((pixel mod 256) >> 1). Each view has two buffers, A and B, of
+two banks each, in eight `fakeregfile_128x64` macros a slice. Buffers
+alternate by a tile count that runs across line ends and frames from the
+core reset, so the first tile of a line and the last tile of the line before
+never share a buffer.
+
+The tile word is listed in the following table. Colour is stored
+premultiplied by its accumulated opacity.
+
+========= ==================================================
+Bits      Field
+========= ==================================================
+[31:0]    Colour C, ARGB8888, premultiplied
+[47:32]   Depth Z
+[55:48]   Coverage K
+[63:56]   Zero
+========= ==================================================
+
+A clear word has C = 0, Z = 0xFFFF and K = 0.
+
+8.2 Operation result
+--------------------
+
+Each operation of a splat with colour S, depth zs, coverage w and factors F1
+and F2 reads the word (C, Z, K) and writes back (C', Z', K'):
+
+* near = zs < Z
+* u = div255(F1 x (255 - K))
+* (G1, G2) = (F1, F2) when near, else (u, 255)
+* Z' = zs when near, else Z
+* K' = K + div255(w x (255 - K))
+* C'.A = min(255, div255(G1 x 255 + G2 x C.A))
+* C'.ch = min(255, div255(G1 x S.ch + G2 x C.ch)) for R, G and B
+
+A farther or equal splat thus fills only the part that is not yet covered,
+so the result does not depend on the order of a near and a far splat.
+
+8.3 Order
+---------
+
+The result of the buffers is that of applying the operations one at a time
+in stream order: position by position, and within a position, for each view,
+the foreground splat before the background splat. Operations of one position
+and view reach distinct pixels, so their order within the position does not
+change the result. The hardware reorders operations within a position and
+keeps this result through forwarding (section 10).
+
+9. Drain
+========
+
+9.1 Release
+-----------
+
+Tile *n* of a line is complete when the slice has issued every operation of
+the positions up to 256(*n* + 1) + 31 and they have been written back, or
+when the line has ended. Its drain then starts. The drain reads one pixel a
+cycle for each view, in order, and clears each word after reading it. When
+the drain has cleared the whole tile, the buffer is released. `splat_issue`
+stalls an operation for a buffer that is not released, and the stall
+withholds `bc_credit`.
+
+After a core reset every word of every tile buffer is cleared, which takes
+128 cycles, and the slice returns no credit until it is done.
+
+9.2 Output colour
+-----------------
+
+A pixel is covered when K > 0. The output colour of a covered pixel is, for
+each of R, G and B, min(255, C.ch + div255(BG.ch x (255 - C.A))), with BG
+the BCCR colour active in the slice.
+
+9.3 Hole fill
+-------------
+
+A pixel with K = 0 is a hole. Its colour is the output colour of one of two
+neighbours in the same line:
+
+* L, the nearest covered pixel to its left, at any distance.
+* R, the nearest covered pixel to its right, if it lies in the same tile or
+  in the first 64 pixels of the next tile of the line. Otherwise R is absent.
+
+The hole takes R when R is present and L is absent or Z(R) > Z(L), else L.
+When both are absent it takes the background colour. Since R of a hole at the
+end of tile *n* can lie in tile *n* + 1, the drain emits such a trailing run
+only once the positions up to 256(*n* + 1) + 95 have been written back, or
+the line has ended. The slice records, at write-back, the lowest covered
+pixel of the first 64 pixels of the next tile with its latest colour and
+depth, so the trailing run never waits for the next tile's drain.
+
+9.4 Interleave mask
+-------------------
+
+Panel pixel (*x*, *y*) takes subpixel *c* (0 red, 1 green, 2 blue) from view
+v(*x*, *y*, *c*) = (3\ *x* + *c* + OFFSET + *y* x SLANT) mod 8, with *y* the
+line number in the frame. A slice drives, for each local view, its output
+colour with every subpixel that belongs to another view set to zero.
+`dr_data[24v+23:24v]` holds local view *v* as {R, G, B}. The panel pixel is
+the OR of the eight masked colours.
+
+10. Read-modify-write pipeline
+==============================
+
+10.1 Stages
+-----------
+
+Each bank of each view runs the pipeline of the following table. Issue to
+write-back takes five cycles, against the limit of seven.
+
+===== ==========================================================================
+Stage Work
+===== ==========================================================================
+P0    Read address to the macro. Address compare against the operations issued
+      two to five cycles earlier, registered as a one-hot select.
+P1    Macro read data. Forwarding select of depth and coverage. Depth compare.
+P2    u and the coverage increment, one 8x8 product each, with the 1/255 scaling.
+      Selection of G1, G2 and Z'.
+P3    Colour operand select from the result history. Eight 8x8 products in
+      carry-save form.
+P4    Sum, 1/255 scaling, rounding and clamp.
+P5    Write-back. The P5 register is entry 0 of the four-entry result history.
+===== ==========================================================================
+
+The depth and coverage of an operation are final at the end of its P2, and
+its colour at the end of its P4.
+
+10.2 Schedule
+-------------
+
+A slot is the two cycles of one position. Each bank takes at most two
+operations a slot, one from each layer, at distinct words. `splat_issue`
+orders each bank's operations so that the first of a slot differs from the
+last of the slot before, and puts a lone operation that equals it in the
+second cycle. Two operations on one word are therefore at least two cycles
+apart.
+
+10.3 Forwarding
+---------------
+
+The P0 compare covers the operations issued two to five cycles earlier and
+picks the most recent match. An operation issued *k* cycles earlier gives
+its Z' and K' to the later P1 and its colour to the later P3 from history
+entry *k* - 2. The macro returns the old word when a read and a write of one
+word share a clock edge, so the operation five cycles earlier is forwarded.
+Operations six or more cycles earlier have been written.
+
+11. View interleaver and output link
+====================================
+
+11.1 Gather and FIFO
+--------------------
+
+`view_ilv` takes one item from each slice when all four have one, ORs the
+data, and pairs the even and odd pixel of each pair into one entry with the
+tags of the even pixel. The output FIFO holds 64 entries (128 pixels) and
+crosses to `olink_clk` with Gray-coded pointers. Each slice gets DR_CREDITS
+(8) credits of gather buffer.
+
+11.2 Panel timing
+-----------------
+
+The timing generator counts h from 0 to TOTALW and v from 0 to TOTALH.
+Horizontal sync is active for h <= HSW and vertical sync for v <= VSH. Data
+enable is active for AHBP < h <= AAW on lines AVBP < v <= AAH. The outputs
+are registered, with the polarities of GCR (1 active high).
+
+The generator holds at two points until the FIFO is ready, with all outputs
+inactive meanwhile:
+
+* At the last clock of line AVBP it holds until the head entry carries the
+  frame-start tag and the FIFO holds at least START_LEVEL (32) pixels. While
+  it holds, it reads and discards entries without that tag.
+* At h = AHBP of every later active line it holds until the head entry
+  carries the line-start tag without the frame-start tag and the FIFO holds
+  at least 32 pixels or the rest of the line. While it holds, it discards
+  entries without the line-start tag. A head with the frame-start tag is
+  kept, and the line is sent as an underrun.
+
+During data enable each clock reads one entry. When the FIFO is empty the
+pair shows the background colour and the entry is not consumed.
+
+12. Clocks, resets and modes
+============================
+
+12.1 Clocks
+-----------
+
+The clocks are listed in the following table. Setup uncertainty is 3% of the
+base period and hold uncertainty 8 ps.
+
+========== ========== =========== ========== ==========================================
+Clock      Port       Base period ECO period Domain
+========== ========== =========== ========== ==========================================
+core_clk   core_clk   0.874 ns    0.8418 ns  All logic but the output side of u_ilv
+olink_clk  olink_clk  3.496 ns    3.367 ns   FIFO read side, panel timing, outputs
+scan       both ports 10.0 ns     10.0 ns    Every register in mode shift
+========== ========== =========== ========== ==========================================
+
+12.2 Resets
+-----------
+
+`core_rst_n` and `olink_rst_n` are synchronized into their own domains by
+`reset_sync` and distributed through registered trees. Each reset is also
+synchronized into the other domain. Every register uses synchronous reset.
+
+During a core reset `in_ready` is low, the FIFO is flushed, and the output
+side runs the programmed timing without holds and shows the background
+colour during data enable. After it the tile buffers are cleared, the
+splitter starts a new frame at the next `in_sof`, and the output side holds
+at the end of vertical blanking for a frame-start pixel.
+
+During an output-link reset the outputs are held inactive (syncs at the
+inactive level of the reset polarities, data enable low, pixels zero), and
+the FIFO is flushed. After it `cfg_dec` resends the output-side set, which
+the output side applies at once, and the core side of `view_ilv` discards
+drained pixels until one carries the frame-start tag.
+
+The FIFO flush holds both pointers at zero until both sides have seen the
+reset, with the read side empty and the write side full meanwhile, so a reset
+pulse shorter than one output-link period is still seen.
+
+12.3 Modes
+----------
+
+In mode `func`, `scan_en` is 0. In mode `shift` the tester drives both clock
+ports at 100 MHz and shifts the chains. Every register is a scan flop, and
+every clock gate takes `scan_en` as its test enable. A chain stays within one
+clock domain and never ends on a synchronizer's first stage.
