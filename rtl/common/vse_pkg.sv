@@ -2,6 +2,7 @@
 // vse_pkg.sv : shared sizes, item formats and register map
 // ============================================================================
 
+/* verilator lint_off UNUSEDPARAM */
 package vse_pkg;
 
   // --------------------------------------------------------------------------
@@ -111,3 +112,4 @@ package vse_pkg;
   localparam logic [31:0] RESET_ILV    = 32'h0000_0000;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
