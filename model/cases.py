@@ -115,6 +115,7 @@ class Timing:
         active = width // 2
         self.line_clocks = hsync + hback + active + hfront
         self.total_lines = vsync + vback + height + vfront
+        self.blank_lines = vsync + vback
         self.regs = {
             vse.ADDR_SSCR: pair(hsync - 1, vsync - 1),
             vse.ADDR_BPCR: pair(hsync + hback - 1, vsync + vback - 1),
@@ -160,7 +161,9 @@ def start(stim, *args, **kwargs):
     # next blanking period, which at the reset timing is a 4K frame away. An
     # output-link reset makes cfg_dec resend the set, applied at once.
     program(stim, *args, **kwargs)
-    stim.idle(32)
+    # The slices take no item while they clear their tile buffers after the
+    # core reset, so the marker needs a few hundred cycles to pass cfg_dec.
+    stim.idle(600)
     stim.olink_reset(4)
     stim.idle(256)
 
@@ -371,6 +374,10 @@ def case_workload(stim, noise):
                 gradient((250, 40, 30), (200, 20, 20), 41))
     scene.paint(760, 830, 2, 3, flat(zplane - 2700),
                 gradient((240, 220, 40), (250, 200, 20), 71, alpha=200))
+    # The generator leaves the output-link reset at line 0 and reaches its
+    # frame-start hold after the vertical blanking. The first line waits for
+    # that, as it would behind the previous frame in continuous operation.
+    stim.idle(timing.blank_lines * timing.line_cycles)
     send_frame(stim, scene, noise, line_cycles=timing.line_cycles)
     stim.end()
 

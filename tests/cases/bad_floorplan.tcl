@@ -1,5 +1,5 @@
 # ============================================================================
-# bad_floorplan.tcl : slice floorplan with a turned macro and a moved pin
+# bad_floorplan.tcl : slice floorplan with a turned macro and moved pin
 # ============================================================================
 
 # check_floorplan must refuse this database. One tile macro turns its pins

@@ -1,0 +1,233 @@
+=========================
+salerno-vse testbench
+=========================
+
+1. Design
+=========
+
+The testbench `salerno_vse_tb` instantiates `salerno_vse` once, as `dut`, drives
+its input link from a stimulus file and checks its output link against the
+reference model's expected output. It treats the design as a black box and
+sees only its ports. Each run executes one case folder. The bench consists
+of the modules of the following table.
+
+================ =====================================================================
+Module           Function
+================ =====================================================================
+salerno_vse_tb   Clocks, resets, stimulus execution, watchdog, result and figures
+tb_input_check   Input-link reset rules, accepted words and line rate
+tb_olink_check   Configuration monitor, output timing, pixel comparison and resync
+================ =====================================================================
+
+The scan inputs are held at zero throughout. Every input is driven and every
+output is sampled at the falling edge of its clock. The registered outputs are
+stable there, so no result depends on the order of events at a rising edge.
+
+2. Runs
+=======
+
+2.1 Plusargs
+------------
+
+A run is selected and set up by the plusargs of the following table.
+
+============ ============= ===========================================================
+Plusarg      Default       Meaning
+============ ============= ===========================================================
++test=NAME   none          Case folder to run (required)
++cases=DIR   tests/cases   Folder that holds the case folders
++period_ns=P 0.874         Core clock period in ns
+============ ============= ===========================================================
+
+The bench reads `DIR/NAME/stim.hex` and `DIR/NAME/expect.hex` with
+`$readmemh`, into arrays of 32,768 words each. A file that is missing, has
+no end entry or does not fit fails the run.
+
+2.2 Cases
+---------
+
+There is one run for each case of the following table. The cases are written
+by the reference model.
+
+============= ====================================================================
+Run           Subject
+============= ====================================================================
+workload      Sustained input at the panel line rate, gives the throughput figure
+formats       Pixel formats of L1PFCR
+reload        Shadow registers, reload at once and in vertical blanking
+saturation    Colour and disparity limits
+width         Line widths and an early frame start
+edges         Depth edges and hole fill at tile boundaries
+forward       Same-word operations at every forwarding distance
+backpressure  Long horizontal blanking with the input held back
+core_reset    Core resets in mid-frame, long and short
+olink_reset   Output-link reset in mid-frame
+late          Output link slightly fast, input stalled in mid-line
+============= ====================================================================
+
+3. Clocks and resets
+====================
+
+`core_clk` runs at the period of `+period_ns`. `olink_clk` runs at four times
+that period until a stimulus operation 5 sets another one. It starts a third
+of a core period late, so at the default periods no edge of the two clocks
+meets.
+
+At the start of every run `core_rst_n` is held low for 64 core cycles and
+`olink_rst_n` for 16 output-link cycles. Both are released at about the same
+time, after which the stimulus starts.
+
+4. Stimulus
+===========
+
+The operations of the stimulus file are executed in order as the test file
+description (section 1.1) defines them. The bench adds the details of the
+following table.
+
+==== ============= ================================================================
+Op   Name          Execution
+==== ============= ================================================================
+0    word          `in_valid` stays high between consecutive words, so a line is
+                   offered at one word a cycle
+1    line          Counts from the cycle in which the previous line operation
+                   went on
+3    core reset    From cycle 8 of the reset the next word, if any, is offered, so
+                   that an accept in reset is seen and the word goes in the first
+                   cycle that `in_ready` allows after the reset
+4    olink reset   Runs beside the stimulus, which goes on at once
+6    wait output   Waits until the number of frames checked since the start of
+                   the run reaches F
+15   end           Waits until every expected frame has been checked
+==== ============= ================================================================
+
+5. Input-link checks
+====================
+
+The input checker applies the rules of the following table at every core
+clock. A core reset is counted in cycles from its first clock with
+`core_rst_n` low.
+
+===================================================== ============================
+Rule                                                  Applies
+===================================================== ============================
+No word is accepted while `core_rst_n` is low         every cycle of a core reset
+`in_ready` is low                                     from cycle 8 of a core reset
+`in_ready` is low                                     first cycle after a core reset
+===================================================== ============================
+
+The margin of eight cycles covers the reset synchronizer and the registered
+reset tree in front of `in_ready`.
+
+6. Output-link checks
+=====================
+
+6.1 Register sets
+-----------------
+
+The checker decodes SSCR, BPCR, AWCR, TWCR, GCR and BCCR from the
+configuration words that the input link accepts. A core reset restores their
+reset values. Every SRCR write, and every end of an output-link reset,
+records the decoded values as a candidate output-side set. The sets are
+numbered in the order they are recorded, from 0 for the reset values, and a
+failure message names the set it was checked against.
+
+Which set the output side applies, and from which clock, depends on the
+configuration handshake. The checker therefore follows each plausible set as
+a hypothesis with its own timing and pixel state:
+
+* At the end of the last active line of a frame, every newer set that
+  differs starts a hypothesis, which begins checking at the end of the next
+  vertical sync pulse. The old hypothesis goes on unchanged.
+* At the end of an output-link reset, every set from the oldest one still
+  followed starts a hypothesis, which begins checking 32 output-link cycles
+  later, outside data enable.
+
+A hypothesis is dropped at its first violation. The run fails when none is
+left, with the message of the hypothesis that got furthest. Sets that differ
+only in BCCR are followed as one.
+
+6.2 Timing
+----------
+
+Under each hypothesis the syncs and data enable are read with the
+polarities of its GCR. The values of the following table are checked in
+output-link clocks or lines. The generator may hold before the active part of
+a line and at the end of vertical blanking, so the back porch is checked only
+as a minimum.
+
+=========================== =================================== ====================
+Quantity                    Expected                            Checked
+=========================== =================================== ====================
+Horizontal sync width       HSW + 1                             every line
+Vertical sync width         (VSH + 1) x (TOTALW + 1)            every frame
+Data enable width           AAW - AHBP                          every active line
+Front porch                 TOTALW - AAW                        every active line
+Back porch                  at least AHBP - HSW                 every active line
+Active lines                AAH - AVBP                          every frame
+Frame size                  2 (AAW - AHBP) x (AAH - AVBP)       every expected frame
+=========================== =================================== ====================
+
+The following levels are checked as well:
+
+* From output-link cycle 9 of an output-link reset: both syncs high, data
+  enable low and both pixels zero, which are the inactive levels of the reset
+  polarities.
+* From 16 output-link periods after a core reset starts until it ends: both
+  pixels of every data enable clock equal to the BCCR colour.
+
+6.3 Pixels
+----------
+
+An output frame starts at the first active line after a vertical sync pulse.
+Every data enable clock gives `olink_pix0` and then `olink_pix1`, which are
+compared in order with the pixel entries of the expected frame. A mismatch
+fails the run with the frame, line and pixel number and the expected and seen
+values. A line with the wrong number of pixels, a frame with the wrong number
+of lines and an active line after the last line of a frame also fail.
+
+After a resync entry with count N the next expected frame is compared with
+the first of the next N output frames whose first line matches. A frame that
+starts with a matching line is then compared in full. It is given up, and the
+search goes on, only when a reset was active within 64 output-link periods of
+its start or during it. An output-link reset in the middle of a frame that was
+not found by a resync fails the run.
+
+7. Watchdog and result
+======================
+
+The watchdog counts core cycles in which the stimulus waits for the design
+(an offered word, operation 6 or operation 15) and no word is accepted, no
+active line ends and no frame is checked. It fails the run at 20,000 cycles
+plus three vertical blanking periods of the slowest set still followed.
+
+A run passes when every expected frame has been checked, and prints the
+lines of the following table, with `BENCH PASS` last. Any failure prints
+`BENCH FAIL` with its reason and ends the run.
+
+========================== ==================================================================
+Line                       Value
+========================== ==================================================================
+FIGURE cycles_per_pixel    Worst input line: core cycles from its first to its last accepted
+                           pixel over its pixel count less one, with two decimals
+FIGURE frames_checked      Expected frames checked
+FIGURE pixels_checked      Expected pixels checked
+BENCH PASS                 Last line of a passing run
+========================== ==================================================================
+
+The locked goal applies to `cycles_per_pixel` of the workload run.
+
+8. Limits
+=========
+
+The bench does not check the following:
+
+* Underruns are seen only as pixels that differ from the expected ones, so an
+  underrun pixel that happens to equal the expected colour passes.
+* Pixel values outside data enable are not checked, except in an output-link
+  reset.
+* The line count of the first frame after an output-link reset assumes that
+  no active line came in the first 32 cycles after the reset.
+* The vertical sync and front porch of the frame in which a new set takes
+  effect are not checked under the new set.
+* Output frames after the end entry are not compared.
+* Scan shift is not exercised, and `scan_out` is not checked.

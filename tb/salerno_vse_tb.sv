@@ -1,0 +1,378 @@
+// ============================================================================
+// salerno_vse_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module salerno_vse_tb;
+
+    // ========================================================================
+    // Constants
+    // ========================================================================
+
+    localparam int STIM_WORDS = 32768;
+
+    localparam int POWER_ON_CORE_CYCLES  = 64;
+    localparam int POWER_ON_OLINK_CYCLES = 16;
+
+    // Must match the settle time of the input check. A word is offered from
+    // this cycle of a core reset on, so that accepting it would be caught.
+    localparam int RESET_SETTLE = 8;
+
+    localparam int WATCHDOG_BASE = 20000;
+
+    localparam logic [3:0] OP_WORD   = 4'h0;
+    localparam logic [3:0] OP_LINE   = 4'h1;
+    localparam logic [3:0] OP_IDLE   = 4'h2;
+    localparam logic [3:0] OP_CORE   = 4'h3;
+    localparam logic [3:0] OP_OLINK  = 4'h4;
+    localparam logic [3:0] OP_PERIOD = 4'h5;
+    localparam logic [3:0] OP_WAIT   = 4'h6;
+    localparam logic [3:0] OP_END    = 4'hF;
+
+    localparam logic [63:0] UNFILLED = 64'hE000_0000_0000_0000;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    real  core_period_ns;
+    real  olink_period_ns;
+    logic core_clk;
+    logic olink_clk;
+
+    // The output-link clock starts a third of a core period late so that,
+    // at the default periods, its edges never meet the core edges.
+    initial begin
+        core_period_ns = 0.874;
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        olink_period_ns = 4.0 * core_period_ns;
+        core_clk  = 1'b0;
+        olink_clk = 1'b0;
+
+        fork
+            forever begin
+                #(core_period_ns / 2.0);
+                core_clk = ~core_clk;
+            end
+            begin
+                #(core_period_ns / 3.0);
+                forever begin
+                    olink_clk = ~olink_clk;
+                    #(olink_period_ns / 2.0);
+                end
+            end
+        join_none
+    end
+
+    // ========================================================================
+    // Design
+    // ========================================================================
+
+    logic        core_rst_n;
+    logic [47:0] in_data;
+    logic        in_valid;
+    logic        in_sof;
+    logic        in_eol;
+    logic        in_cfg;
+    logic        in_ready;
+    logic        olink_rst_n;
+    logic [23:0] olink_pix0;
+    logic [23:0] olink_pix1;
+    logic        olink_hsync;
+    logic        olink_vsync;
+    logic        olink_de;
+    logic        scan_en;
+    logic [7:0]  scan_in;
+    logic [7:0]  scan_out;
+
+    salerno_vse dut (
+        .core_clk    (core_clk),
+        .core_rst_n  (core_rst_n),
+        .in_data     (in_data),
+        .in_valid    (in_valid),
+        .in_sof      (in_sof),
+        .in_eol      (in_eol),
+        .in_cfg      (in_cfg),
+        .in_ready    (in_ready),
+        .olink_clk   (olink_clk),
+        .olink_rst_n (olink_rst_n),
+        .olink_pix0  (olink_pix0),
+        .olink_pix1  (olink_pix1),
+        .olink_hsync (olink_hsync),
+        .olink_vsync (olink_vsync),
+        .olink_de    (olink_de),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ========================================================================
+    // Checkers
+    // ========================================================================
+
+    longint accepted;
+    longint worst_cycles;
+    longint worst_pixels;
+    logic   input_failed;
+    int     frames_checked;
+    longint pixels_checked;
+    logic   expect_done;
+    longint output_progress;
+    longint blanking_clocks;
+    logic   output_failed;
+
+    tb_input_check u_input_check (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .in_valid     (in_valid),
+        .in_ready     (in_ready),
+        .in_eol       (in_eol),
+        .in_cfg       (in_cfg),
+        .accepted     (accepted),
+        .worst_cycles (worst_cycles),
+        .worst_pixels (worst_pixels),
+        .failed       (input_failed)
+    );
+
+    tb_olink_check u_olink_check (
+        .core_clk        (core_clk),
+        .core_rst_n      (core_rst_n),
+        .in_data         (in_data),
+        .in_valid        (in_valid),
+        .in_cfg          (in_cfg),
+        .in_ready        (in_ready),
+        .olink_clk       (olink_clk),
+        .olink_rst_n     (olink_rst_n),
+        .olink_pix0      (olink_pix0),
+        .olink_pix1      (olink_pix1),
+        .olink_hsync     (olink_hsync),
+        .olink_vsync     (olink_vsync),
+        .olink_de        (olink_de),
+        .frames_checked  (frames_checked),
+        .pixels_checked  (pixels_checked),
+        .expect_done     (expect_done),
+        .progress        (output_progress),
+        .blanking_clocks (blanking_clocks),
+        .failed          (output_failed)
+    );
+
+    logic bench_failed;
+
+    task automatic bench_fail(input string message);
+        if (!bench_failed) begin
+            bench_failed = 1'b1;
+            $display("BENCH FAIL %s", message);
+            $finish;
+        end
+    endtask
+
+    // ========================================================================
+    // Output-link reset
+    // ========================================================================
+
+    int olink_reset_request;
+
+    initial begin
+        olink_rst_n         = 1'b0;
+        olink_reset_request = POWER_ON_OLINK_CYCLES;
+        forever begin
+            @(negedge olink_clk);
+            if (olink_reset_request > 0) begin
+                olink_rst_n = 1'b0;
+                repeat (olink_reset_request) @(negedge olink_clk);
+                olink_rst_n = 1'b1;
+                olink_reset_request = 0;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Stimulus
+    // ========================================================================
+
+    // Inputs are driven and outputs sampled at falling edges, where every
+    // registered output is stable, so that no result depends on the order of
+    // events at a rising edge.
+
+    logic [63:0] stimulus [STIM_WORDS];
+    longint      cycle;
+    logic        waiting;
+
+    initial begin
+        cycle   = 0;
+        waiting = 1'b0;
+    end
+
+    always @(posedge core_clk)
+        cycle <= cycle + 1;
+
+    task automatic drive_word(input logic [63:0] word);
+        in_data  = word[47:0];
+        in_sof   = word[48];
+        in_eol   = word[49];
+        in_cfg   = word[50];
+        in_valid = 1'b1;
+    endtask
+
+    initial begin
+        string  cases;
+        string  test;
+        int     index;
+        logic   [63:0] word;
+        longint operand;
+        longint line_mark;
+        logic   line_started;
+        logic   taken;
+
+        bench_failed = 1'b0;
+        core_rst_n   = 1'b0;
+        in_data      = '0;
+        in_valid     = 1'b0;
+        in_sof       = 1'b0;
+        in_eol       = 1'b0;
+        in_cfg       = 1'b0;
+        scan_en      = 1'b0;
+        scan_in      = '0;
+
+        cases = "tests/cases";
+        test  = "";
+        void'($value$plusargs("cases=%s", cases));
+        void'($value$plusargs("test=%s", test));
+
+        // An unknown operation marks words that the file did not fill.
+        for (index = 0; index < STIM_WORDS; index++)
+            stimulus[index] = UNFILLED;
+        if (test == "")
+            bench_fail("no +test=<case> given");
+        else if (core_period_ns <= 0.0)
+            bench_fail($sformatf("core period of %f ns", core_period_ns));
+        else
+            $readmemh({cases, "/", test, "/stim.hex"}, stimulus);
+        if (stimulus[0] == UNFILLED)
+            bench_fail($sformatf("%s/%s/stim.hex is missing or empty", cases, test));
+
+        // power-on reset
+        repeat (POWER_ON_CORE_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+
+        index        = 0;
+        line_mark    = 0;
+        line_started = 1'b0;
+
+        while (!bench_failed) begin
+            if (index >= STIM_WORDS || stimulus[index] == UNFILLED) begin
+                bench_fail("stim.hex has no end operation");
+                break;
+            end
+            word    = stimulus[index];
+            operand = longint'(word[31:0]);
+            index++;
+
+            if (word[63:60] != OP_WORD) begin
+                in_valid = 1'b0;
+                in_sof   = 1'b0;
+                in_eol   = 1'b0;
+                in_cfg   = 1'b0;
+            end
+
+            case (word[63:60])
+                OP_WORD: begin
+                    drive_word(word);
+                    waiting = 1'b1;
+                    do begin
+                        taken = in_ready;
+                        @(negedge core_clk);
+                    end while (!taken);
+                    waiting = 1'b0;
+                end
+
+                OP_LINE: begin
+                    if (line_started) begin
+                        while (cycle - line_mark < operand)
+                            @(negedge core_clk);
+                    end
+                    line_started = 1'b1;
+                    line_mark    = cycle;
+                end
+
+                OP_IDLE: for (longint step = 0; step < operand; step++) @(negedge core_clk);
+
+                OP_CORE: begin
+                    core_rst_n = 1'b0;
+                    for (longint step = 1; step <= operand; step++) begin
+                        @(negedge core_clk);
+                        if (step == longint'(RESET_SETTLE) && index < STIM_WORDS && stimulus[index][63:60] == OP_WORD)
+                            drive_word(stimulus[index]);
+                    end
+                    core_rst_n = 1'b1;
+                end
+
+                OP_OLINK:  olink_reset_request = int'(word[31:0]);
+
+                OP_PERIOD: olink_period_ns = real'(operand) / 1000.0;
+
+                OP_WAIT: begin
+                    waiting = 1'b1;
+                    while (longint'(frames_checked) < operand)
+                        @(negedge core_clk);
+                    waiting = 1'b0;
+                end
+
+                OP_END: begin
+                    waiting = 1'b1;
+                    while (!expect_done)
+                        @(negedge core_clk);
+                    finish_run();
+                    break;
+                end
+
+                default: bench_fail($sformatf("stim.hex line %0d: unknown operation %h", index, word[63:60]));
+            endcase
+        end
+    end
+
+    // ========================================================================
+    // Watchdog
+    // ========================================================================
+
+    // The limit covers three vertical blanking periods of the slowest set
+    // that the output side may still use.
+    longint progress_seen;
+    longint idle_cycles;
+    longint watchdog_limit;
+
+    initial begin
+        progress_seen = 0;
+        idle_cycles   = 0;
+    end
+
+    always @(negedge core_clk) begin
+        watchdog_limit = longint'(WATCHDOG_BASE) +
+                         longint'(3.0 * real'(blanking_clocks) * olink_period_ns / core_period_ns);
+        if (accepted + output_progress + longint'(frames_checked) != progress_seen) begin
+            progress_seen = accepted + output_progress + longint'(frames_checked);
+            idle_cycles   = 0;
+        end else if (waiting) begin
+            idle_cycles++;
+            if (idle_cycles > watchdog_limit)
+                bench_fail($sformatf("no progress for %0d core cycles (%0d frames checked, %0d words accepted)",
+                                     idle_cycles, frames_checked, accepted));
+        end
+    end
+
+    // ========================================================================
+    // Result
+    // ========================================================================
+
+    task automatic finish_run();
+        repeat (4) @(negedge core_clk);
+        if (bench_failed || input_failed || output_failed)
+            return;
+        if (worst_pixels > 1)
+            $display("FIGURE cycles_per_pixel %0.2f", real'(worst_cycles) / real'(worst_pixels - 1));
+        $display("FIGURE frames_checked %0d", frames_checked);
+        $display("FIGURE pixels_checked %0d", pixels_checked);
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
+endmodule
