@@ -52,12 +52,24 @@ placed once for each view, and `bank_pipe` once for each bank of each view.
 Module       Copies           Function
 ============ ================ ===================================================
 slice_in     1                Input FIFO, credit return, slice register copies
-disparity    1 per view       Disparity, destination, coverage and blend factors
-splat_issue  1 per view       Bank operation schedule, tile window, buffer interlock
+splat_front  1                Position capture, depth offset times gain, alpha
+                              times constant alpha
+disparity    1 per view       Disparity, destination, coverage, background drop
+splat_issue  1 per view       Blend factors, bank operation order, issue
+splat_tile   1                Tile count, buffer interlock, drain commands
+splat_lead   1 per view       Lead record of the next tile (section 9.3)
 bank_pipe    2 per view       Read-modify-write pipeline with forwarding
+drain_ctrl   1                Drain ownership, post-reset clear, release
 tile_drain   1 per view       Drain, hole fill, background composite, clear
 slice_out    1                Interleave mask, drain merge, output credits
 ============ ================ ===================================================
+
+`splat_path` groups the splat units, and `bank_pipe` uses the arithmetic
+modules `bank_multiply`, `bank_csa`, `bank_add`, `bank_scale` and
+`bank_quotient`. At the top, `layer_split` is built from `split_issue`,
+`split_window` and `split_outq`, `view_ilv` from `ilv_gather`, `ilv_fifo`,
+`ilv_config` and `ilv_timing`, and `reset_tree` holds the synchronizers and
+the registered reset branches.
 
 SRAM macros, clock gates and synchronizers are placed only through the
 wrappers `line_ram`, `tile_ram`, `clock_gate`, `sync_bit` and `reset_sync`.
@@ -65,67 +77,8 @@ wrappers `line_ram`, `tile_ram`, `clock_gate`, `sync_bit` and `reset_sync`.
 3. Ports
 ========
 
-3.1 Top level
--------------
-
-The ports of `salerno_vse` are listed by interface in the following table.
-
-================= ====== ===== ======================================================
-Port              Dir    Width Function
-================= ====== ===== ======================================================
-core_clk          in     1     Core clock
-core_rst_n        in     1     Core reset, low active, asynchronous assertion
-in_data           in     48    Pixel word or configuration packet
-in_valid          in     1     Word valid
-in_sof            in     1     First pixel of a frame
-in_eol            in     1     Last pixel of a line
-in_cfg            in     1     Word is a configuration packet
-in_ready          out    1     Word accepted on a rising edge with in_valid
-olink_clk         in     1     Output link clock
-olink_rst_n       in     1     Output link reset, low active, asynchronous assertion
-olink_pix0        out    24    Even panel pixel {R, G, B}
-olink_pix1        out    24    Odd panel pixel {R, G, B}
-olink_hsync       out    1     Horizontal sync, polarity by GCR.HSPOL
-olink_vsync       out    1     Vertical sync, polarity by GCR.VSPOL
-olink_de          out    1     Data enable, polarity by GCR.DEPOL
-scan_en           in     1     Scan shift enable
-scan_in           in     8     Scan chain inputs
-scan_out          out    8     Scan chain outputs
-================= ====== ===== ======================================================
-
-A pixel word carries ARGB or a packed format in `in_data[31:0]` and depth in
-`in_data[47:32]`. A configuration packet carries the register value in
-`in_data[31:0]` and the byte address in `in_data[43:32]`. For a packet,
-`in_sof` and `in_eol` are ignored. `in_ready` comes straight from a register,
-and every input is captured straight into a register.
-
-3.2 Slice
----------
-
-The ports of `slice` are listed in the following table. Both directions use
-credits, and every port is registered at both ends.
-
-============ ====== ========== ==================================================
-Port         Dir    Width      Function
-============ ====== ========== ==================================================
-core_clk     in     1          Core clock
-rst_n        in     1          Synchronous reset, low active
-slice_id     in     2          Slice number, tied at the top
-bc_valid     in     1          Broadcast item valid
-bc_data      in     112        Broadcast item (section 6.1)
-bc_credit    out    1          One broadcast FIFO entry freed
-dr_valid     out    1          Drain item valid
-dr_data      out    48         Masked pixel of each local view (section 9.4)
-dr_tag       out    2          [0] first pixel of a line, [1] first of a frame
-dr_credit    in     1          One drain entry freed in `view_ilv`
-scan_en      in     1          Scan shift enable
-scan_in      in     2          Scan chain inputs
-scan_out     out    2          Scan chain outputs
-============ ====== ========== ==================================================
-
-The four slices are one netlist. The global view number of local view *v* of
-the slice with `slice_id` *i* is 2\ *i* + *v*. `slice_id` is tied to a
-constant at the top and is static in every mode.
+The ports of both levels are listed in the interface specification,
+section 2.
 
 4. Input link and formats
 =========================
@@ -133,17 +86,8 @@ constant at the top and is static in every mode.
 4.1 Transfers
 -------------
 
-A word transfers on a rising edge of `core_clk` with `in_valid` and
-`in_ready` both high. `in_sof` marks the first pixel of a frame and `in_eol`
-the last pixel of a line. A line holds exactly SIZE.WIDTH pixels and the
-stream must mark its last pixel with `in_eol`. `in_sof` may come only on the
-first pixel of a line. Configuration packets may come between any two pixels
-and travel in stream order with them.
-
-`in_ready` is low during a core reset, and for at least the first cycle after
-it. The input may be offered at one word per cycle. The design accepts a
-sustained rate of one pixel every two cycles and may accept faster for a
-short time while its buffers fill.
+Transfers on the input link are specified in the interface specification,
+section 3.
 
 4.2 Format expansion
 --------------------
@@ -176,65 +120,13 @@ Depth passes unchanged. A smaller depth value is nearer to the viewer.
 5.1 Register map
 ----------------
 
-Registers are written only, by configuration packets. The layout of the
-timing, global, reload, background and layer registers follows the LTDC
-register block (SSCR, BPCR, AWCR, TWCR, GCR, SRCR, BCCR, L1PFCR, L1CACR,
-L1BFCR, L2CACR, L2BFCR). Layer 1 is the foreground layer and layer 2 the
-background layer. Fields not listed are ignored. A write to an address not
-listed changes nothing and still travels in the stream. The registers are
-listed in the following table.
-
-======= ======== ================================================ ============ ==================
-Address Name     Fields                                           Reset        Used by
-======= ======== ================================================ ============ ==================
-0x008   SSCR     HSW [27:16], VSH [11:0]                          0x002B_0009  output side
-0x00C   BPCR     AHBP [27:16], AVBP [11:0]                        0x00BF_0051  output side
-0x010   AWCR     AAW [27:16], AAH [11:0]                          0x083F_08C1  output side
-0x014   TWCR     TOTALW [27:16], TOTALH [11:0]                    0x0897_08C9  output side
-0x018   GCR      HSPOL [31], VSPOL [30], DEPOL [29]               0x2000_0000  output side
-0x024   SRCR     IMR [0], VBR [1]                                 none         every unit
-0x02C   BCCR     BCRED [23:16], BCGREEN [15:8], BCBLUE [7:0]      0x0000_0000  slice, output side
-0x094   L1PFCR   PF [2:0]                                         0x0000_0000  in_fmt
-0x098   L1CACR   CONSTA [7:0]                                     0x0000_00FF  slice
-0x0A0   L1BFCR   BF1 [10:8], BF2 [2:0]                            0x0000_0607  slice
-0x118   L2CACR   CONSTA [7:0]                                     0x0000_00FF  slice
-0x120   L2BFCR   BF1 [10:8], BF2 [2:0]                            0x0000_0607  slice
-0x0C0   SIZE     WIDTH [27:16], HEIGHT [11:0]                     0x0F00_0870  layer_split, slice
-0x0C4   DEPTH    GAIN [23:16] (signed), ZPLANE [15:0]             0x0000_8000  slice
-0x0C8   EDGE     THRESH [15:0]                                    0x0000_1000  layer_split
-0x0CC   ILV      SLANT [10:8], OFFSET [2:0]                       0x0000_0000  slice
-======= ======== ================================================ ============ ==================
-
-The horizontal timing fields count `olink_clk` cycles, each of two pixels, and
-the vertical fields count lines, both as accumulated values less one in the
-manner of the LTDC. The reset values are the CTA 3840 x 2160 timing (2200
-clocks by 2250 lines). SIZE.WIDTH must be even and at most 3840, and
-SIZE.HEIGHT at least 2. The active area of the panel timing must equal SIZE.
+The register map is given in the interface specification, section 5.1.
 
 5.2 Shadow and active copies
 ----------------------------
 
-Every unit that uses a register holds a shadow copy and an active copy of it.
-A configuration item reaches each unit in stream order and updates that
-unit's shadow copy when it passes. A write to SRCR is the reload marker.
-
-* With IMR set, each unit copies its shadow registers to its active registers
-  when the marker passes it. Items behind the marker use the new values.
-* With VBR set and IMR clear, each unit arms a reload and copies its shadow
-  registers when the next frame-start pixel reaches it, before using that
-  pixel. Writes that pass the unit between the marker and that pixel are
-  included.
-* With neither bit set, nothing is reloaded.
-
-`in_fmt`, the output side of `layer_split`, `slice_in` and `cfg_dec` switch
-when the marker reaches them. A slice applies its active DEPTH, CACR, BFCR
-and SIZE copies to each position as it leaves `slice_in`. It applies BCCR and
-ILV to whole lines: the drain of a line uses the copies that were active when
-the first position of that line left `slice_in`. The output side of `view_ilv` receives the
-output-side set (SSCR, BPCR, AWCR, TWCR, GCR, BCCR) from `cfg_dec` through a
-handshake each time a marker passes `cfg_dec`, and applies it at the start of
-its next vertical blanking period. The set carries the shadow values at the
-time the marker passed, whatever its kind.
+Shadow and active copies and the reload rules are given in the interface
+specification, section 5.2.
 
 5.3 Order of items at the layer splitter
 ----------------------------------------
@@ -426,11 +318,19 @@ keeps this result through forwarding (section 10).
 
 Tile *n* of a line is complete when the slice has issued every operation of
 the positions up to 256(*n* + 1) + 31 and they have been written back, or
-when the line has ended. Its drain then starts. The drain reads one pixel a
-cycle for each view, in order, and clears each word after reading it. When
-the drain has cleared the whole tile, the buffer is released. `splat_issue`
-stalls an operation for a buffer that is not released, and the stall
-withholds `bc_credit`.
+when the line has ended. Its drain then starts. Each cycle the drain reads
+one word of each bank of each view (two pixels) and clears it on the same
+edge, and it emits at most one position a cycle for all views of the slice
+together. Each view keeps a queue of up to six covered pixels ahead of the
+output position, so a hole run is scanned without stopping the other view.
+When every view has read, cleared and emitted the whole tile, the buffer is
+released. One tile drains at a time.
+
+The slice holds back a position whose highest reachable tile,
+(*x* + 32) >> 8 in the line's tile count, has a buffer that is not yet
+released, and the stall withholds `bc_credit`. A fully covered tile drains in
+262 cycles when the output is not back-pressured, against the 384 cycles
+between complete and the next use of its buffer.
 
 After a core reset every word of every tile buffer is cleared, which takes
 128 cycles, and the slice returns no credit until it is done.
@@ -458,7 +358,11 @@ end of tile *n* can lie in tile *n* + 1, the drain emits such a trailing run
 only once the positions up to 256(*n* + 1) + 95 have been written back, or
 the line has ended. The slice records, at write-back, the lowest covered
 pixel of the first 64 pixels of the next tile with its latest colour and
-depth, so the trailing run never waits for the next tile's drain.
+depth, so the trailing run never waits for the next tile's drain. The record
+belongs to the tile after the one being drained. It is cleared when the drain
+moves to another tile, and writes to the drain's own tile are not recorded.
+A tile whose drain ends before its run condition is met (it has no trailing
+run) leaves no condition behind for a later tile of the same buffer.
 
 9.4 Interleave mask
 -------------------
@@ -501,10 +405,11 @@ its colour at the end of its P4.
 
 A slot is the two cycles of one position. Each bank takes at most two
 operations a slot, one from each layer, at distinct words. `splat_issue`
-orders each bank's operations so that the first of a slot differs from the
-last of the slot before, and puts a lone operation that equals it in the
-second cycle. Two operations on one word are therefore at least two cycles
-apart.
+issues the foreground's operations before the background's and orders each
+bank's operations so that the first of a slot differs from the last one
+issued in the slot before, and puts a lone operation that equals it in the
+second cycle. An empty slot sets no rule. Two operations on one word are
+therefore at least two cycles apart.
 
 10.3 Forwarding
 ---------------
@@ -514,7 +419,9 @@ picks the most recent match. An operation issued *k* cycles earlier gives
 its Z' and K' to the later P1 and its colour to the later P3 from history
 entry *k* - 2. The macro returns the old word when a read and a write of one
 word share a clock edge, so the operation five cycles earlier is forwarded.
-Operations six or more cycles earlier have been written.
+Operations six or more cycles earlier have been written. The sources of the
+P1 select are therefore the P3, P4 and P5 registers and history entry 1,
+which holds Z' and K' as well as the colour.
 
 11. View interleaver and output link
 ====================================
@@ -531,25 +438,8 @@ crosses to `olink_clk` with Gray-coded pointers. Each slice gets DR_CREDITS
 11.2 Panel timing
 -----------------
 
-The timing generator counts h from 0 to TOTALW and v from 0 to TOTALH.
-Horizontal sync is active for h <= HSW and vertical sync for v <= VSH. Data
-enable is active for AHBP < h <= AAW on lines AVBP < v <= AAH. The outputs
-are registered, with the polarities of GCR (1 active high).
-
-The generator holds at two points until the FIFO is ready, with all outputs
-inactive meanwhile:
-
-* At the last clock of line AVBP it holds until the head entry carries the
-  frame-start tag and the FIFO holds at least START_LEVEL (32) pixels. While
-  it holds, it reads and discards entries without that tag.
-* At h = AHBP of every later active line it holds until the head entry
-  carries the line-start tag without the frame-start tag and the FIFO holds
-  at least 32 pixels or the rest of the line. While it holds, it discards
-  entries without the line-start tag. A head with the frame-start tag is
-  kept, and the line is sent as an underrun.
-
-During data enable each clock reads one entry. When the FIFO is empty the
-pair shows the background colour and the entry is not consumed.
+The panel timing and its holds are specified in the interface
+specification, section 4.
 
 12. Clocks, resets and modes
 ============================
@@ -571,25 +461,8 @@ scan       both ports 10.0 ns     10.0 ns    Every register in mode shift
 12.2 Resets
 -----------
 
-`core_rst_n` and `olink_rst_n` are synchronized into their own domains by
-`reset_sync` and distributed through registered trees. Each reset is also
-synchronized into the other domain. Every register uses synchronous reset.
-
-During a core reset `in_ready` is low, the FIFO is flushed, and the output
-side runs the programmed timing without holds and shows the background
-colour during data enable. After it the tile buffers are cleared, the
-splitter starts a new frame at the next `in_sof`, and the output side holds
-at the end of vertical blanking for a frame-start pixel.
-
-During an output-link reset the outputs are held inactive (syncs at the
-inactive level of the reset polarities, data enable low, pixels zero), and
-the FIFO is flushed. After it `cfg_dec` resends the output-side set, which
-the output side applies at once, and the core side of `view_ilv` discards
-drained pixels until one carries the frame-start tag.
-
-The FIFO flush holds both pointers at zero until both sides have seen the
-reset, with the read side empty and the write side full meanwhile, so a reset
-pulse shorter than one output-link period is still seen.
+What each reset does is specified in the interface specification,
+section 6.
 
 12.3 Modes
 ----------
