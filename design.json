@@ -86,7 +86,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=olink_reset",
-      "+test=late"
+      "+test=late",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

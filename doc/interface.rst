@@ -125,8 +125,11 @@ background colour and the entry is not consumed. The rest of a frame cut by a
 core reset is sent as underrun, because the pixels that follow the reset
 belong to the next frame.
 
-A received output-side set is applied when line AAH ends. The first set after
-an output-link reset is applied at once.
+A received output-side set is applied at the last clock of line AAH, after
+its front porch. The first set after an output-link reset is applied at
+once. The counters keep their values when a set is applied, so a line counter
+at or past the new TOTALH returns to 0 at the end of its line, and lines that
+the new set makes active before the next frame start are sent as underrun.
 
 5. Registers
 ============

@@ -64,7 +64,7 @@ line.
 fixed seed, writes `stim.hex` and `expect.hex` into `tests/cases/CASE/`, and
 checks with the model that each directed case shows what it is meant to
 show. The make targets of `model/cases.mk` are listed in the following
-table. Generating all eleven cases takes about 6 s.
+table. Generating all twelve cases takes about 7 s.
 
 ============== =================================================================
 Target         Action
@@ -98,7 +98,8 @@ Vertical        1       1          *H*    1
 
 The workload uses 44, 148, 1920 and 88 clocks (2200 a line, 8800 core
 cycles) and 1, 1, 4 and 2 lines. The backpressure case uses a back porch of
-24 clocks and a front porch of 300.
+24 clocks and a front porch of 300. The protocol case changes the timing
+between frames (section 3.12).
 
 3. Cases
 ========
@@ -121,6 +122,8 @@ backpressure 512 x 3     2       3072   Output FIFO full, back-pressure to in_re
 core_reset   512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
 olink_reset  512 x 3     2 + 1   4608   Output-link reset mid-frame (12.2)
 late         512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
+protocol     16 x 24 to  6       7104   Protocol counterexamples, size and timing changes
+             1552 x 2                   between frames (9, 11.2)
 ============ =========== ======= ====== ==================================================
 
 3.1 workload
@@ -259,6 +262,80 @@ is followed by three empty line operations for the vertical blanking. The
 second frame stalls for 4000 cycles before pixel 200 of line 1 and is left
 out. The third frame is expected after a resync.
 
+3.12 protocol
+-------------
+
+Six frames of different sizes turn the counterexamples of the tile-buffer
+protocol models into top-level stimulus. THRESH is 0xFFFF except in frame 1,
+so most positions have no background layer. At GAIN 127 a t of 1031 or more
+in either sign saturates d16 in every view, and the case uses t = +-1100 for
+that. The frames are listed in the following table, where a short timing is
+that of section 2.1.
+
+===== ======== ================================= ===== ==================================================
+Frame Size     Timing                            GAIN  Shows
+===== ======== ================================= ===== ==================================================
+0     272 x 3  Short                             127   Every splat at d16 = +-511. In views 4 to 7 tile 0
+                                                       ends in a run from pixel 241 and tile 1 is bare,
+                                                       so the run takes L and not a pixel of its own tile
+1     272 x 3  Front porch 400, every polarity   20    The second line waits for the buffer of tile 0 of
+               active high                             the first while the FIFO is full
+2     528 x 3  Short, VSPOL and DEPOL high       -16   Lines that end 16 pixels into tile 2. A step at
+                                                       pixel 255 (t = -240) leaves pixels 255 and 256
+                                                       bare in view 5 while view 4 is covered. A near
+                                                       end (t = 8192) leaves pixels 497 to 527 bare in
+                                                       views 4 to 7, with L nearer than the first pixel
+                                                       of tile 1
+3     200 x 2  Short, vertical front porch 2     0     Pixel 199 from the last position of the line.
+                                                       Pixels 20 to 79 have alpha 100, and L1CACR is set
+                                                       to 100 with a reload at once before pixel 100 of
+                                                       line 1
+4     1552 x 2 Short                             127   Runs from pixel 21 before the end of tiles 2 and
+                                                       4 to pixel 39 of the next tile, in views 4 to 7
+5     16 x 24  Front porch 100, HSPOL high       127   Lines 0 to 22 with every splat outside the line,
+                                                       then line 23 at t = 0
+===== ======== ================================= ===== ==================================================
+
+Frame 4 has seven tiles a line, so its runs fall in tiles of both buffers.
+Positions up to 9 past the boundary are far and land 32 pixels to the left,
+positions 10 to 71 past it are near and land 32 pixels to the right, and the
+position 72 past it is farther than the left neighbour of the run. It lands
+on pixel 40 of the next tile, which no other position writes, so every run
+takes that pixel's colour. Tile 1 of frame 2 is odd in lines 0 and 2, and
+since tile 2 has no covered pixel its run must take L even though tile 1
+itself has a covered pixel in its first 64.
+
+In frame 3 the alpha product of the foreground meets both cases, an alpha
+below 128 with CONSTA 255 and CONSTA below 128 with alpha 255. With GAIN 0
+every view lands on its own pixel over the BCCR colour. The case checks with
+the model that forcing bit 7 of either operand changes a subpixel of view 4
+or 5.
+
+The narrow frame comes last. Its panel line of 16 pixels is shorter than the
+start level of the FIFO, so every line after the first waits for the rest of
+the line, and its last line can be sent only if that rule holds. The FIFO
+holds eight of these lines and the buffers of a view two more, while the
+panel takes one line every 132 clocks, so the later saturated lines wait for
+a buffer release with the FIFO full, as with `dr_credit` withheld.
+
+The output-side set of each next frame (SSCR to TWCR and GCR) is written with
+a reload in blanking at the start of the last input line of a frame. A wait
+for the previous frame and two line operations spanning its last front porch
+come first, so that the set reaches the output side after the previous frame
+has ended there and before this one ends. An idle of that length would cut
+the frame in the model (section 1.1), and the line-start hold keeps the
+panel from running out of data meanwhile. After the frame all registers are
+written again with the new SIZE and a reload at once, which leaves the
+output-side set unchanged. The timing thus changes five times and the
+polarity four times.
+
+The output side switches sets at the end of line AAH and counts on from
+there, so the frames are ordered by falling AAH and each TOTALH reaches at
+least one line past the AAH of the frame before. Only the narrow frame
+raises AAH, so lines 4 to 25 of the panel frame that shows frame 4 become
+active under its set. They are sent as underrun before its vertical sync and
+are not compared.
+
 4. Forwarding distances
 =======================
 
@@ -299,15 +376,21 @@ expansion, the blend factor codes, a near and a far blend, the output
 colour, hole fill including an equal depth, R at pixels 63 and 64 of the
 next tile and a line without cover, the interleave mask, the background
 drop rule, the reload points through the splitter, a frame against a direct
-computation, and an early `in_sof` with its resync. Broken copies of the
-model (div255, the depth compare, the drop rule, a blend code, the disparity
-rounding, the hole-fill compare and the 64-pixel limit) each fail it.
+computation, a change of SIZE between frames, and an early `in_sof` with its
+resync. Broken copies of the model (div255, the depth compare, the drop
+rule, a blend code, the disparity rounding, the hole-fill compare, the
+64-pixel limit and the SIZE taken at the frame start) each fail it.
 
 `model/cases.py` fails when the workload disparities leave +-300 to +-340 in
 view 7, when the saturation depths miss d16 of +-510 and +-511 or raw values
 beyond, when the edges case loses its dropped splats or hole runs, and when
-the forward case lacks a distance from 2 to 6. Each of these was seen to
-fail on a changed case.
+the forward case lacks a distance from 2 to 6. It fails the protocol case
+when a frame has another width, when a hole run of section 3.12 moves or
+takes the other neighbour, when pixel 40 past a boundary of frame 4 has
+another writer, when the runs of frame 4 or tile 1 of frame 2 miss an odd
+tile, when bit 7 of an alpha operand does not show in views 4 and 5, and
+when a narrow line other than the last issues an operation. Each of these
+was seen to fail on a changed case.
 
 6. Decisions
 ============
@@ -323,9 +406,10 @@ choices are listed below.
    same unit, since its shadow values are already active. A write to SRCR
    with neither bit leaves an armed reload armed, and one with both bits
    acts as a reload at once. No case depends on these.
-3. SIZE is written only before the first frame, followed by a reload at
-   once. The model refuses a reload in blanking that changes SIZE.WIDTH and a
-   slice SIZE.WIDTH that differs from the line of the splitter.
+3. SIZE is written only before the first frame or between frames, followed
+   by a reload at once. The model refuses a reload in blanking that changes
+   SIZE.WIDTH and a slice SIZE.WIDTH that differs from the line of the
+   splitter.
 4. A core reset returns every register copy in the core to its reset value
    and cancels armed reloads, so the cases write all registers again after
    it. The output side keeps its programmed set through a core reset.

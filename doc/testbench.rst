@@ -63,6 +63,8 @@ backpressure  Long horizontal blanking with the input held back
 core_reset    Core resets in mid-frame, long and short
 olink_reset   Output-link reset in mid-frame
 late          Output link slightly fast, input stalled in mid-line
+protocol      Tile-buffer protocol counterexamples, frame size and panel timing
+              changed between frames
 ============= ====================================================================
 
 3. Clocks and resets
@@ -141,6 +143,20 @@ a hypothesis with its own timing and pixel state:
 * At the end of an output-link reset, every set from the oldest one still
   followed starts a hypothesis, which begins checking 32 output-link cycles
   later, outside data enable.
+
+The line ends after its front porch, where the output side switches sets.
+The checker finds that point by counting TOTALW - AAW clocks from the end of
+data enable, because a new sync polarity takes effect there and would move
+the sync edges. When the new set has another VSPOL, its hypothesis waits
+for a whole vertical sync pulse, since the change of level alone looks like
+the end of one.
+
+A set whose marker was accepted before the end of one output frame must be
+in use after the end of the next. At the end of a frame, a hypothesis on an
+older set that differs from the newest set recorded before the end of the
+frame before is dropped, and older sets are not followed. Sets recorded
+before the start of a core reset are exempt, because the reset can lose
+their marker.
 
 A hypothesis is dropped at its first violation. The run fails when none is
 left, with the message of the hypothesis that got furthest. Sets that differ
@@ -228,6 +244,7 @@ The bench does not check the following:
 * The line count of the first frame after an output-link reset assumes that
   no active line came in the first 32 cycles after the reset.
 * The vertical sync and front porch of the frame in which a new set takes
-  effect are not checked under the new set.
+  effect are not checked under the new set. Lines that a new set makes
+  active after the last line of that frame are not compared either.
 * Output frames after the end entry are not compared.
 * Scan shift is not exercised, and `scan_out` is not checked.

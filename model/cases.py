@@ -113,6 +113,7 @@ class Timing:
 
     def __init__(self, width, height, hsync, hback, hfront, vsync=1, vback=1, vfront=1):
         active = width // 2
+        self.front_clocks = hfront
         self.line_clocks = hsync + hback + active + hfront
         self.total_lines = vsync + vback + height + vfront
         self.blank_lines = vsync + vback
@@ -382,7 +383,7 @@ def case_workload(stim, noise):
     stim.end()
 
 
-def check_workload(model):
+def check_workload(model, stim):
     views = [view for result in model.line_results for view in result.views if view.view == 7]
     lowest = min(view.lowest for view in views)
     highest = max(view.highest for view in views)
@@ -525,7 +526,7 @@ def case_saturation(stim, noise):
     stim.end()
 
 
-def check_saturation(model):
+def check_saturation(model, stim):
     values = {vse.view_disparity(SATURATION_ZPLANE - t, 7, SATURATION_GAIN, SATURATION_ZPLANE)
               for t in SATURATION_T}
     raw = {(t * SATURATION_GAIN * 7) >> 8 for t in SATURATION_T}
@@ -613,7 +614,7 @@ def case_edges(stim, noise):
     stim.end()
 
 
-def check_edges(model):
+def check_edges(model, stim):
     result = line_result(model, 0, 0)
     view3 = result.views[3]
     if view3.dropped != 1020 or any(layer for ops in view3.issued for layer, _ in ops):
@@ -666,7 +667,7 @@ def case_forward(stim, noise):
     stim.end()
 
 
-def check_forward(model):
+def check_forward(model, stim):
     directed = line_distances(model, 0, 0, [FORWARD_VIEW])
     dense = line_distances(model, 0, 1) + line_distances(model, 0, 2)
     for distance in range(2, 7):
@@ -771,6 +772,298 @@ def case_late(stim, noise):
 
 
 # ----------------------------------------------------------------------------
+# Case 12: protocol
+# ----------------------------------------------------------------------------
+PROTOCOL_ZPLANE = 0x8000
+
+# At GAIN 127 every |t| from 1031 on saturates d16 in every view.
+PROTOCOL_GAIN   = 127
+PROTOCOL_FAR_T  = -1100
+PROTOCOL_NEAR_T = 1100
+PROTOCOL_LEAD_T = -1500
+
+# Tiles 2 and 4 of the long frame end in a hole run up to pixel 39 of the
+# next tile. Pixel 40 there is written only by the position 72 pixels in.
+PROTOCOL_BOUNDARIES = (768, 1280)
+PROTOCOL_RUN_START  = -21
+PROTOCOL_LEAD_PIXEL = 40
+PROTOCOL_LEAD_X     = 72
+
+# GAIN -16 and t = -240 give d16 of 15 in view 4 and 45 in view 5. The near
+# end at t = 8192 saturates views 4 to 7 to the left, so tile 1 ends in a
+# run whose nearest covered pixel to the right is beyond the line end.
+PROTOCOL_STEP_GAIN = -16
+PROTOCOL_STEP_T    = -240
+PROTOCOL_STEP_X    = 255
+PROTOCOL_END_T     = 8192
+PROTOCOL_END_X     = 480
+
+PROTOCOL_ALPHA  = 100
+PROTOCOL_CONSTA = 100
+PROTOCOL_ILV    = (1, 3)
+PROTOCOL_SLICE2 = (4, 5)
+
+ANNOUNCE_MARGIN = 64
+
+ProtocolFrame = collections.namedtuple("ProtocolFrame",
+                                       "width height timing gcr settings scene hooks")
+
+
+def protocol_settings(**values):
+    settings = dict(zplane=PROTOCOL_ZPLANE, thresh=0xFFFF)
+    settings.update(values)
+    return settings
+
+
+def saturated_scene(width, height, noise):
+    """Far field with a near bar, every position at d16 = +-511."""
+    scene = Scene(width, height, flat(PROTOCOL_ZPLANE - PROTOCOL_FAR_T),
+                  gradient((40, 160, 90), (210, 90, 150), width, noise=noise, grain=4))
+    for y in range(height):
+        scene.paint(100 + 12 * y, 140 + 12 * y, y, y, flat(PROTOCOL_ZPLANE - PROTOCOL_NEAR_T),
+                    gradient((250, 230, 60), (240, 120, 20), 41, noise=noise, grain=4))
+    return scene
+
+
+def alpha_scene(width, height, noise):
+    """Opaque ramp with a translucent bar and an opaque bar for CONSTA."""
+    scene = Scene(width, height, flat(PROTOCOL_ZPLANE),
+                  gradient((20, 60, 200), (220, 200, 40), width, noise=noise, grain=4))
+    scene.paint(20, 79, 0, height - 1, flat(PROTOCOL_ZPLANE),
+                gradient((250, 40, 40), (250, 250, 250), 60, alpha=PROTOCOL_ALPHA,
+                         noise=noise, grain=4))
+    scene.paint(120, 179, 0, height - 1, flat(PROTOCOL_ZPLANE),
+                gradient((240, 250, 250), (60, 20, 240), 60, noise=noise, grain=4))
+    scene.paint(width - 1, width - 1, 0, height - 1, flat(PROTOCOL_ZPLANE),
+                lambda x, y: (255, 255, 10 + 200 * y, 255))
+    return scene
+
+
+def step_scene(width, height, noise):
+    """Far step at the end of tile 0 and a near end that leaves tile 2 bare."""
+    scene = Scene(width, height, flat(PROTOCOL_ZPLANE),
+                  gradient((70, 40, 120), (60, 200, 180), width, noise=noise, grain=4))
+    scene.paint(PROTOCOL_STEP_X, PROTOCOL_STEP_X + 45, 0, height - 1,
+                flat(PROTOCOL_ZPLANE - PROTOCOL_STEP_T),
+                gradient((250, 220, 120), (200, 60, 40), 46, noise=noise, grain=4))
+    for y in range(height):
+        scene.paint(40 + 50 * y, 110 + 50 * y, y, y, flat(PROTOCOL_ZPLANE - 90 * (y + 1)),
+                    gradient((30, 240, 60), (30, 120, 240), 71, noise=noise, grain=4))
+    scene.paint(PROTOCOL_END_X, width - 1, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_END_T),
+                gradient((120, 120, 140), (240, 160, 200), width - PROTOCOL_END_X, noise=noise,
+                         grain=4))
+    return scene
+
+
+def lead_scene(width, height, noise):
+    """Far field, with the hole runs and their lead pixels at two boundaries."""
+    scene = Scene(width, height, flat(PROTOCOL_ZPLANE - PROTOCOL_FAR_T),
+                  gradient((30, 90, 160), (220, 170, 60), width, noise=noise, grain=4))
+    for boundary in PROTOCOL_BOUNDARIES:
+        lead = boundary + PROTOCOL_LEAD_PIXEL
+        first = boundary + PROTOCOL_RUN_START
+        scene.paint(first + 31, lead + 31, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_NEAR_T),
+                    gradient((240, 240, 200), (200, 240, 240), lead - first + 1, noise=noise,
+                             grain=4))
+        scene.paint(lead + 32, lead + 32, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_LEAD_T),
+                    lambda x, y: (255, 250, 20 + 100 * y, 200))
+    return scene
+
+
+def narrow_scene(width, height, noise):
+    """Every splat outside the line, except on the last line."""
+    return Scene(width, height, lambda x, y: PROTOCOL_ZPLANE if y == height - 1 else 0,
+                 gradient((250, 100, 30), (30, 100, 250), width, noise=noise, grain=8))
+
+
+def protocol_frames(noise):
+    def consta(stim):
+        stim.write(vse.ADDR_L1CACR, PROTOCOL_CONSTA)
+        stim.reload_now()
+
+    # Frames are ordered by falling AAH, and each TOTALH reaches one line past
+    # the AAH before it, because the generator switches sets at the end of
+    # line AAH and counts on from there. Only the narrow frame raises AAH,
+    # which makes the lines up to its AAH active in the frame before, and
+    # those are sent as underrun ahead of its vertical sync.
+    return [
+        ProtocolFrame(272, 3, short_timing(272, 3), 0x20000000,
+                      protocol_settings(bccr=0x183050, gain=PROTOCOL_GAIN, slant=3, offset=2),
+                      saturated_scene(272, 3, noise), {}),
+        ProtocolFrame(272, 3, Timing(272, 3, hsync=8, hback=16, hfront=400), 0xE0000000,
+                      protocol_settings(bccr=0x503020, gain=20, thresh=0x0300, slant=7, offset=6),
+                      generic_scene(272, 3, noise, PROTOCOL_ZPLANE, 1500, 1), {}),
+        ProtocolFrame(528, 3, short_timing(528, 3), 0x60000000,
+                      protocol_settings(bccr=0x402810, gain=PROTOCOL_STEP_GAIN, slant=2, offset=5),
+                      step_scene(528, 3, noise), {}),
+        ProtocolFrame(200, 2, Timing(200, 2, hsync=8, hback=16, hfront=20, vfront=2), 0x20000000,
+                      protocol_settings(bccr=0x30A050, gain=0, slant=PROTOCOL_ILV[0],
+                                        offset=PROTOCOL_ILV[1]),
+                      alpha_scene(200, 2, noise), {(1, 100): consta}),
+        ProtocolFrame(1552, 2, short_timing(1552, 2), 0x20000000,
+                      protocol_settings(bccr=0x204060, gain=PROTOCOL_GAIN, slant=5, offset=1),
+                      lead_scene(1552, 2, noise), {}),
+        ProtocolFrame(16, 24, Timing(16, 24, hsync=8, hback=16, hfront=100), 0xA0000000,
+                      protocol_settings(bccr=0x705030, gain=PROTOCOL_GAIN, slant=3, offset=0),
+                      narrow_scene(16, 24, noise), {}),
+    ]
+
+
+def announce(frames_before, previous, timing, gcr):
+    # The set must reach the output side after the last line of the previous
+    # frame has ended there, front porch included, and before this frame
+    # ends. It waits for that frame and its porch at the start of the last
+    # input line, where the line-start hold keeps the panel from underrun.
+    # Line operations pace the wait, since an idle this long would cut the
+    # frame in the model.
+    def hook(stim):
+        if frames_before:
+            stim.wait_output(frames_before)
+            stim.line(0)
+            stim.line(4 * previous.front_clocks + ANNOUNCE_MARGIN)
+        for addr in sorted(timing.regs):
+            stim.write(addr, timing.regs[addr])
+        stim.write(vse.ADDR_GCR, gcr)
+        stim.reload_vblank()
+    return hook
+
+
+def case_protocol(stim, noise):
+    frames = protocol_frames(noise)
+    first = frames[0]
+    start(stim, first.width, first.height, first.timing, gcr=first.gcr, **first.settings)
+
+    for number, frame in enumerate(frames):
+        hooks = dict(frame.hooks)
+        following = frames[number + 1] if number + 1 < len(frames) else None
+        if following is not None:
+            if (frame.height - 1, 0) in hooks:
+                raise ValueError("protocol: two hooks before one pixel")
+            previous = frames[number - 1].timing if number else None
+            hooks[(frame.height - 1, 0)] = announce(number, previous, following.timing,
+                                                    following.gcr)
+        send_frame(stim, frame.scene, noise, hooks)
+        if following is not None:
+            program(stim, following.width, following.height, following.timing,
+                    gcr=following.gcr, **following.settings)
+    stim.end()
+
+
+def frame_lines(model, frame):
+    return [result for result in model.line_results if result.frame == frame]
+
+
+def first_tiles(model):
+    """Tile count at the start of each line, from the core reset."""
+    counts = {}
+    count = 0
+    for result in model.line_results:
+        counts[(result.frame, result.y)] = count
+        count += -(-len(result.panel) // vse.TILE_PIXELS)
+    return counts
+
+
+def stuck_bit_model(stim, operand):
+    """Model run with bit 7 of one operand of the alpha product forced."""
+    original = vse.blend_factors
+
+    def stuck(alpha, consta, bf1, bf2, coverage):
+        if operand == "alpha":
+            alpha |= 0x80
+        else:
+            consta |= 0x80
+        return original(alpha, consta, bf1, bf2, coverage)
+
+    vse.blend_factors = stuck
+    try:
+        model = vse.Model(keep_lines=True)
+        model.run(stim.words)
+    finally:
+        vse.blend_factors = original
+    return model
+
+
+def check_protocol(model, stim):
+    widths = [len(frame_lines(model, frame)[0].panel) for frame in range(6)]
+    if widths != [272, 272, 528, 200, 1552, 16]:
+        raise ValueError("protocol: frame widths %s" % widths)
+
+    # frame 0
+    for result in frame_lines(model, 0):
+        for view in range(4, 8):
+            bare = set(holes(result, view))
+            if not set(range(241, 272)) <= bare or 240 in bare:
+                raise ValueError("protocol: view %d lacks the run from 241 to the line end" % view)
+
+    # frame 2
+    tiles = first_tiles(model)
+    if not any((tiles[(2, result.y)] + 1) % 2 for result in frame_lines(model, 2)):
+        raise ValueError("protocol: tile 1 of the 528-pixel frame is never odd")
+    for result in frame_lines(model, 2):
+        view4 = set(holes(result, 4))
+        view5 = set(holes(result, 5))
+        step = PROTOCOL_STEP_X
+        if not {step, step + 1} <= view5 or {step - 1, step + 2} & view5:
+            raise ValueError("protocol: view 5 lacks the run at pixels %d and %d"
+                             % (step, step + 1))
+        if set(range(step - 16, step + 24)) & view4:
+            raise ValueError("protocol: view 4 is not covered at the end of tile 0")
+        words = result.views[4].words
+        first = min(pixel for pixel in range(256, 320) if words[pixel][5])
+        if not set(range(497, 528)) <= view4 or 496 in view4:
+            raise ValueError("protocol: view 4 lacks the run from 497 to the line end")
+        if words[496][4] >= words[first][4]:
+            raise ValueError("protocol: L of the run in view 4 is not the nearest")
+
+    # frame 3
+    slant, offset = PROTOCOL_ILV
+    for operand in ("alpha", "consta"):
+        changed = 0
+        stuck_lines = frame_lines(stuck_bit_model(stim, operand), 3)
+        for normal, stuck in zip(frame_lines(model, 3), stuck_lines):
+            for x, (seen, other) in enumerate(zip(normal.panel, stuck.panel)):
+                for channel in range(3):
+                    shift = 16 - 8 * channel
+                    view = vse.subpixel_view(x, normal.y, channel, slant, offset)
+                    differs = (seen >> shift) & 0xFF != (other >> shift) & 0xFF
+                    if view in PROTOCOL_SLICE2 and differs:
+                        changed += 1
+        if not changed:
+            raise ValueError("protocol: bit 7 of the %s operand does not show in slice 2" % operand)
+
+    # frame 4
+    parities = set()
+    for result in frame_lines(model, 4):
+        for boundary in PROTOCOL_BOUNDARIES:
+            lead = boundary + PROTOCOL_LEAD_PIXEL
+            first = boundary + PROTOCOL_RUN_START
+            for view in range(4, 8):
+                line = result.views[view]
+                bare = set(holes(result, view))
+                writers = [x for x, ops in enumerate(line.issued)
+                           if any(pixel == lead for _, pixel in ops)]
+                if not set(range(first, lead)) <= bare or {first - 1, lead} & bare:
+                    raise ValueError("protocol: view %d lacks the run before pixel %d"
+                                     % (view, lead))
+                if writers != [boundary + PROTOCOL_LEAD_X]:
+                    raise ValueError("protocol: pixel %d of view %d written by %s"
+                                     % (lead, view, writers))
+                if line.words[lead][4] <= line.words[first - 1][4]:
+                    raise ValueError("protocol: the run before pixel %d takes L" % lead)
+            parities.add((tiles[(4, result.y)] + boundary // vse.TILE_PIXELS - 1) % 2)
+    if parities != {0, 1}:
+        raise ValueError("protocol: hole runs in tiles of one buffer only")
+
+    # frame 5
+    narrow = frame_lines(model, 5)
+    for result in narrow[:-1]:
+        if any(ops for view in result.views for ops in view.issued):
+            raise ValueError("protocol: a narrow line issues an operation")
+    if not all(any(view.issued) for view in narrow[-1].views):
+        raise ValueError("protocol: the last narrow line issues nothing")
+
+
+# ----------------------------------------------------------------------------
 # Case list
 # ----------------------------------------------------------------------------
 Case = collections.namedtuple("Case", "name build check seed")
@@ -787,6 +1080,7 @@ CASES = [
     Case("core_reset",   case_core_reset,   None,             0x5A1E0009),
     Case("olink_reset",  case_olink_reset,  None,             0x5A1E000A),
     Case("late",         case_late,         None,             0x5A1E000B),
+    Case("protocol",     case_protocol,     check_protocol,   0x5A1E000C),
 ]
 
 
@@ -796,7 +1090,7 @@ def generate(case):
     model = vse.Model(keep_lines=case.check is not None)
     events = model.run(stim.words)
     if case.check is not None:
-        case.check(model)
+        case.check(model, stim)
     return stim, model, events
 
 

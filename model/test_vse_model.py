@@ -287,6 +287,34 @@ def test_vblank_reload_at_slice():
     assert set(events[1][3]) == {0x40007F}
 
 
+def test_size_between_frames():
+    # A SIZE write with a reload at once between two frames sets the next
+    # frame, and a SIZE reload in blanking is refused.
+    stream = Words()
+    stream.config(vse.ADDR_SIZE, (4 << 16) | 2)
+    stream.config(vse.ADDR_SRCR, vse.SRCR_IMR)
+    stream.frame([[(0xFF102030, 0x8000)] * 4] * 2)
+    stream.config(vse.ADDR_SIZE, (2 << 16) | 3)
+    stream.config(vse.ADDR_SRCR, vse.SRCR_IMR)
+    stream.frame([[(0xFF405060, 0x8000)] * 2] * 3)
+    events = stream.run()
+    assert [event[:3] for event in events[:2]] == [(vse.KIND_FRAME, 4, 2), (vse.KIND_FRAME, 2, 3)]
+    assert set(events[1][3]) == {0x405060}
+
+    stream = Words()
+    stream.config(vse.ADDR_SIZE, (4 << 16) | 2)
+    stream.config(vse.ADDR_SRCR, vse.SRCR_IMR)
+    stream.frame([[(0xFF102030, 0x8000)] * 4] * 2)
+    stream.config(vse.ADDR_SIZE, (2 << 16) | 2)
+    stream.config(vse.ADDR_SRCR, vse.SRCR_VBR)
+    stream.frame([[(0xFF405060, 0x8000)] * 2] * 2)
+    try:
+        stream.run()
+    except ValueError:
+        return
+    raise AssertionError("SIZE reload in blanking accepted")
+
+
 def test_early_sof_and_resync():
     rows = [[(0xFF000000 | (17 * x + y), 0x8000) for x in range(4)] for y in range(3)]
     stream = Words()

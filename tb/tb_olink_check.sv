@@ -209,9 +209,16 @@ module tb_olink_check (
     always @(posedge core_rst_n) core_rise_time = $realtime;
     always @(posedge olink_rst_n) olink_rise_time = $realtime;
 
+    // A marker still in the core when a core reset starts is lost, so sets
+    // recorded before it are never required to take effect.
+    int core_reset_sets;
+
+    initial core_reset_sets = 0;
+
     always @(negedge core_clk) begin
         if (!core_rst_n) begin
             shadow_reset();
+            core_reset_sets = set_count;
         end else if (in_valid && in_ready && in_cfg) begin
             case (in_data[43:32])
                 ADDR_SSCR: shadow_sscr = in_data[31:0];
@@ -241,6 +248,8 @@ module tb_olink_check (
     int      hyp_state        [HYPOTHESES];
     int      hyp_count        [HYPOTHESES];
     longint  hyp_born         [HYPOTHESES];
+    int      hyp_due          [HYPOTHESES];
+    int      hyp_porch_left   [HYPOTHESES];
 
     // sync and enable runs
     logic    hyp_hs_prev      [HYPOTHESES];
@@ -333,6 +342,8 @@ module tb_olink_check (
         hyp_state[target]       = hyp_state[source];
         hyp_count[target]       = hyp_count[source];
         hyp_born[target]        = hyp_born[source];
+        hyp_due[target]         = hyp_due[source];
+        hyp_porch_left[target]  = hyp_porch_left[source];
         hyp_hs_prev[target]     = hyp_hs_prev[source];
         hyp_vs_prev[target]     = hyp_vs_prev[source];
         hyp_de_prev[target]     = hyp_de_prev[source];
@@ -566,16 +577,30 @@ module tb_olink_check (
     // Timing checks
     // ========================================================================
 
-    // Follow each newer set that differs, from the next vertical blanking.
+    // Called when the last active line of a frame ends, front porch
+    // included, where the output side switches sets. Each newer set that
+    // differs is followed from the next vertical sync pulse.
+    //
+    // A set recorded before the previous such line end has had a whole frame
+    // to cross, so from here on it or a newer set must be in use. The
+    // hypothesis is dropped otherwise, and older sets are not followed.
     task automatic follow_newer_sets(input int h);
         int lowest;
         int newest_same;
+        int required;
         int slot;
         bit seen_content;
+
+        required   = hyp_due[h] - 1;
+        hyp_due[h] = set_count;
+        if (required < core_reset_sets || required <= hyp_set[h] || same_set(required, hyp_set[h]))
+            required = -1;
 
         lowest = hyp_set[h] + 1;
         if (lowest < set_count - SET_WINDOW)
             lowest = set_count - SET_WINDOW;
+        if (required > lowest)
+            lowest = required;
         newest_same = hyp_set[h];
 
         for (int set = set_count - 1; set >= lowest; set--) begin
@@ -602,9 +627,17 @@ module tb_olink_check (
             hyp_bg_low[slot] = set;
             hyp_state[slot]  = WAIT_VSYNC;
             hyp_born[slot]   = olink_cycle;
+            // A change of VSPOL moves the sync level at once, which would
+            // look like the end of a pulse, so a whole pulse is awaited.
+            hyp_count[slot]  = (vspol(set) == vspol(hyp_set[h])) ? 1 : 0;
             set_previous(slot);
         end
 
+        if (required >= 0) begin
+            drop(h, $sformatf("output frame %0d: register set %0d not in use one frame after its marker",
+                              hyp_out_frames[h], required));
+            return;
+        end
         hyp_bg_low[h] = hyp_set[h];
         hyp_set[h]    = newest_same;
     endtask
@@ -642,6 +675,17 @@ module tb_olink_check (
         bit hs;
         bit vs;
         bit de;
+
+        // end of the last active line, counted so that a change of sync
+        // polarity at this point does not move it
+        if (hyp_porch_left[h] > 0) begin
+            hyp_porch_left[h]--;
+            if (hyp_porch_left[h] == 0) begin
+                follow_newer_sets(h);
+                if (!hyp_live[h])
+                    return;
+            end
+        end
 
         set = hyp_set[h];
         hs  = hs_active(set);
@@ -753,8 +797,15 @@ module tb_olink_check (
             pixel_line_end(h);
             if (!hyp_live[h])
                 return;
-            if (hyp_lines_valid[h] && hyp_lines[h] == active_lines(set))
-                follow_newer_sets(h);
+            if (hyp_lines_valid[h] && hyp_lines[h] == active_lines(set)) begin
+                hyp_porch_left[h] = totalw(set) - aaw(set);
+                if (hyp_porch_left[h] <= 0) begin
+                    hyp_porch_left[h] = 0;
+                    follow_newer_sets(h);
+                    if (!hyp_live[h])
+                        return;
+                end
+            end
         end
 
         // porch counts
@@ -772,7 +823,9 @@ module tb_olink_check (
         set = hyp_set[h];
         case (hyp_state[h])
             WAIT_VSYNC: begin
-                if (hyp_vs_prev[h] && !vs_active(set)) begin
+                if (!hyp_vs_prev[h] && vs_active(set))
+                    hyp_count[h] = 1;
+                if (hyp_vs_prev[h] && !vs_active(set) && hyp_count[h] > 0) begin
                     start_checking(h);
                     if (hyp_live[h])
                         check_sample(h);
@@ -864,6 +917,8 @@ module tb_olink_check (
             hyp_state[slot]       = WAIT_COUNT;
             hyp_count[slot]       = OLINK_SETTLE;
             hyp_born[slot]        = olink_cycle;
+            hyp_due[slot]         = 0;
+            hyp_porch_left[slot]  = 0;
             hyp_frame_open[slot]  = 1'b0;
             hyp_lines_valid[slot] = 1'b0;
             hyp_lines[slot]       = 0;
