@@ -1,0 +1,51 @@
+# salerno-vse
+
+salerno-vse is the layered-depth multi-view synthesis engine of a light-field
+display processor. It takes a 3840 x 2160 colour-plus-depth stream on its
+west input link, splits each pixel into a foreground layer and, behind depth
+edges, a background layer, and renders the panel's eight horizontal-parallax
+views in four identical slices by splatting, z-testing and blending into tile
+buffers. The view interleaver sends the interleaved panel image, two pixels
+per clock, on the east output link. The design is in ASAP7, with a core clock
+of 1.144 GHz in the base revision and 1.188 GHz in the ECO revision, and has
+two levels: the top `salerno_vse` and the hardened partition `slice`, placed
+four times, with 40 SRAM macros in all.
+
+![Placed top level](runs/layout_top.png)
+
+## Status
+
+RESULTS_TABLE
+
+The design is not signed off. The RTL, reference model, testbench, protocol
+models, constraints and the flow through placement and global routing exist
+at both levels; clock trees, detailed routing, GDS and the sign-off runs are
+the next work. What is open stands in signoff/pending.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/spec.rst | Specification: units, function, pipeline, floorplan and clocking |
+| doc/interface.rst | Ports, transfers, registers, reload, panel timing, resets, requests that meet |
+| doc/design_review.rst | Review findings, fixes and the tests that cover them |
+| doc/protocol.rst | Murphi models of the tile-buffer access order |
+| doc/model.rst | Reference model and bench cases |
+| doc/testbench.rst | Top-level testbench |
+| runs/ | Run table and run records |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, Python 3, and
+the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+The protocol models need Rumur (Debian package `rumur`).
+
+## Make targets
+
+| Target | Action |
+|---|---|
+| `make ci` | The test command: model and cases check, bench and mutants through `signoff`, slice flow through global placement, floorplan check, early sign-off of both levels |
+| `make slice`, `make top` | Each level through global routing |
+| `make model` | Protocol models (outside CI) |
+| `make cases` | Regenerate the bench cases from the reference model |
