@@ -207,3 +207,14 @@ clean-top:
 include model/cases.mk
 include model/murphi/model.mk
 include ci.mk
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+.PHONY: pictures
+pictures: $(BUILD)/salerno_vse/groute.odb $(BUILD)/slice/groute.odb
+	@mkdir -p $(BUILD)/picture
+	ODB=$(BUILD)/salerno_vse/groute.odb DEF=$(BUILD)/picture/top.def $(OPENROAD) flow/picture/write_def.tcl
+	ODB=$(BUILD)/slice/groute.odb DEF=$(BUILD)/picture/slice.def $(OPENROAD) flow/picture/write_def.tcl
+	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/top.def runs/layout_top.png $(BUILD)/slice/slice.lef
+	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/slice.def runs/layout_slice.png

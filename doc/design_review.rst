@@ -138,3 +138,8 @@ relaxes a requirement.
   eight masked views and holds no per-view registers.
 * Stage P2 holds the product u of finding S2 in place of a plain selection,
   with issue to write-back still five cycles.
+* The slice pins lie on its south edge, so the north row of slices stands in
+  R0 and the south row is mirrored (MX). The plan had the mirror image of
+  this, which is equivalent.
+* VIEWS_PER_SLICE stays at 2 although the first synthesis gave 51,273 cells a
+  slice, because one view a slice would leave four views and 24 macros.

@@ -471,3 +471,89 @@ In mode `func`, `scan_en` is 0. In mode `shift` the tester drives both clock
 ports at 100 MHz and shifts the chains. Every register is a scan flop, and
 every clock gate takes `scan_en` as its test enable. A chain stays within one
 clock domain and never ends on a synchronizer's first stage.
+
+13. Floorplan
+=============
+
+13.1 Slice
+----------
+
+The slice outline is derived from the scan netlist and the macros at the
+starting utilization of 52%, in the 128:86 proportion of its slot beside the
+spine. The figures of the first placement are listed in the following table.
+
+======================== ==================
+Quantity                 Value
+======================== ==================
+Standard cells (scan)    7,434 um2
+Tile macros (8)          2,247 um2
+Core                     166.32 x 111.78 um
+Die                      168.48 x 113.94 um
+Starting utilization     52.1%
+======================== ==================
+
+Every pin is on the south edge of the slice, which faces the spine in both
+rows of the top. The eight tile macros lie along the north edge, away from
+the spine, one pair for each bank of each view. The two buffers of a bank face each other across a
+6.48 um pin channel, since every macro pin is on one edge, and the channel is
+kept free of logic during placement for the hold buffers of the macro inputs.
+The bank pipelines sit between the channels and the spine edge. `bc_data`
+lies toward the west, `dr_data` toward the east and the clock in the middle. Signals route on M1 to M6, and the supply straps
+end on M6, which carries the supply pins.
+
+13.2 Top
+--------
+
+The top is a 2:1 rectangle whose height is set by two slice rows and the
+12 um spine. The figures are listed in the following table.
+
+======================== ==================
+Quantity                 Value
+======================== ==================
+Die                      489.24 x 244.62 um
+Core                     484.92 x 240.30 um
+Spine                    12 um
+Channel between slices   6 um
+Starting utilization     79.2%, slices as macros
+======================== ==================
+
+The four slices form a 2 x 2 array on the spine, the north row in R0 and the
+south row mirrored about the x axis (MX), so that every slice pin faces the
+spine. `u_ilv` takes a
+36 um strip at the east edge beside the output pins. The west region holds
+the eight line-buffer macros in two rows of four flush with the north and
+south core edges, `u_fmt` and `u_cfg` at the input pins, and `u_split` with
+the head of `u_bcast` in the band between the macro rows and the slices.
+Signals route on M1 to M7, and the grid uses M8 and M9 with its supply pins
+on M9. The static drop limit of 3% is shared as 2% for the top and 1% for the
+slice.
+
+13.3 Clocking
+-------------
+
+`core_clk` enters on the south edge and `olink_clk` at the east edge. Every
+register is a scan flop with no asynchronous reset, so the core tree reaches
+the flops, the clock gates and the clock pins of all macros (which are
+clocked from the register tree, not from a separate macro tree). The port
+registers of the input link stand at the west pins and are placed near the
+mean clock arrival, since the input budget leaves about a third of the cycle.
+
+14. Size
+========
+
+The first synthesis of each level gave the counts of the following table,
+against the estimates of the plan.
+
+============ =========== ==========
+Level        Cells       Estimate
+============ =========== ==========
+slice        51,273      27,000
+salerno_vse  23,179      16,000
+============ =========== ==========
+
+The four bank pipelines of a slice hold ten 8x8 products each and take about
+25,600 cells, so the slice stays well above its estimate. VIEWS_PER_SLICE = 1
+would give about 30,000 cells a slice, nearer the estimate, but only four
+views and 24 macros, while the engine must render eight views with 40 macros.
+VIEWS_PER_SLICE is therefore kept at 2, and the RTL is written for that value
+only.

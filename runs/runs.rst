@@ -1,0 +1,49 @@
+==================
+salerno-vse runs
+==================
+
+1. Run table
+============
+
+Each row is one run of a level through the flow, timed at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates early and late, ideal clocks and the
+base setup uncertainty of 26.2 ps. Every flop is a scan flop. Slack is given
+at the base period (0.874 ns) and at the ECO period (0.8418 ns). Hold is not
+judged before the clock tree, and DRC not before detailed routing, so those
+columns are empty. The runs were made on the RTL of commit 6b27fd1 with the
+flow of commit f5a6411.
+
+The following table lists the runs.
+
+============ ========= ============ =========== ============ ====== ========= ===== ============ ======
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold   Overflow  DRC   Area (um2)   SLVT
+============ ========= ============ =========== ============ ====== ========= ===== ============ ======
+slice        detail    +20.9 ps     -11.3 ps    -112 ps      n/a    n/a       n/a   9,887        12.5%
+slice        groute    -9.5 ps      -41.7 ps    -4,348 ps    n/a    0         n/a   9,887        12.5%
+salerno_vse  detail    +101.2 ps    +89.9 ps    0            n/a    n/a       n/a   92,539       14.7%
+salerno_vse  groute    +97.4 ps     +86.2 ps    0            n/a    0         n/a   92,539       14.7%
+============ ========= ============ =========== ============ ====== ========= ===== ============ ======
+
+Area is the standard-cell and macro area of the level over its core: the
+slice core is 52.5% full at the start and 53% after repair, and the top core
+79% full with the four slice blocks counted as macros. The SLVT share counts
+cells. Slack at global route uses the router's estimated parasitics.
+
+2. Run records
+==============
+
+The records of the runs that decided something are listed in the following
+table.
+
+=============================== ===============================================================
+Record                          Decision
+=============================== ===============================================================
+bench_first_runs.rst            Case preamble waits for the post-reset clear before the
+                                output-link reset
+throughput.rst                  Start hold moved to the first line's back porch; workload at
+                                1.99 cycles per pixel
+mutants.rst                     Four survivors answered by a protocol case and a bound on
+                                output-side sets
+trial_placement.rst             Placed timing of both levels at 0.8418 ns, cell counts and
+                                views per slice
+=============================== ===============================================================

@@ -15,7 +15,28 @@ four times, with 40 SRAM macros in all.
 
 ## Status
 
-RESULTS_TABLE
+The following table gives the targets against the measured results. Placed
+figures come from the trial placement of runs/trial_placement.rst (RTL of
+commit 6b27fd1, flow of commit f5a6411), timed at SS with ideal clocks and
+global-route parasitics, so they are estimates. Bench figures come from
+`signoff run --only design,bench,mutants` on commit 6b27fd1.
+
+| Target | Required | Slice | Top |
+|---|---|---|---|
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | -9.5 ps (placed) | +97.4 ps (placed) |
+| Setup at 1.188 GHz (0.8418 ns), trial gate | WNS >= -42 ps | -41.7 ps (placed) | +86.2 ps (placed) |
+| Hold at SS and FF | >= 0 | not measured | not measured |
+| Global route overflow | 0 | 0 | 0 |
+| SLVT share of cells | <= 28% (20% planned) | 12.5% | 14.7% |
+| Starting utilization | 52% | 52.5% | n/a |
+| Cells at first synthesis | 27,000 and 16,000 | 51,273 | 23,179 |
+| SRAM macros | 40 | 8 each | 8 + 32 in slices |
+| Issue to tile write-back | <= 7 cycles | 5 cycles | n/a |
+| Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
+| Bench runs | all pass | 12 of 12 (in place) | 12 of 12 |
+| Mutants caught | 85% and 70% | n/a | 30 of 30, 20 of 20 |
+| Static IR drop | 1% and 2% | not measured | not measured |
+| DRC, LVS | clean | not run | not run |
 
 The design is not signed off. The RTL, reference model, testbench, protocol
 models, constraints and the flow through placement and global routing exist
