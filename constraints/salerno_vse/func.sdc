@@ -87,8 +87,10 @@ set_output_delay {*}$olink_edge -min 0.0              [get_ports {scan_out[7]}]
 # Scan data inputs
 # ----------------------------------------------------------------------------
 # scan_en is 0 in this mode, so no flop and no slice captures its scan
-# input, and the chains are timed in mode shift. A netlist from before scan
-# replacement has no such input, and the exception is then left out.
+# input, and the chains are timed in mode shift. The floorplan check
+# (scan_flops) shows that the SE pin of every scan flop is on the scan_en
+# net. A netlist from before scan replacement has no such input, and the
+# exception is then left out.
 set scan_data [concat [get_pins -quiet */SI] [get_pins -quiet {u_slice*/scan_in[*]}]]
 if {[llength [get_pins -quiet */SI]]} {
   set_false_path -to $scan_data

@@ -65,8 +65,10 @@ set_output_delay {*}$clock_edge -min 0.0          [get_ports {scan_out[*]}]
 # Scan data inputs
 # ----------------------------------------------------------------------------
 # scan_en is 0 in this mode, so no flop captures its scan input, and the
-# chains are timed in mode shift. A netlist from before scan replacement
-# has no such input, and the exception is then left out.
+# chains are timed in mode shift. The floorplan check (scan_flops) shows
+# that the SE pin of every scan flop is on the scan_en net. A netlist from
+# before scan replacement has no such input, and the exception is then left
+# out.
 if {[llength [get_pins -quiet */SI]]} {
   set_false_path -to [get_pins */SI]
 }
