@@ -212,6 +212,7 @@ include ci.mk
 # Layout pictures
 # ----------------------------------------------------------------------------
 .PHONY: pictures
+PYTHON_EXE ?= python3
 pictures: $(BUILD)/salerno_vse/groute.odb $(BUILD)/slice/groute.odb
 	@mkdir -p $(BUILD)/picture
 	ODB=$(BUILD)/salerno_vse/groute.odb DEF=$(BUILD)/picture/top.def $(OPENROAD) flow/picture/write_def.tcl

@@ -15,7 +15,7 @@ which requests collide, and every check has been seen to fail on a copy of
 the model with one fault put in.
 
 The models are listed in the following table with their measured size. Each
-ran with 4 threads on the shared project machine, so the times are typical
+ran with 4 threads on a machine that ran other jobs, so the times are typical
 rather than exact.
 
 ================= ============================================ ============ ============ ======

@@ -53,11 +53,25 @@ the next work. What is open stands in signoff/pending.
 | doc/protocol.rst | Murphi models of the tile-buffer access order |
 | doc/model.rst | Reference model and bench cases |
 | doc/testbench.rst | Top-level testbench |
+| doc/integration.rst | Notes for chip integration |
 | runs/ | Run table and run records |
+
+## Sign-off and own checks
+
+The machine's `signoff` command is the project's sign-off: only SIGNOFF PASS
+at every level is signed off. Its configurations are signoff/salerno_vse.toml
+and signoff/slice.toml, which include the locked limits. The project's own
+scripts cover only what the command does not measure. So far these are the
+floorplan and scan check .ci/check_floorplan.tcl (utilization, keep-outs, pin
+sides, macro orientation, routing layers, scan flops and chains), which
+`make check-floorplan-bad` shows refusing a bad floorplan, and the SLVT share
+that the flow reports at every stage. The scan shift simulation, the
+four-state reset simulation, flat timing across the levels and the skew at
+port registers wait for the clock tree and are listed in signoff/pending.
 
 ## Tools
 
-The project needs the machine's `signoff` command (the project's sign-off),
+The project needs the machine's `signoff` command,
 Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, Python 3, and
 the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 The protocol models need Rumur (Debian package `rumur`).
