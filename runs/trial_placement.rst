@@ -80,6 +80,11 @@ line-buffer rows flush with the north and south core edges in the west region
 and `u_ilv` in the east. Global routing of both levels ended with no
 overflow. The layout pictures are layout_top.png and layout_slice.png.
 
+The west region of the top, west of the slice array, is 105.9 x 240.3 um and
+holds the eight line-buffer macros (11,236 um2). Its 7,377 standard cells take
+1,146 um2, 8.1% of the free area, so `u_split`, the head of the broadcast and
+the hold buffers of the macro inputs have room there.
+
 5. Not checked
 ==============
 
