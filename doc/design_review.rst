@@ -125,7 +125,54 @@ specification settles each as shown.
      - Hold at the end of each horizontal blanking until the line's first pixel is at the head
      - Bench case late (olink_clk 286 ppm fast)
 
-3. Changes to the plan
+3. Findings on the changes
+==========================
+
+The changes of section 4 were read again against the requirements, with the
+same method. The following table gives the faults found, the action taken
+and what covers them. Items marked open are listed in the project's pending
+list and are the next work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Severity
+     - Failing case
+     - Action
+     - Covered by
+   * - C1
+     - high
+     - A set sent during the start hold after an output-link reset, or a blanking reload sent after the panel has passed line AAH, waits a whole frame, so the first frame is shown on the old timing
+     - Open. Planned fix: apply at the start hold any set received since line AAH, and load the counters from it before the hold is judged
+     - The bench cases reset the output link after programming, so no case shows it yet
+   * - C2
+     - medium
+     - With constant alpha 128, a near splat followed by an opaque far one leaves the far one hidden, while the other order shows it, because u is taken from coverage and not from opacity
+     - Specification corrected: the result is order-free for opaque splats only. Planned fix: take u from the accumulated alpha, with the alpha result in P2
+     - Open
+   * - C3
+     - medium
+     - A 62-pixel hole at the start of a tile in view 7 delays the first drained pixel of that tile by up to 32 cycles, which uses up the margin of a start level of 32 pixels
+     - Open. Planned fix: a start level of 64 pixels, checked against the drain deadline by simulation
+     - Open
+   * - C4
+     - medium
+     - For a width whose remainder modulo 256 lies between 1 and 162 and with two tiles or more, the first position of a line waits for the release of the line's last but one tile; at a width of 300 a line takes about 841 cycles
+     - Specification states the line-start stall, at most 266 cycles, which the horizontal blanking must cover
+     - Bench cases width and protocol (widths 1000, 200, 272, 528)
+   * - C5
+     - medium
+     - The clearing point of the lead record could be read as the start of a tile's drain, which loses a right neighbour written before the tile completes
+     - Specification states that the record of tile n + 1 is cleared when tile n - 1 is released
+     - No directed case yet
+   * - C6
+     - low
+     - in_ready falls at the fifth edge after core_rst_n falls while the input logic is in reset from the fourth, so one word can be taken by logic in reset; the slice takes reset one edge later than the interface states
+     - Open. Planned fix: clear in_ready from the first register level of the reset tree; the interface now states the slice's first accepted cycle as the third
+     - Open
+
+4. Changes to the plan
 ======================
 
 The following changes were made while the specification was written. None

@@ -239,8 +239,8 @@ and two register levels. A core reset reaches the output side through an
 eight-cycle stretch and a second synchronizer, and an output-link reset
 reaches the core side through a synchronizer of its own. The slice receives
 `rst_n` from the top as a registered signal and takes a further two register
-levels inside. `bc_valid` is low in the first cycle after `rst_n` rises at
-the slice, and the slice accepts items from the second.
+levels inside. `bc_valid` is low in the first two cycles after `rst_n` rises
+at the slice, and the slice accepts items from the third.
 
 7. Slice transfers
 ==================

@@ -298,7 +298,10 @@ and F2 reads the word (C, Z, K) and writes back (C', Z', K'):
 * C'.ch = min(255, div255(G1 x S.ch + G2 x C.ch)) for R, G and B
 
 A farther or equal splat thus fills only the part that is not yet covered,
-so the result does not depend on the order of a near and a far splat.
+so for opaque splats the result does not depend on the order of a near and a
+far splat. Coverage K counts geometric coverage, not opacity, so a farther
+splat behind a fully covering but translucent one is hidden, while in the
+other order it shows through.
 
 8.3 Order
 ---------
@@ -332,6 +335,12 @@ released, and the stall withholds `bc_credit`. A fully covered tile drains in
 262 cycles when the output is not back-pressured, against the 384 cycles
 between complete and the next use of its buffer.
 
+The first position of a line reaches the buffer of the line's last but one
+tile. When the width modulo 256 lies between 1 and 162 and the line has two
+tiles or more, that tile completes only at the line end, so the next line
+waits for its drain, at most 266 cycles. The horizontal blanking of the input
+must cover this wait for the sustained rate to hold.
+
 After a core reset every word of every tile buffer is cleared, which takes
 128 cycles, and the slice returns no credit until it is done.
 
@@ -359,8 +368,9 @@ only once the positions up to 256(*n* + 1) + 95 have been written back, or
 the line has ended. The slice records, at write-back, the lowest covered
 pixel of the first 64 pixels of the next tile with its latest colour and
 depth, so the trailing run never waits for the next tile's drain. The record
-belongs to the tile after the one being drained. It is cleared when the drain
-moves to another tile, and writes to the drain's own tile are not recorded.
+belongs to the tile after the one being drained. The record of tile *n* + 1
+is cleared when tile *n* - 1 is released, and writes to the drain's own tile
+are not recorded.
 A tile whose drain ends before its run condition is met (it has no trailing
 run) leaves no condition behind for a later tile of the same buffer.
 

@@ -47,18 +47,27 @@ module disparity #(
   logic [1:0][19:0] shift;
 
   for (genvar l = 0; l < 2; l++) begin : g_offset
+    logic [1:0]       layer_id;
     logic [27:0]      extended;
     logic [4:0][27:0] rows;
     logic [27:0]      scaled_sum;
     logic [27:0]      scaled_carry;
     logic [27:0]      scaled;
 
+    // A copy of the static slice number for each layer keeps its fan-out
+    // local to the rows, since one register for every view and layer took
+    // three buffer levels.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      layer_id <= slice_id;
+    end
+
     assign extended = 28'(signed'(offset[l]));
     assign rows[0]  = extended;
     assign rows[1]  = (VIEW != 0) ? (extended << 1) : 28'd0;
-    assign rows[2]  = (extended << 2) & {28{slice_id[0]}};
-    assign rows[3]  = ~(extended << 3) & {28{~slice_id[1]}};
-    assign rows[4]  = {27'd0, ~slice_id[1]};
+    assign rows[2]  = (extended << 2) & {28{layer_id[0]}};
+    assign rows[3]  = ~(extended << 3) & {28{~layer_id[1]}};
+    assign rows[4]  = {27'd0, ~layer_id[1]};
 
     bank_csa #(
       .ROWS  (5),
