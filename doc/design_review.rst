@@ -169,8 +169,8 @@ list and are the next work.
    * - C6
      - low
      - in_ready falls at the fifth edge after core_rst_n falls while the input logic is in reset from the fourth, so one word can be taken by logic in reset; the slice takes reset one edge later than the interface states
-     - Open. Planned fix: clear in_ready from the first register level of the reset tree; the interface now states the slice's first accepted cycle as the third
-     - Open
+     - Fixed: in_ready is cleared from the trunk of the reset tree, one level ahead of the input logic; the interface states the slice's first accepted cycle as the third
+     - Bench case core_reset (the bench allows up to eight cycles for in_ready to fall, so the exact edge is not checked)
 
 4. Changes to the plan
 ======================

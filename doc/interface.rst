@@ -87,11 +87,12 @@ stream must mark its last pixel with `in_eol`. `in_sof` may come only on the
 first pixel of a line. Configuration packets may come between any two pixels
 and travel in stream order with them.
 
-A core reset reaches the input logic at the fourth rising edge of `core_clk`
-after `core_rst_n` changes. `in_ready` falls at the fifth edge after
-`core_rst_n` falls, and a word transferred before then is lost with the rest
-of the stream. `in_ready` stays low while the input logic is in reset and for
-at least the first cycle after it. The input may be offered at one word per cycle. The design accepts a
+The reset of the input logic changes at the fourth rising edge of `core_clk`
+after `core_rst_n` changes, and the logic is in reset from the fifth edge.
+`in_ready` falls at the fourth edge after `core_rst_n` falls, so no word is
+taken while the input logic is in reset, and a word taken at the fourth edge
+or before is lost with the rest of the stream. `in_ready` stays low while the
+input logic is in reset and for at least the first cycle after it. The input may be offered at one word per cycle. The design accepts a
 sustained rate of one pixel every two cycles and may accept faster for a
 short time while its buffers fill.
 

@@ -7,6 +7,7 @@ module in_fmt
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              ready_rst_n,
   input  logic              scan_en,
 
   input  logic [IN_W-1:0]   in_data,
@@ -192,12 +193,21 @@ module in_fmt
 
   assign ready_next = (count_next + COUNT_W'(ready_q)) < COUNT_W'(DEPTH);
 
+  // in_ready takes the reset one level earlier in the tree, so it is low
+  // before the input logic enters reset and no word is taken then.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
-      ready_q       <= 1'b0;
     end else begin
       if (taken) begin
         write_pointer <= write_pointer + 1'b1;
@@ -207,8 +217,7 @@ module in_fmt
         read_pointer <= read_pointer + 1'b1;
       end
 
-      count   <= count_next;
-      ready_q <= ready_next;
+      count <= count_next;
     end
   end
 

@@ -11,6 +11,7 @@ module reset_tree
   input  logic              olink_rst_n,
 
   output logic              fmt_rst_n,
+  output logic              fmt_ready_rst_n,
   output logic              cfg_rst_n,
   output logic              split_rst_n,
   output logic              bcast_rst_n,
@@ -46,6 +47,8 @@ module reset_tree
   always_ff @(posedge core_clk) begin
     fmt_rst_n <= core_trunk_n;
   end
+
+  assign fmt_ready_rst_n = core_trunk_n;
 
   (* keep *)
   always_ff @(posedge core_clk) begin

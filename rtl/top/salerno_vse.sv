@@ -36,6 +36,7 @@ module salerno_vse
   // Resets
   // ==========================================================================
   logic              fmt_rst_n;
+  logic              fmt_ready_rst_n;
   logic              cfg_rst_n;
   logic              split_rst_n;
   logic              bcast_rst_n;
@@ -52,6 +53,7 @@ module salerno_vse
     .olink_clk       (olink_clk),
     .olink_rst_n     (olink_rst_n),
     .fmt_rst_n       (fmt_rst_n),
+    .fmt_ready_rst_n (fmt_ready_rst_n),
     .cfg_rst_n       (cfg_rst_n),
     .split_rst_n     (split_rst_n),
     .bcast_rst_n     (bcast_rst_n),
@@ -78,9 +80,10 @@ module salerno_vse
 
   in_fmt u_fmt (
     .clk       (core_clk),
-    .rst_n     (fmt_rst_n),
-    .scan_en   (scan_en),
-    .in_data   (in_data),
+    .rst_n       (fmt_rst_n),
+    .ready_rst_n (fmt_ready_rst_n),
+    .scan_en     (scan_en),
+    .in_data     (in_data),
     .in_valid  (in_valid),
     .in_sof    (in_sof),
     .in_eol    (in_eol),
