@@ -11,7 +11,8 @@ base setup uncertainty of 26.2 ps. Every flop is a scan flop. Slack is given
 at the base period (0.874 ns) and at the ECO period (0.8418 ns). Hold is not
 judged before the clock tree, and DRC not before detailed routing, so those
 columns are empty. The runs were made on the RTL of commit 6b27fd1 with the
-flow of commit f5a6411.
+flow of commit f5a6411, and the rows marked (2) on the RTL of commit 76df91f,
+which adds a slice-number register copy per layer in `disparity`.
 
 The following table lists the runs.
 
@@ -20,6 +21,8 @@ Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold   Overflow  DR
 ============ ========= ============ =========== ============ ====== ========= ===== ============ ======
 slice        detail    +20.9 ps     -11.3 ps    -112 ps      n/a    n/a       n/a   9,887        12.5%
 slice        groute    -9.5 ps      -41.7 ps    -4,348 ps    n/a    0         n/a   9,887        12.5%
+slice (2)    detail    +26.2 ps     -6.0 ps     -42 ps       n/a    n/a       n/a   9,796        11.9%
+slice (2)    groute    -5.9 ps      -38.1 ps    -5,103 ps    n/a    0         n/a   9,796        11.9%
 salerno_vse  detail    +101.2 ps    +89.9 ps    0            n/a    n/a       n/a   92,539       14.7%
 salerno_vse  groute    +97.4 ps     +86.2 ps    0            n/a    0         n/a   92,539       14.7%
 ============ ========= ============ =========== ============ ====== ========= ===== ============ ======

@@ -63,9 +63,12 @@ product of stage P2 in `bank_pipe` (-36.2 ps):
    u_splat.g_view[0].u_disparity.d0_shift[18]$_DFF_P_/D    832.3
    slack (VIOLATED)                                        -41.7
 
-Both lie within the gate of 5% of 0.8418 ns (-42 ps), so the RTL is not
-changed for them in this round. The `slice_id` fan-out can be cut by keeping
-one register copy for each layer, and the P2 product has no margin left for
+Both lie within the gate of 5% of 0.8418 ns (-42 ps). The `slice_id`
+fan-out was then cut by a register copy for each layer in `disparity`, and
+the slice was run again (rows marked (2) in the run table). The worst slack at
+global route went from -41.7 ps to -38.1 ps, and the worst paths are now the
+fraction product of `disparity` (-38.1 ps) and the composite product of
+`tile_drain` (-34.9 ps). The P2 product of `bank_pipe` has no margin left for
 the ECO.
 
 4. Floorplan
