@@ -122,7 +122,8 @@ $(slice_views) &: $(BUILD)/slice/abstract.stamp
 	done
 	@test -s $(BUILD)/slice/slice.lef
 
-$(BUILD)/salerno_vse/floorplan.stamp: $(slice_views)
+# Every top stage reads the slice views, so each is redone when they change.
+$(foreach stage,floorplan gplace repair detail groute cts,$(BUILD)/salerno_vse/$(stage).stamp): $(slice_views)
 
 # ----------------------------------------------------------------------------
 # Stage targets

@@ -12,7 +12,8 @@ at the base period (0.874 ns) and at the ECO period (0.8418 ns). Hold is not
 judged before the clock tree, and DRC not before detailed routing, so those
 columns are empty. The runs were made on the RTL of commit 6b27fd1 with the
 flow of commit f5a6411, and the rows marked (2) on the RTL of commit 76df91f,
-which adds a slice-number register copy per layer in `disparity`.
+which adds a slice-number register copy per layer in `disparity`. The top
+rows marked (2) were placed against the views of that slice run.
 
 The following table lists the runs.
 
@@ -25,6 +26,8 @@ slice (2)    detail    +26.2 ps     -6.0 ps     -42 ps       n/a    n/a       n/
 slice (2)    groute    -5.9 ps      -38.1 ps    -5,103 ps    n/a    0         n/a   9,796        11.9%
 salerno_vse  detail    +101.2 ps    +89.9 ps    0            n/a    n/a       n/a   92,539       14.7%
 salerno_vse  groute    +97.4 ps     +86.2 ps    0            n/a    0         n/a   92,539       14.7%
+top (2)      detail    +80.6 ps     +48.4 ps    0            n/a    n/a       n/a   92,539       14.1%
+top (2)      groute    +74.9 ps     +42.7 ps    0            n/a    0         n/a   92,539       14.1%
 ============ ========= ============ =========== ============ ====== ========= ===== ============ ======
 
 Area is the standard-cell and macro area of the level over its core: the
@@ -49,4 +52,6 @@ mutants.rst                     Four survivors answered by a protocol case and a
                                 output-side sets
 trial_placement.rst             Placed timing of both levels at 0.8418 ns, cell counts and
                                 views per slice
+congestion.rst                  Interleaver fenced into an east strip; top overflow from 24
+                                to 0
 =============================== ===============================================================

@@ -23,11 +23,11 @@ global-route parasitics, so they are estimates. Bench figures come from
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | -5.9 ps (placed, commit 76df91f) | +97.4 ps (placed) |
-| Setup at 1.188 GHz (0.8418 ns), trial gate | WNS >= -42 ps | -38.1 ps (placed, commit 76df91f) | +86.2 ps (placed) |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | -5.9 ps (placed, commit 76df91f) | +74.9 ps (placed, commit 76df91f) |
+| Setup at 1.188 GHz (0.8418 ns), trial gate | WNS >= -42 ps | -38.1 ps (placed, commit 76df91f) | +42.7 ps (placed, commit 76df91f) |
 | Hold at SS and FF | >= 0 | not measured | not measured |
 | Global route overflow | 0 | 0 | 0 |
-| SLVT share of cells | <= 28% (20% planned) | 11.9% | 14.7% |
+| SLVT share of cells | <= 28% (20% planned) | 11.9% | 14.1% |
 | Starting utilization | 52% | 52.5% | n/a |
 | Cells at first synthesis | 27,000 and 16,000 | 51,273 | 23,179 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
