@@ -144,7 +144,7 @@ list and are the next work.
    * - C1
      - high
      - A set sent during the start hold after an output-link reset, or a blanking reload sent after the panel has passed line AAH, waits a whole frame, so the first frame is shown on the old timing
-     - Open. Planned fix: apply at the start hold any set received since line AAH, and load the counters from it before the hold is judged
+     - Open. Planned fix: apply at the start hold any set received since line AAH, and load the counters from it before the hold is judged. The output checker of the testbench takes a new set only at the end of line AAH or after an output-link reset, so it must first learn to follow a set taken at the start hold
      - The bench cases reset the output link after programming, so no case shows it yet
    * - C2
      - medium
@@ -154,8 +154,8 @@ list and are the next work.
    * - C3
      - medium
      - A 62-pixel hole at the start of a tile in view 7 delays the first drained pixel of that tile by up to 32 cycles, which uses up the margin of a start level of 32 pixels
-     - Open. Planned fix: a start level of 64 pixels, checked against the drain deadline by simulation
-     - Open
+     - Fixed: START_LEVEL is 64 pixels, and the start hold takes the whole first line when the line is shorter. In the case below the lowest FIFO level in line 0 is 9 entries, against 1 entry at 32 pixels
+     - Bench case edges, frame 2 (holes at the start of tiles 1 to 3 in view 7, panel waiting at the start hold, input paced)
    * - C4
      - medium
      - For a width whose remainder modulo 256 lies between 1 and 162 and with two tiles or more, the first position of a line waits for the release of the line's last but one tile; at a width of 300 a line takes about 841 cycles

@@ -111,12 +111,13 @@ inactive meanwhile:
 
 * At h = AHBP of the first active line (line AVBP + 1) it holds until the
   head entry carries the frame-start tag and the FIFO holds at least
-  START_LEVEL (32) pixels. While it holds, it reads and discards entries
-  without that tag. The hold sits after the first line's back porch, so that
-  the panel consumes as soon as the first tile of a line is drained.
+  START_LEVEL (64) pixels, or the whole line if the line is shorter. While it
+  holds, it reads and discards entries without that tag. The hold sits after
+  the first line's back porch, so that the panel consumes as soon as the
+  first tile of a line is drained.
 * At h = AHBP of every later active line of a frame that passed the start
   hold, it holds until the head entry carries the line-start tag and the FIFO
-  holds at least 32 pixels or the rest of the line. While it holds, it
+  holds at least 64 pixels or the rest of the line. While it holds, it
   discards entries without the line-start tag. A head with the frame-start
   tag is kept, and the line is sent as an underrun.
 

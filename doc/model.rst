@@ -116,7 +116,7 @@ formats      512 x 4     2       4096   Every PF, reloads between lines and mid-
 reload       512 x 3     3       4608   Reloads at once and in blanking in flight (5.2)
 saturation   768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
 width        1000 x 2    2 + 1   6000   Partial tile, flush, early in_sof (5.3)
-edges        1024 x 2    2       4096   Background drop, hole fill into next tile (7.2, 9.3)
+edges        1024 x 2    3       6144   Background drop, hole fill into next tile (7.2, 9.3)
 forward      512 x 3     1       1536   Same-pixel distances 2 to 6 (10.3)
 backpressure 512 x 3     2       3072   Output FIFO full, back-pressure to in_ready (11)
 core_reset   512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
@@ -208,10 +208,16 @@ t = 2320:
   View 0 has holes at pixels 255 and 256 while view 1, in the same slice, is
   covered there.
 
+The third frame puts runs of 62 holes at the start of tiles 1, 2 and 3 in
+view 7 (pixels 256 to 317, 512 to 573 and 768 to 829). The panel is already
+waiting at the start hold when the frame arrives, and the input is paced at
+the panel's line rate, so the first drained pixel of each tile comes late
+against the start level (specification, section 11.2).
+
 Negative disparities also leave holes at the end of each line, which have
-no R. With d16 limited to +-511 the widest run of holes is 61 pixels, so a
+no R. With d16 limited to +-511 the widest run of holes is 62 pixels, so a
 covered pixel beyond the first 64 pixels of the next tile cannot be the
-nearest one to the right, and no case reaches that limit.
+nearest one to the right, and no case goes beyond that limit.
 
 3.7 forward
 -----------

@@ -451,6 +451,19 @@ crosses to `olink_clk` with Gray-coded pointers. Each slice gets DR_CREDITS
 The panel timing and its holds are specified in the interface
 specification, section 4.
 
+The start level of 64 pixels (32 entries) is set by the drain at a tile
+start. A hole of 62 pixels at the start of a tile in view 7 delays the first
+drained pixel of that tile by up to 32 core cycles, which is eight
+`olink_clk` periods, so the panel takes 8 entries meanwhile. With input paced
+at the panel's line rate, that is the whole margin of a start level of 32
+pixels, and a start level of 64 pixels keeps 8 entries in hand. The
+verification document, section 2, gives the levels found by simulation.
+
+The FIFO holds the start level with room to spare. The gather writes at most
+one entry every two core cycles, and the read side sees a write up to one
+core cycle and three `olink_clk` periods late, so at most seven entries are
+in flight. The start level and these take at most 39 of the 64 entries.
+
 12. Clocks, resets and modes
 ============================
 

@@ -57,7 +57,7 @@ formats       Pixel formats of L1PFCR
 reload        Shadow registers, reload at once and in vertical blanking
 saturation    Colour and disparity limits
 width         Line widths and an early frame start
-edges         Depth edges and hole fill at tile boundaries
+edges         Depth edges, hole fill at tile boundaries, holes at tile starts against the start level
 forward       Same-word operations at every forwarding distance
 backpressure  Long horizontal blanking with the input held back
 core_reset    Core resets in mid-frame, long and short

@@ -59,3 +59,28 @@ frame found by a resync), and checks that each frame has the stated
 number of lines and pixels. It also checks the sync widths and the data
 enable window against the timing registers of the case, and that no pixel of
 a compared frame was an underrun.
+
+2. Drain deadline
+=================
+
+Frame 2 of the edges case checks the start level against the drain at a tile
+start. Its lines have holes of 62 pixels at the start of tiles 1, 2 and 3 in
+view 7. The panel waits at the start hold before the frame comes, and the
+input is paced at the panel's line rate, so each tile of line 0 is complete
+only about when the panel reaches it. The case passes when no pixel of the
+frame is an underrun.
+
+The lowest FIFO level seen by the read side during line 0 of that frame was
+measured with a monitor on the panel timing, outside the testbench, and is
+given in the following table.
+
+=========== ============ ===============
+Start level With holes   Without holes
+=========== ============ ===============
+32 pixels   1 entry      9 entries
+64 pixels   9 entries    17 entries
+=========== ============ ===============
+
+The holes cost 8 entries, as derived in the specification, section 11.2. The
+testbench does not read the level, so at a start level of 32 pixels the case
+still passes, with one entry in hand.

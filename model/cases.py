@@ -580,6 +580,14 @@ EDGE_NEAR_T  = 11690
 EDGE_OBJECT_T   = 2320
 EDGE_OBJECT_END = 258
 
+# Far positions up to 30 past a tile start land 31 pixels to the left in view
+# 7 and near ones from 31 on land 31 pixels to the right, which leaves the
+# first 62 pixels of the tile bare.
+EDGE_HOLE_VIEW   = 7
+EDGE_HOLE_D16    = 496
+EDGE_HOLE_TILES  = (1, 2, 3)
+EDGE_HOLE_PIXELS = 62
+
 
 def edge_line(width, noise):
     """Object C on a local background up to pixel 459, then object B
@@ -593,6 +601,22 @@ def edge_line(width, noise):
     scene.paint(120, EDGE_OBJECT_END, 0, 0, flat(EDGE_ZPLANE - EDGE_OBJECT_T),
                 gradient((40, 220, 240), (20, 120, 250), EDGE_OBJECT_END - 119,
                          noise=noise, grain=5))
+    return scene
+
+
+def start_hole_scene(width, height, noise):
+    """A hole of EDGE_HOLE_PIXELS at the start of each tile of EDGE_HOLE_TILES."""
+    far = depth_for(-EDGE_HOLE_D16, EDGE_HOLE_VIEW, 1, EDGE_ZPLANE)
+    near = depth_for(EDGE_HOLE_D16, EDGE_HOLE_VIEW, 1, EDGE_ZPLANE)
+    shift = EDGE_HOLE_PIXELS // 2
+    scene = Scene(width, height, flat(EDGE_ZPLANE),
+                  gradient((70, 150, 110), (180, 60, 140), width, noise=noise, grain=4))
+    for tile in EDGE_HOLE_TILES:
+        first = vse.TILE_PIXELS * tile
+        scene.paint(first - 56, first + shift - 1, 0, height - 1, flat(far),
+                    gradient((230, 120, 40), (120, 200, 60), 87, noise=noise, grain=5))
+        scene.paint(first + shift, first + 144, 0, height - 1, flat(near),
+                    gradient((40, 90, 240), (220, 220, 250), 114, noise=noise, grain=5))
     return scene
 
 
@@ -611,6 +635,17 @@ def case_edges(stim, noise):
     scene = Scene(width, height, lambda x, y: line.depth[0][x],
                   lambda x, y: line.colour[0][x])
     send_frame(stim, scene, noise)
+
+    # The panel waits at the start hold before the frame comes, and the input
+    # is paced at the panel's line rate, so that each tile of line 0 is
+    # complete only about when the panel reaches it. The edge threshold keeps
+    # background splats out of the holes.
+    stim.write(vse.ADDR_EDGE, 0xFFFF)
+    stim.reload_now()
+    stim.wait_output(2)
+    stim.idle(timing.blank_lines * timing.line_cycles)
+    send_frame(stim, start_hole_scene(width, height, noise), noise,
+               line_cycles=timing.line_cycles)
     stim.end()
 
 
@@ -627,6 +662,15 @@ def check_edges(model, stim):
         raise ValueError("edges: no hole run across pixel 512 in view 7")
     if not {255, 256} <= set(holes(result, 0)) or set(range(240, 280)) & set(holes(result, 1)):
         raise ValueError("edges: view 1 is not covered where view 0 has holes")
+
+    for y in range(2):
+        bare = set(holes(line_result(model, 2, y), EDGE_HOLE_VIEW))
+        for tile in EDGE_HOLE_TILES:
+            first = vse.TILE_PIXELS * tile
+            window = set(range(first - 8, first + EDGE_HOLE_PIXELS + 8))
+            if bare & window != set(range(first, first + EDGE_HOLE_PIXELS)):
+                raise ValueError("edges: line %d of view %d lacks the %d-pixel hole at pixel %d"
+                                 % (y, EDGE_HOLE_VIEW, EDGE_HOLE_PIXELS, first))
 
 
 # ----------------------------------------------------------------------------

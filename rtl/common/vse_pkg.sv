@@ -16,7 +16,7 @@ package vse_pkg;
   localparam int TILE_PIXELS     = 256;
   localparam int TILE_WORDS      = 128;
   localparam int DISP_MAX        = 511;
-  localparam int START_LEVEL     = 32;
+  localparam int START_LEVEL     = 64;
 
   // --------------------------------------------------------------------------
   // Input link word

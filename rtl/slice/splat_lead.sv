@@ -34,6 +34,7 @@ module splat_lead (
     logic        pick;
     logic [5:0]  pick_offset;
     logic [47:0] pick_data;
+    logic [1:0]  below;
     logic        update;
     logic        record_clk;
     logic        held_valid;
@@ -46,7 +47,12 @@ module splat_lead (
     assign pick         = ~candidate[0] | (candidate[1] & (wr_addr[1][4:0] < wr_addr[0][4:0]));
     assign pick_offset  = pick ? {wr_addr[1][4:0], 1'b1} : {wr_addr[0][4:0], 1'b0};
     assign pick_data    = pick ? wr_data[1][47:0] : wr_data[0][47:0];
-    assign update       = (|candidate) & (~held_valid | (pick_offset <= held_offset));
+
+    // Both offsets are compared with the record ahead of the pick, so that
+    // the clock gate's enable is not two comparators deep.
+    assign below[0]     = {wr_addr[0][4:0], 1'b0} <= held_offset;
+    assign below[1]     = {wr_addr[1][4:0], 1'b1} <= held_offset;
+    assign update       = (|candidate) & (~held_valid | (pick ? below[1] : below[0]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

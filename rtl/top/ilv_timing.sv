@@ -61,13 +61,15 @@ module ilv_timing
   assign head_sof   = head[1];
   assign head_sol   = head[0];
 
-  // A line shorter than the start level must be present in full.
+  // A line shorter than the start level must be present in full. The start
+  // hold takes the same bound, because a frame of fewer pixels than the start
+  // level would otherwise wait for the next frame.
   assign line_width = aaw - ahbp;
 
   assign line_level = line_width >= 12'(START_ENTRIES) ? LEVEL_W'(START_ENTRIES)
                                                        : LEVEL_W'(line_width);
 
-  assign start_ready = head_valid && head_sof && level >= LEVEL_W'(START_ENTRIES);
+  assign start_ready = head_valid && head_sof && level >= line_level;
   assign line_ready  = head_valid && (head_sof || (head_sol && level >= line_level));
 
   // ==========================================================================
