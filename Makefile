@@ -78,14 +78,21 @@ $(BUILD)/%/detail.stamp: $(BUILD)/%/repair.odb $$(stage_common) $$(sdc_func) flo
                          flow/common/report.tcl flow/common/checks.tcl FORCE
 	$(write_stamp)
 
-$(BUILD)/%/groute.stamp: $(BUILD)/%/detail.odb $$(stage_common) $$(sdc_func) flow/common/groute.tcl \
-                         flow/common/report.tcl FORCE
+# The clock tree follows the legal placement, and routing follows the tree.
+$(BUILD)/%/cts.stamp: $(BUILD)/%/detail.odb $$(stage_common) $$(sdc_func) flow/common/cts.tcl \
+                      flow/$$*/clock.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
 	$(write_stamp)
 
-# The clock tree follows the placed database. Routing moves behind it once
-# the tree is signed off at both levels.
-$(BUILD)/%/cts.stamp: $(BUILD)/%/detail.odb $$(stage_common) $$(sdc_func) flow/common/cts.tcl \
-                      flow/$$*/clock.tcl flow/common/report.tcl FORCE
+$(BUILD)/%/groute.stamp: $(BUILD)/%/cts.odb $$(stage_common) $$(sdc_func) flow/common/groute.tcl \
+                         flow/common/report.tcl flow/common/checks.tcl FORCE
+	$(write_stamp)
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/groute.odb $$(stage_common) flow/common/route.tcl \
+                        flow/common/checks.tcl FORCE
+	$(write_stamp)
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb $$(stage_common) $$(sdc_func) flow/common/final.tcl \
+                        flow/common/report.tcl FORCE
 	$(write_stamp)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -100,22 +107,53 @@ $(BUILD)/%/repair.odb: $(BUILD)/%/repair.stamp
 $(BUILD)/%/detail.odb: $(BUILD)/%/detail.stamp
 	$(call run_openroad,detail)
 
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call run_openroad,cts)
+
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.stamp
 	$(call run_openroad,groute)
 
-$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
-	$(call run_openroad,cts)
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	$(call run_openroad,route)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/final.stamp
+	$(call run_openroad,final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The DEF is streamed with the platform's layer map in a technology file
+# whose LEF paths count from the DEF's folder. The kit macros have no
+# layout, and the slice's own GDS is merged at the top.
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+stream_lefs    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+stream_gds     = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+stream_blocks_slice       =
+stream_blocks_salerno_vse = $(BUILD)/slice/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def $$(stream_blocks_$$*)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \
+	  --lef-files $(stream_lefs) $(if $(stream_blocks_$*),$(BUILD)/slice/slice.lef) \
+	  --reference-dir $(BUILD)/$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(if $(filter slice,$*),slice,salerno_vse) \
+	  -rd in_def=$(BUILD)/$*/final.def -rd in_files="$(stream_gds) $(stream_blocks_$*)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
+	@! grep -q "ERROR" $(BUILD)/$*/logs/gds.log
 
 # ----------------------------------------------------------------------------
 # Slice views for the top level
 # ----------------------------------------------------------------------------
-$(BUILD)/slice/abstract.stamp: $(BUILD)/slice/detail.odb flow/common/setup.tcl flow/slice/setup.tcl \
-                               flow/common/abstract.tcl constraints/slice/view.sdc FORCE
+$(BUILD)/slice/abstract.stamp: $(BUILD)/slice/final.odb $(BUILD)/slice/final.spef flow/common/setup.tcl \
+                               flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
 	$(write_stamp)
 
 slice_views := $(addprefix $(BUILD)/slice/,slice.lef slice_slow.lib slice_typical.lib slice_fast.lib)
 
-# The views stay estimates until the slice has its clock tree and routing.
+# Each corner's view is written in a session of its own.
 $(slice_views) &: $(BUILD)/slice/abstract.stamp
 	for corner in SS TT FF; do \
 	  LEVEL=slice CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/slice/logs/abstract_$$corner.log; \
@@ -123,12 +161,12 @@ $(slice_views) &: $(BUILD)/slice/abstract.stamp
 	@test -s $(BUILD)/slice/slice.lef
 
 # Every top stage reads the slice views, so each is redone when they change.
-$(foreach stage,floorplan gplace repair detail groute cts,$(BUILD)/salerno_vse/$(stage).stamp): $(slice_views)
+$(foreach stage,floorplan gplace repair detail cts groute route final,$(BUILD)/salerno_vse/$(stage).stamp): $(slice_views)
 
 # ----------------------------------------------------------------------------
 # Stage targets
 # ----------------------------------------------------------------------------
-stages := synth floorplan gplace repair detail groute cts
+stages := synth floorplan gplace repair detail cts groute route final
 
 .PHONY: $(foreach stage,$(stages),$(stage)-slice $(stage)-top) slice top all abstract-slice
 synth-slice:      $(BUILD)/slice/synth.v
@@ -136,18 +174,22 @@ floorplan-slice:  $(BUILD)/slice/floorplan.odb
 gplace-slice:     $(BUILD)/slice/gplace.odb
 repair-slice:     $(BUILD)/slice/repair.odb
 detail-slice:     $(BUILD)/slice/detail.odb
-groute-slice:     $(BUILD)/slice/groute.odb
 cts-slice:        $(BUILD)/slice/cts.odb
+groute-slice:     $(BUILD)/slice/groute.odb
+route-slice:      $(BUILD)/slice/route.odb
+final-slice:      $(BUILD)/slice/final.odb
 abstract-slice:   $(BUILD)/slice/slice.lef
 synth-top:        $(BUILD)/salerno_vse/synth.v
 floorplan-top:    $(BUILD)/salerno_vse/floorplan.odb
 gplace-top:       $(BUILD)/salerno_vse/gplace.odb
 repair-top:       $(BUILD)/salerno_vse/repair.odb
 detail-top:       $(BUILD)/salerno_vse/detail.odb
-groute-top:       $(BUILD)/salerno_vse/groute.odb
 cts-top:          $(BUILD)/salerno_vse/cts.odb
-slice:            groute-slice
-top:              groute-top
+groute-top:       $(BUILD)/salerno_vse/groute.odb
+route-top:        $(BUILD)/salerno_vse/route.odb
+final-top:        $(BUILD)/salerno_vse/final.odb
+slice:            $(BUILD)/slice/final.gds abstract-slice
+top:              $(BUILD)/salerno_vse/final.gds
 all:              slice top
 
 # ----------------------------------------------------------------------------
@@ -186,6 +228,26 @@ early-top: $(BUILD)/salerno_vse/synth.v
 	$(SIGNOFF) run signoff/salerno_vse.toml --early $<
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Each level is built to GDS and judged whole, the slice first, since the
+# top's levels check reads the slice's run. The project's own measurements
+# follow. make -k signoff runs every step and lists each failure at the end.
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
+
+signoff-top: top signoff-slice
+	$(SIGNOFF) run signoff/salerno_vse.toml -j $(THREADS)
+
+own-checks: signoff-top
+	$(MAKE) -k -j 3 scan-flush-slice scan-flush-top four-state-slice four-state-top \
+	  flat-timing port-skew vt-mix utilization
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 .PHONY: summary
@@ -208,6 +270,8 @@ clean-top:
 include model/cases.mk
 include model/murphi/model.mk
 include ci.mk
+include checks/timing.mk
+include checks/netsim.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures

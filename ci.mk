@@ -23,8 +23,8 @@ ci-model:
 # Bench, mutants and design files
 # ----------------------------------------------------------------------------
 ci-function:
-	$(SIGNOFF) run signoff/salerno_vse.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_top
-	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff/ci_slice
+	$(SIGNOFF) run signoff/salerno_vse.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci_slice
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, floorplan rules, early constraint checks

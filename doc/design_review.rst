@@ -129,7 +129,8 @@ specification settles each as shown.
 ==========================
 
 The changes of section 4 were read again against the requirements, with the
-same method. The following table gives the faults found, the action taken
+same method. Item C7 was found later by the four-state reset check on the
+placed netlist. The following table gives the faults found, the action taken
 and what covers them. Items marked open are listed in the project's pending
 list and are the next work.
 
@@ -171,6 +172,11 @@ list and are the next work.
      - in_ready falls at the fifth edge after core_rst_n falls while the input logic is in reset from the fourth, so one word can be taken by logic in reset; the slice takes reset one edge later than the interface states
      - Fixed: in_ready is cleared from the trunk of the reset tree, one level ahead of the input logic; the interface states the slice's first accepted cycle as the third
      - Bench case core_reset (the bench allows up to eight cycles for in_ready to fall, so the exact edge is not checked)
+   * - C7
+     - low
+     - In a four-state simulation of the placed netlist from an unknown start, with both resets held for one cycle of their own clock, the output-side set (`u_ilv.hsw` and the rest) turns unknown a few output-link cycles after reset, and so do `olink_hsync`, `olink_vsync` and `olink_de`. The RTL from the same start resolves, so this was read as the netlist's X pessimism in the configuration handshake, which is not proven
+     - The interface specification now asks for a power-up reset of both domains together for at least 64 core cycles (16 output-link cycles), with which the netlist resolves. The handshake is not changed
+     - Own check four-state-top (power-up reset of 64 and 16 cycles)
 
 4. Changes to the plan
 ======================

@@ -26,7 +26,10 @@ scan clock  100 MHz      100 MHz      Tester, on both clock ports in shift mode
 
 Both resets are low active and may be asserted at any time. Each must be
 held for at least one cycle of its own clock, and the clock must run while
-it is asserted, since every register resets synchronously.
+it is asserted, since every register resets synchronously. At power-up both
+must be asserted together for at least 64 `core_clk` cycles (16 `olink_clk`
+cycles), so that the crossings between the domains start from a reset state
+on both sides.
 
 3. Start-up
 ===========

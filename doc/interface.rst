@@ -215,6 +215,10 @@ waits, and only the newest waiting set is sent.
 `core_rst_n` and `olink_rst_n` are synchronized into their own domains by
 `reset_sync` and distributed through registered trees. Each reset is also
 synchronized into the other domain. Every register uses synchronous reset.
+A reset may be as short as one cycle of its own clock, but at power-up both
+must be asserted together for at least 64 `core_clk` cycles (16 `olink_clk`
+cycles). From an unknown start, a shorter power-up reset leaves the
+output-side set unknown in a four-state simulation of the netlist.
 
 During a core reset `in_ready` is low, the FIFO is flushed, and the output
 side runs the programmed timing without holds and shows the background

@@ -79,6 +79,12 @@ At the start of every run `core_rst_n` is held low for 64 core cycles and
 `olink_rst_n` for 16 output-link cycles. Both are released at about the same
 time, after which the stimulus starts.
 
+The design's assertions are turned off at time zero and on again 32 core
+cycles after both resets have been released. A netlist run starts from
+random state, in which a unit's own reset can read inactive before the
+reset pins have passed the reset tree, and an assertion such as
+`a_reserve_range` of `split_issue` then fails at time zero.
+
 4. Stimulus
 ===========
 

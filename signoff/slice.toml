@@ -23,12 +23,6 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The line buffers of the level above, for the bench that tests the slice
-# where it stands
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

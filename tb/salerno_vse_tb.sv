@@ -12,6 +12,7 @@ module salerno_vse_tb;
 
     localparam int POWER_ON_CORE_CYCLES  = 64;
     localparam int POWER_ON_OLINK_CYCLES = 16;
+    localparam int RESET_SETTLE_CYCLES   = 32;
 
     // Must match the settle time of the input check. A word is offered from
     // this cycle of a core reset on, so that accepting it would be caught.
@@ -183,6 +184,21 @@ module salerno_vse_tb;
                 olink_reset_request = 0;
             end
         end
+    end
+
+    // ========================================================================
+    // Assertion control
+    // ========================================================================
+
+    // The design's assertions are meaningful only once both power-on resets
+    // have reached the units. A netlist run starts from random state, in
+    // which a unit's own reset can read inactive before the pins' reset has
+    // passed the reset tree.
+    initial begin
+        $assertoff;
+        wait (core_rst_n && olink_rst_n);
+        repeat (RESET_SETTLE_CYCLES) @(negedge core_clk);
+        $asserton;
     end
 
     // ========================================================================

@@ -7,10 +7,10 @@
 set corners [list $::env(CORNER)]
 source flow/common/setup.tcl
 
-read_db $work/detail.odb
+read_db $work/final.odb
 read_sdc constraints/$level/view.sdc
-set_flow_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $work/final.spef
 
 set role [dict get $corner_role $::env(CORNER)]
 write_timing_model -library_name ${design_top}_$role -cell_name $design_top $work/${design_top}_$role.lib

@@ -37,10 +37,11 @@ proc report_stage {stage {route_log ""}} {
       report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
       report_check_types -max_slew -max_capacitance -max_fanout -violators
     }]
-    set wns [worst_slack -max]
-    set tns [total_negative_slack -max]
-    puts [format "summary: level %s stage %s revision %s period %s ps wns %.1f ps tns %.1f ps cells %d slvt %.1f%% overflow %s" \
+    set wns  [worst_slack -max]
+    set tns  [total_negative_slack -max]
+    set hold [worst_slack -min]
+    puts [format "summary: level %s stage %s revision %s period %s ps wns %.1f ps tns %.1f ps hold %.1f ps cells %d slvt %.1f%% overflow %s" \
       $level $stage $revision [dict get $periods core_period] \
-      $wns $tns $cells $slvt $overflow]
+      $wns $tns $hold $cells $slvt $overflow]
   }
 }

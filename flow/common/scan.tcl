@@ -222,15 +222,23 @@ proc connect_chain {chain flops} {
 }
 
 # A tie net left with its tie cell alone goes, and the cell with it.
+# Synthesis puts a port buffer behind the tie of a scan output, and that
+# buffer goes too, or the old net keeps the port's name and the netlist
+# drives the port twice.
 proc release_tie {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
   }
   set iterms [$net getITerms]
   if {[llength $iterms] == 1} {
-    set tie [[lindex $iterms 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
+    set driver [[lindex $iterms 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+    } elseif {[string match BUF* $master] && [[lindex $iterms 0] isOutputSignal]} {
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      release_tie $input
     }
   }
   if {![llength [$net getITerms]]} {

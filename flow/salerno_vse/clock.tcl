@@ -1,21 +1,33 @@
 # ============================================================================
-# clock.tcl : top clock tree with line buffers on its leaves
+# clock.tcl : top clock trees with macros and slices beside them
 # ============================================================================
 
 # Clock nets are estimated on M5, where the trees run, and not with the
 # platform's average clock resistance, which is nearly three times higher.
 set_wire_rc -clock -layer M5
 
-# The line buffers leave the core tree for the build and then join the leaf
-# net of the nearest flop. The slices stay on it as sinks, so that the tree
-# allows for the latency that their views give.
-set macro_clocks [detach_macro_clocks core_clk]
+# The line buffers and the slices leave the core tree for the build. With
+# the slices on it as sinks, the tree builder delayed every top register to
+# balance the slices' own insertion delay and spread the flops from 240 to
+# 710 ps. Each slice gets a buffer of its own instead, fed from the tree
+# where the arrival is the flops' mean less the slice's insertion delay of
+# about 270 ps (its view's clock tree paths are 147 to 284 ps at SS).
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set block_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clocks [detach_macro_clocks core_clk fake*]
+set block_clocks [detach_macro_clocks core_clk slice]
 
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 60 \
   -apply_ndr none
 
-attach_macro_clocks $macro_clocks
+# The macro buffers hang on the clock gates' first level, so the line
+# buffers are clocked ahead of the flops. Their read paths gain, and their
+# inputs' hold needs fewer delay cells.
+attach_macro_clocks $macro_clocks clkbuf_1_*_core_clk
+attach_block_clocks $block_clocks core_clk 270.0

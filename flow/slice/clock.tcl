@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : slice clock tree with tile macros on its leaves
+# clock.tcl : slice clock tree with tile macros beside it
 # ============================================================================
 
 # Clock nets are estimated on M5, where the tree runs, and not with the
@@ -8,9 +8,9 @@ set_wire_rc -clock -layer M5
 
 # The tree builder would give the tile macros a tree of their own, clocked
 # well before the flops. Their clock pins leave the net for the build and
-# then join the leaf net of the nearest flop, so that their input hold needs
-# few delay cells.
-set macro_clocks [detach_macro_clocks core_clk]
+# then get a buffer each, one level above the register tree's leaves.
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clocks [detach_macro_clocks core_clk fake*]
 
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
@@ -19,4 +19,7 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -apply_ndr none
 
-attach_macro_clocks $macro_clocks
+# The macro buffers hang on the clock gates' first level, so the macros are
+# clocked ahead of the flops. Their read paths gain, and their inputs' hold
+# needs fewer delay cells.
+attach_macro_clocks $macro_clocks clkbuf_1_*__f_core_clk

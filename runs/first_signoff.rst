@@ -1,0 +1,61 @@
+=========================================
+First whole sign-off runs
+=========================================
+
+1. Slice, first run
+===================
+
+The first whole `signoff run signoff/slice.toml` ran on the routed slice of
+RTL commit 775f9bb with the clock tree of runs/clock_tree.rst. Of its 35
+checks, every check that ran passed its own items except the four of the
+following table. The other failures were pending rows under which nothing
+failed any more.
+
+============ ======================================================================
+Check        Miss
+============ ======================================================================
+gatesim      Every run fails at time zero on `a_reserve_range` of `split_issue`
+slack        hold/shift/FF -0.8 ps, one scan input of 25,823 endpoints
+electrical   16 flop inputs at a 3.3 ns slew, and 3 ports with no buffer
+record       No row in runs/signoff.csv yet
+============ ======================================================================
+
+The main figures of the run are given in the following table.
+
+============================== ================
+Figure                         Value
+============================== ================
+Setup slack, func, SS          +2.3 ps
+Hold slack, func, FF           +0.1 ps
+Hold slack, shift, FF          -0.8 ps
+Clock latency, skew (SS)       257 ps, 64 ps
+Port register skew             40 ps
+Placed cells                   62,769
+Utilization                    59.4%
+Router violations              0
+DRC violations                 0 (25,185 stock markers not judged)
+Static IR drop                 0.47% (3.3 mV)
+Power                          86.7 mW (74.3 mW in the tile macros)
+Mutants caught                 86.7% and 100%
+============================== ================
+
+2. Causes and fixes
+===================
+
+The netlist runs of gatesim start from random state. A unit's own reset
+comes from the reset tree, so it can read inactive for the first few
+cycles, before the reset pins have passed the tree, and the assertion saw
+an arbitrary reservation count. The testbench now turns the assertions off
+at time zero and on 32 core cycles after both resets are released. A
+gatesim run on the same layout then passed every run.
+
+The slow inputs were 16 flops whose D synthesis ties low. Yosys maps every
+constant to one tie cell, and that cell drove wires across the whole slice.
+Placement repair now gives each load a tie cell of its own beside it.
+`slice_id` reached logic straight from its pins and the last flop of chain 1
+drove `scan_out[1]` directly. Repair now puts a buffer on every port whose
+net has no lone buffer (174 at the slice).
+
+The hold miss was a scan link that global route had left at +0.3 ps. The
+global route stage now repairs hold in mode shift and then in mode func,
+with a margin of 5 ps.
