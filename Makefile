@@ -116,8 +116,13 @@ $(BUILD)/%/groute.odb: $(BUILD)/%/groute.stamp
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call run_openroad,route)
 
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/final.stamp
+# The final stage writes the DEF, netlist and SPEF beside the database. A
+# pattern rule with several targets is remade on every call once its stamp's
+# recipe has run, so the database stands for all four.
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call run_openroad,final)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -153,12 +158,15 @@ $(BUILD)/slice/abstract.stamp: $(BUILD)/slice/final.odb $(BUILD)/slice/final.spe
 
 slice_views := $(addprefix $(BUILD)/slice/,slice.lef slice_slow.lib slice_typical.lib slice_fast.lib)
 
-# Each corner's view is written in a session of its own.
-$(slice_views) &: $(BUILD)/slice/abstract.stamp
+# Each corner's view is written in a session of its own. The LEF stands for
+# all four views, as the final database does for its stage.
+$(BUILD)/slice/slice.lef: $(BUILD)/slice/abstract.stamp
 	for corner in SS TT FF; do \
 	  LEVEL=slice CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/slice/logs/abstract_$$corner.log; \
 	done
 	@test -s $(BUILD)/slice/slice.lef
+
+$(filter-out %.lef,$(slice_views)): $(BUILD)/slice/slice.lef ;
 
 # Every top stage reads the slice views, so each is redone when they change.
 $(foreach stage,floorplan gplace repair detail cts groute route final,$(BUILD)/salerno_vse/$(stage).stamp): $(slice_views)

@@ -503,16 +503,17 @@ clock domain and never ends on a synchronizer's first stage.
 
 The slice outline is derived from the scan netlist and the macros at the
 starting utilization of 52%, in the 128:86 proportion of its slot beside the
-spine. The figures of the first placement are listed in the following table.
+spine. The figures of the frozen RTL (section 15) are listed in the
+following table.
 
 ======================== ==================
 Quantity                 Value
 ======================== ==================
-Standard cells (scan)    7,434 um2
+Standard cells (scan)    7,403 um2
 Tile macros (8)          2,247 um2
-Core                     166.32 x 111.78 um
-Die                      168.48 x 113.94 um
-Starting utilization     52.1%
+Core                     166.104 x 111.240 um
+Die                      168.264 x 113.400 um
+Starting utilization     52.2%
 ======================== ==================
 
 Every pin is on the south edge of the slice, which faces the spine in both
@@ -533,8 +534,8 @@ The top is a 2:1 rectangle whose height is set by two slice rows and the
 ======================== ==================
 Quantity                 Value
 ======================== ==================
-Die                      489.24 x 244.62 um
-Core                     484.92 x 240.30 um
+Die                      487.08 x 243.54 um
+Core                     482.76 x 239.22 um
 Spine                    12 um
 Channel between slices   6 um
 Starting utilization     79.2%, slices as macros
@@ -580,3 +581,22 @@ would give about 30,000 cells a slice, nearer the estimate, but only four
 views and 24 macros, while the engine must render eight views with 40 macros.
 VIEWS_PER_SLICE is therefore kept at 2, and the RTL is written for that value
 only.
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit 775f9bb. The floorplan derives both outlines
+from it at a starting utilization of 52% in the slice, and the figures are
+listed in the following table.
+
+============ ========== ======================= ============
+Level        Cells      Die                     Die area
+============ ========== ======================= ============
+slice        50,890     168.264 x 113.400 um    19,081 um2
+salerno_vse  19,963     487.08 x 243.54 um      118,624 um2
+============ ========== ======================= ============
+
+The cell counts are those of synthesis, before scan, clock tree and repair.
+A later change to the RTL must name the report, review item or failing
+test that calls for it, and is recorded with the change. Review items C1
+and C2 are open and will be such changes.

@@ -63,3 +63,40 @@ hold figure of the second row was read with the early reference pin and is
 not a property of the tree. The spread of flop arrivals, about 240 to
 340 ps, comes from the tree builder's balancing of gated against free
 branches and is not yet reduced.
+
+4. Top clock tree
+=================
+
+The top's first tree took the slices as sinks, and the tree builder
+balanced their views' insertion delay (147 to 284 ps at SS) by delaying
+every top register: flop arrivals spread from 240 to 710 ps, and hold
+repair in mode shift stopped at its buffer limit (6,368 cells) with
+-132.7 ps left on the output FIFO's scan links. The macro tree of the 145
+clock gates also ran long leaf wires, up to 216 ps in one leaf buffer,
+because its sinks are clustered over up to 337 um.
+
+Each trial of the following table built the tree on the same placed top
+(with the slice views of the first slice run) and was read before repair,
+at SS for arrivals and setup and FF for hold.
+
+=========================================== ============== ========= ==========
+Tree                                        Flop arrivals  Hold FF   Hold shift
+=========================================== ============== ========= ==========
+Slices as sinks, stock clustering           240 to 710 ps  n/a       -145.8 ps
+Slices as sinks, macro clusters 8 / 40 um   275 to 785 ps  n/a       n/a
+Slices as sinks, no insertion delay         600 to 1,125 ps -374.9 ps -374.9 ps
+Slices on the clock port                    550 to 850 ps  n/a       -261.6 ps
+Slices on a shared root, macro 24 / 120 um  450 to 650 ps  -123.3 ps -136.4 ps
+Slices on a shared root, macro 4 / 30 um    450 to 675 ps  -96.4 ps  -163.1 ps
+Slices on a shared root, macro 8 / 60 um    400 to 675 ps  -82.5 ps  -144.6 ps
+Slices by arrival target, macro 8 / 60 um   400 to 675 ps  -82.5 ps  -135.1 ps
+=========================================== ============== ========= ==========
+
+The flow keeps the last row. Each slice has a buffer of its own beside its
+clock pin, fed from the tree buffer whose output arrives nearest the flops'
+mean (578 ps) less the slice's insertion delay, so that the slices'
+registers are clocked with the top's. Every row still carries a chain of
+delay buffers at the root of the register tree that matches it to the
+clock gates' tree, and the spread of about 250 ps comes from there. It is
+not reduced in this pass, and the top's shift-mode hold is repaired as far
+as the buffer limit allows.

@@ -188,10 +188,15 @@ set clock_tree_built 1
 set hold_margin_ps   15.0
 
 estimate_parasitics -placement
+# The level's clock.tcl may raise the resizer's buffer limit for the scan
+# links, which at the top need more delay cells than the default allows.
 read_constraints shift
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps \
-             -max_utilization [expr {100 * $max_utilization}]} message]} {
+set shift_hold_args [list -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]]
+if {[info exists shift_buffer_percent]} {
+  lappend shift_hold_args -max_buffer_percent $shift_buffer_percent
+}
+if {[catch {repair_timing {*}$shift_hold_args} message]} {
   puts "cts: shift hold repair stopped: $message"
 }
 

@@ -15,33 +15,29 @@ four times, with 40 SRAM macros in all.
 
 ## Status
 
-The following table gives the targets against the measured results. Placed
-figures come from the trial placement of runs/trial_placement.rst (RTL of
-commit 6b27fd1, flow of commit f5a6411), timed at SS with ideal clocks and
-global-route parasitics, so they are estimates. Bench figures come from
-`signoff run --only design,bench,mutants` on commit 6b27fd1.
+The RTL is frozen at commit 775f9bb (specification, section 15). Both levels
+run through the flow to GDS and a whole `signoff run`. The design is not
+signed off. The following table gives the targets against the measured
+results, each from the run that runs/ names.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | -5.9 ps (placed, commit 76df91f) | +74.9 ps (placed, commit 76df91f) |
-| Setup at 1.188 GHz (0.8418 ns), trial gate | WNS >= -42 ps | -38.1 ps (placed, commit 76df91f) | +42.7 ps (placed, commit 76df91f) |
-| Hold at SS and FF | >= 0 | not measured | not measured |
-| Global route overflow | 0 | 0 | 0 |
-| SLVT share of cells | <= 28% (20% planned) | 11.9% | 14.1% |
-| Starting utilization | 52% | 52.5% | n/a |
-| Cells at first synthesis | 27,000 and 16,000 | 51,273 | 23,179 |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | SLICE_SETUP | TOP_SETUP |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | SLICE_HOLD | TOP_HOLD |
+| Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | not run (no ECO yet) | not run |
+| DRC, LVS, routing | clean | SLICE_DRC | TOP_DRC |
+| Static IR drop | 1% (slice) and 2% (top) | SLICE_IR | TOP_IR |
+| SLVT share of cells | <= 28% (20% planned) | SLICE_SLVT | TOP_SLVT |
+| Starting utilization | 52% | 52.2% | n/a |
+| Cells at synthesis (frozen RTL) | 27,000 and 16,000 | 50,890 | 19,963 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
-| Issue to tile write-back | <= 7 cycles | 5 cycles | n/a |
 | Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
 | Bench runs | all pass | 12 of 12 (in place) | 12 of 12 |
-| Mutants caught | 85% and 70% | n/a | 30 of 30, 20 of 20 |
-| Static IR drop | 1% and 2% | not measured | not measured |
-| DRC, LVS | clean | not run | not run |
+| Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
+| Mutants caught | 85% and 70% | SLICE_MUT | TOP_MUT |
 
-The design is not signed off. The RTL, reference model, testbench, protocol
-models, constraints and the flow through placement and global routing exist
-at both levels; clock trees, detailed routing, GDS and the sign-off runs are
-the next work. What is open stands in signoff/pending.
+What is open stands in signoff/pending, with its figure. The run records
+are runs/first_signoff.rst, runs/clock_tree.rst and runs/own_checks.rst.
 
 ## Documents
 
@@ -61,13 +57,17 @@ the next work. What is open stands in signoff/pending.
 The machine's `signoff` command is the project's sign-off: only SIGNOFF PASS
 at every level is signed off. Its configurations are signoff/salerno_vse.toml
 and signoff/slice.toml, which include the locked limits. The project's own
-scripts cover only what the command does not measure. So far these are the
-floorplan and scan check .ci/check_floorplan.tcl (utilization, keep-outs, pin
-sides, macro orientation, routing layers, scan flops and chains), which
-`make check-floorplan-bad` shows refusing a bad floorplan, and the SLVT share
-that the flow reports at every stage. The scan shift simulation, the
-four-state reset simulation, flat timing across the levels and the skew at
-port registers wait for the clock tree and are listed in signoff/pending.
+scripts cover only what the command does not measure. Each of them is shown
+failing once on a bad input by its `-bad` target.
+
+| Target | Check |
+|---|---|
+| `make check-floorplan` | Floorplan and scan rules of .ci/check_floorplan.tcl (utilization, keep-outs, pin sides, macro orientation, routing layers, scan flops and chains) |
+| `make scan-flush-slice`, `scan-flush-top` | Scan shift simulation through every chain of the final netlists (Verilator), lengths and parities traced from the netlist |
+| `make four-state-slice`, `four-state-top` | Four-state reset simulation of the final netlists (Icarus) in which no control output may be unknown after the power-on reset |
+| `make flat-timing` | Flat timing of the top with the four slices' netlists and parasitics, every mode and corner, beside each level's own figures |
+| `make port-skew` | Clock insertion delay and skew at port registers, per level and across the slice boundary |
+| `make vt-mix`, `make utilization` | Threshold mix and utilization of each level |
 
 ## Tools
 
@@ -80,7 +80,8 @@ The protocol models need Rumur (Debian package `rumur`).
 
 | Target | Action |
 |---|---|
-| `make ci` | The test command: model and cases check, bench and mutants through `signoff`, slice flow through global placement, floorplan check, early sign-off of both levels |
-| `make slice`, `make top` | Each level through global routing |
+| `make ci` | The test command: model and cases check, bench, coverage and mutants through `signoff`, slice flow through global placement, floorplan check, early sign-off of both levels |
+| `make slice`, `make top` | Each level to its final database and GDS, the slice with its LEF and Liberty views |
+| `make signoff` | Both levels from the committed files to GDS, `signoff run` at each level, then the own checks (outside CI; `make -k` runs every step) |
 | `make model` | Protocol models (outside CI) |
 | `make cases` | Regenerate the bench cases from the reference model |
