@@ -59,3 +59,45 @@ net has no lone buffer (174 at the slice).
 The hold miss was a scan link that global route had left at +0.3 ps. The
 global route stage now repairs hold in mode shift and then in mode func,
 with a margin of 5 ps.
+
+3. Slice, second run
+====================
+
+The second whole run ran on the slice rebuilt from placement repair with the
+fixes above (flow of commit 39e264c), and with `--record`, which wrote
+runs/signoff.csv. It passed 25 checks and failed two, as listed in the
+following table.
+
+============ ======================================================================
+Check        Miss
+============ ======================================================================
+slack        hold/shift/FF -1.1 ps, two scan inputs in `bank_pipe`
+clocks       Clock pin slew 62.2 ps at TT on 8 pins of one leaf net, against 60 ps
+============ ======================================================================
+
+The main figures of both runs are compared in the following table.
+
+============================== ================ ================
+Figure                         First run        Second run
+============================== ================ ================
+Setup slack, func, SS          +2.3 ps          +9.6 ps
+Hold slack, func, FF           +0.1 ps          +1.1 ps
+Hold slack, shift, FF          -0.8 ps          -1.1 ps
+Clock latency, skew (SS)       257 ps, 64 ps    263 ps, 69 ps
+Port register skew             40 ps            37 ps
+Clock pin slew (TT)            59.8 ps          62.2 ps
+Placed cells                   62,769           64,151
+Utilization                    59.4%            59.8%
+Router and DRC violations      0 and 0          0 and 0
+Static IR drop                 0.47%            0.48%
+Power                          86.7 mW          86.8 mW
+============================== ================ ================
+
+The flow's own extraction read hold +1.3 ps in mode func at the end of the
+route and does not time mode shift there, so both misses were found by
+sign-off alone. A hold and clock-slew ECO on the routed database was tried:
+it repaired the shift-mode links with 6 delay cells and resized 14 clock
+buffers, but the incremental detailed route then stopped with connectivity
+breaks on 767 nets after the wires of the 268 touched nets had been
+removed, so no ECO stage is part of the flow yet and the misses stand in
+signoff/pending.

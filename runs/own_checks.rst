@@ -9,7 +9,35 @@ The project's own checks ran on the final netlists and layouts of both
 levels, as `make` targets of checks/netsim.mk and checks/timing.mk. The
 following table gives each result and the layout it ran on.
 
-SLICE_TABLE
+============================= ============================== =============================================================
+Check                         Layout                         Result
+============================= ============================== =============================================================
+scan-flush-slice              slice, second run              PASS, chains of 4,176 and 4,175 stages, 0 mismatches
+scan-flush-top                top, first run, with slices    PASS, 8 chains of 425 to 9,354 stages, 0 mismatches
+four-state-slice              slice, second run              PASS, bc_credit and dr_valid known from cycle 2
+four-state-top                top, first run, with slices    PASS, in_ready and the olink syncs known from cycle 14
+flat-timing                   top and slices, first runs     Misses: setup -75.5 ps (func SS), hold -1.9 ps (func FF), hold -19.9 ps (shift SS)
+port-skew                     both levels                    Top 48.6 ps from the mean (SS), slice 14.9 ps
+vt-mix                        slice, second run              SLVT 12.1% of 64,151 cells, 12.0% of the area
+vt-mix                        top, first run                 SLVT 7.6% of 34,642 cells, 6.0% of the area
+utilization                   slice                          52.2% at the start (cells and macros), 59.8% final (with taps)
+utilization                   top, first run                 80.6% final (cells, taps and slices and line buffers as macros)
+============================= ============================== =============================================================
+
+The flat timing report lists each mode and corner beside the levels' own
+figures. The flat setup miss is the path from a register inside `u_slice2`
+to `scan_out[5]`, whose top part alone misses by 42.3 ps in the top's own
+run, and the flat hold miss at the fast corner is `in_sof` into
+`u_fmt.capture_sof`. Across the slice edges the worst setup paths have 66 ps
+(into the slices) and 164 ps (out of them) at SS, and the worst hold paths
+41.6 ps and 6.5 ps at FF. The scan links of mode shift are the same misses
+as in the top's own run.
+
+The slices' input registers are clocked 24 to 171 ps before the top
+registers that launch their data, which costs setup into the slices and
+gives hold, since each slice is fed from the tree at the flops' mean less
+an insertion delay of 270 ps, while the slices' own arrival at these
+registers is shorter.
 
 2. Refusals of bad inputs
 =========================

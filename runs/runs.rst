@@ -35,6 +35,31 @@ slice core is 52.5% full at the start and 53% after repair, and the top core
 79% full with the four slice blocks counted as macros. The SLVT share counts
 cells. Slack at global route uses the router's estimated parasitics.
 
+The first full pass, on the frozen RTL of commit 775f9bb, took both levels
+through the clock tree, routing and extraction with the flow of commit
+39e264c. Its stage summaries are given in the following table, timed by the
+flow at the slow corner, and after the tree with propagated clocks. Hold is
+the fast corner in mode func, and the final row of each level uses the
+flow's own extraction. Cells count repair, hold and clock buffers, and at
+the final stage fill and decap cells too.
+
+============ ========= ============ =========== ============ ======== ========= ========
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
+============ ========= ============ =========== ============ ======== ========= ========
+slice        detail    +25.8 ps     -6.4 ps     -73 ps       +10.9 ps n/a       51,692
+slice        cts       -16.7 ps     -48.9 ps    -3,517 ps    +15.0 ps n/a       63,929
+slice        groute    -5.5 ps      -37.7 ps    -8,538 ps    +5.0 ps  0         64,151
+slice        final     +9.6 ps      -22.6 ps    -1,813 ps    +1.3 ps  n/a       102,301
+salerno_vse  detail    -130.1 ps    -152.7 ps   -426 ps      +11.4 ps n/a       20,081
+salerno_vse  cts       +12.4 ps     -19.8 ps    -38 ps       +15.0 ps n/a       34,354
+salerno_vse  groute    -19.3 ps     -41.8 ps    -893 ps      +5.1 ps  0         34,642
+============ ========= ============ =========== ============ ======== ========= ========
+
+The top's placed slack was set by the scan outputs of the slices, whose
+wires to the pins were unbuffered until the tree stage (runs/clock_tree.rst,
+section 4). Sign-off figures of the same layouts are in
+runs/first_signoff.rst.
+
 2. Run records
 ==============
 
@@ -54,4 +79,12 @@ trial_placement.rst             Placed timing of both levels at 0.8418 ns, cell 
                                 views per slice
 congestion.rst                  Interleaver fenced into an east strip; top overflow from 24
                                 to 0
+clock_tree.rst                  Tile macros and slices on buffers of their own; top tree
+                                by arrival target
+first_signoff.rst               First whole sign-off runs of both levels, misses and fixes
+own_checks.rst                  Scan flush, four-state reset, flat timing, skew, Vt mix and
+                                utilization on the final layouts
 =============================== ===============================================================
+
+runs/signoff.csv is written by `signoff run --record` and holds the main
+figures of the recorded runs, against which the check record compares.

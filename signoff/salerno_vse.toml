@@ -5,6 +5,10 @@
 include = "signoff/salerno_vse.limits.toml"
 design  = "design.json"
 
+# The top's layout holds the four slices' GDS beside its own 35,000 cells,
+# so every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/salerno_vse/synth.v"
 odb   = "build/salerno_vse/final.odb"

@@ -22,19 +22,19 @@ results, each from the run that runs/ names.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | SLICE_SETUP | TOP_SETUP |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | SLICE_HOLD | TOP_HOLD |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.6 ps | TOP_SETUP |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | -1.1 ps (shift, FF; func +1.1 ps) | TOP_HOLD |
 | Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | not run (no ECO yet) | not run |
-| DRC, LVS, routing | clean | SLICE_DRC | TOP_DRC |
-| Static IR drop | 1% (slice) and 2% (top) | SLICE_IR | TOP_IR |
-| SLVT share of cells | <= 28% (20% planned) | SLICE_SLVT | TOP_SLVT |
+| DRC, LVS, routing | clean | 0, 0, 0 router violations | TOP_DRC |
+| Static IR drop | 1% (slice) and 2% (top) | 0.48% | TOP_IR |
+| SLVT share of cells | <= 28% (20% planned) | 12.1% | 7.6% |
 | Starting utilization | 52% | 52.2% | n/a |
 | Cells at synthesis (frozen RTL) | 27,000 and 16,000 | 50,890 | 19,963 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
 | Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
 | Bench runs | all pass | 12 of 12 (in place) | 12 of 12 |
 | Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
-| Mutants caught | 85% and 70% | SLICE_MUT | TOP_MUT |
+| Mutants caught | 85% and 70% | 86.7%, 100% (slice mutants in place) | TOP_MUT |
 
 What is open stands in signoff/pending, with its figure. The run records
 are runs/first_signoff.rst, runs/clock_tree.rst and runs/own_checks.rst.
