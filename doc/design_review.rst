@@ -196,3 +196,19 @@ relaxes a requirement.
   this, which is equivalent.
 * VIEWS_PER_SLICE stays at 2 although the first synthesis gave 51,273 cells a
   slice, because one view a slice would leave four views and 24 macros.
+
+5. Sign-off runs
+================
+
+The first whole sign-off runs of both levels are recorded in
+runs/first_signoff.rst, the clock tree decisions in runs/clock_tree.rst and
+the project's own checks in runs/own_checks.rst. Each miss of those runs
+stands in the project's pending list with its figure. The runs led to the
+following changes, each recorded with its report:
+
+* The lead record's clock-gate enable compares both write offsets ahead of
+  the pick (gating check -77.8 ps after the first clock tree).
+* The testbench turns the assertions on once both power-on resets have
+  settled (gate-level runs from random state failed at time zero).
+* The interface specification states a power-up reset of 64 core cycles
+  (review item C7).

@@ -101,3 +101,49 @@ buffers, but the incremental detailed route then stopped with connectivity
 breaks on 767 nets after the wires of the 268 touched nets had been
 removed, so no ECO stage is part of the flow yet and the misses stand in
 signoff/pending.
+
+4. Top, first run
+=================
+
+The first whole `signoff run signoff/salerno_vse.toml` ran on the routed top
+of the same RTL and flow, with the slice views and GDS of the slice's second
+run, and with `--record`. Setup at 0.874 ns misses on one output path and
+hold in mode shift on the output FIFO's scan links. The misses of the run
+are given in the following table, and the pending list carries each of
+them.
+
+============ =========================================================================
+Check        Miss
+============ =========================================================================
+slack        output_setup/func/SS -42.3 ps at `scan_out[5]` from `u_slice2`; hold in
+             mode shift -19.9 ps (SS), -15.7 ps (TT) and -12.6 ps (FF) on 86 to 114
+             scan links of the output FIFO
+clocks       Port register skew 48.6 ps against 43.7 ps at SS; clock pin slew
+             66.8 ps at TT on 11 output FIFO flops
+electrical   Slew of 517 ps at SS on the inputs of the line buffers' clock buffers,
+             which hang on first-level clock nets across the west region
+equiv, rtl   The 8 slice scan inputs, rewired by the chains after synthesis; in rtl
+             also 30 `u_ilv.fifo_head` registers whose next states stay undecided
+ir           Static drop on VSS 2.30% (16.1 mV) at `u_slice3` against 2%
+drc          1,404 markers of M6.W.2 and 340 of M7.W.2 (widths over 640 nm) in the
+             245 windows of 1,225 that the deck ran on, in the east region
+levels       The slice's own run is not PASS
+============ =========================================================================
+
+The bench, coverage, mutants, gate-level simulation of the synthesized and
+final netlists, crossings (with the eight schemes of signoff/salerno_vse.toml),
+placement, macros, grid, routing (0 router violations), LVS, corners,
+parasitics, power (417.9 mW) and the timing constraint checks passed their
+own items. Mutants were caught at 100% and 100%.
+
+The `scan_out[5]` path crosses the die from the slice's south edge to its
+pin in a wire that placement repair left behind the port buffer. The tree
+stage now puts a second buffer at each far pin, which repair then reaches,
+but 42 ps remain. The scan-link hold misses follow from the spread of the
+top's tree (runs/clock_tree.rst, section 4), after 13,200 delay cells.
+The line buffers' clock buffers hang on first-level nets of the clock
+gates' tree, whose drivers stand far from the west region at the top.
+The DRC markers lie on M6 and M7, which carry no supply straps at the top,
+so they are most likely the pads of the supply via stacks from the M5
+straps to the 1.6 um M8 straps, which the grid builder draws as wide as the
+strap they meet. This was not traced further in this pass.

@@ -25,10 +25,21 @@ utilization                   top, first run                 80.6% final (cells,
 ============================= ============================== =============================================================
 
 The flat timing report lists each mode and corner beside the levels' own
-figures. The flat setup miss is the path from a register inside `u_slice2`
-to `scan_out[5]`, whose top part alone misses by 42.3 ps in the top's own
-run, and the flat hold miss at the fast corner is `in_sof` into
-`u_fmt.capture_sof`. Across the slice edges the worst setup paths have 66 ps
+figures, as in the following excerpt (ps).
+
+====== ====== ====== ======== ======== ========== ===========
+Mode   Corner Check  Flat WNS Top own  Slice own  Flat - own
+====== ====== ====== ======== ======== ========== ===========
+func   SS     setup  -75.5    -42.3    9.6        -33.2
+func   FF     hold   -1.9     0.4      1.1        -2.3
+shift  SS     hold   -19.9    -19.9    13.3       0.0
+shift  FF     hold   -12.6    -12.6    -1.1       0.0
+====== ====== ====== ======== ======== ========== ===========
+
+The flat setup miss is the path from a register inside `u_slice2` to
+`scan_out[5]`, whose top part alone misses by 42.3 ps in the top's own run,
+and the flat hold miss at the fast corner is `in_sof` into
+`u_fmt.capture_sof`, 2.3 ps worse than the top reads it alone. Across the slice edges the worst setup paths have 66 ps
 (into the slices) and 164 ps (out of them) at SS, and the worst hold paths
 41.6 ps and 6.5 ps at FF. The scan links of mode shift are the same misses
 as in the top's own run.

@@ -1,4 +1,20 @@
 name,figure,value
+salerno_vse,bench_cycles_per_pixel,1.99
+salerno_vse,bench_frames_checked,1
+salerno_vse,bench_pixels_checked,15360
+salerno_vse,cell_area_um2,5249.37
+salerno_vse,core_area_um2,115486
+salerno_vse,die_area_um2,118623
+salerno_vse,excepted_endpoints,8226
+salerno_vse,exceptions,14
+salerno_vse,hold_slack_ns,-0.019944
+salerno_vse,max_delays_ns,0.874
+salerno_vse,period_ns,0.874
+salerno_vse,power_mw,417.936
+salerno_vse,setup_slack_ns,-0.04229
+salerno_vse,synth_cells,19951
+salerno_vse,timed_endpoints,33473
+salerno_vse,wire_length_um,317629
 slice,bench_cycles_per_pixel,1.99
 slice,bench_frames_checked,1
 slice,bench_pixels_checked,15360

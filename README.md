@@ -11,7 +11,7 @@ of 1.144 GHz in the base revision and 1.188 GHz in the ECO revision, and has
 two levels: the top `salerno_vse` and the hardened partition `slice`, placed
 four times, with 40 SRAM macros in all.
 
-![Placed top level](runs/layout_top.png)
+![Routed top level](runs/layout_top.png)
 
 ## Status
 
@@ -22,22 +22,25 @@ results, each from the run that runs/ names.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.6 ps | TOP_SETUP |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | -1.1 ps (shift, FF; func +1.1 ps) | TOP_HOLD |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.6 ps | -42.3 ps (one output, scan_out[5]) |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | -1.1 ps (shift, FF; func +1.1 ps) | -19.9 ps (shift, SS; func met) |
 | Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | not run (no ECO yet) | not run |
-| DRC, LVS, routing | clean | 0, 0, 0 router violations | TOP_DRC |
-| Static IR drop | 1% (slice) and 2% (top) | 0.48% | TOP_IR |
+| DRC, LVS, routing | clean | DRC 0, LVS clean, 0 router violations | DRC 1,744 markers (M6.W.2, M7.W.2), LVS clean, 0 router violations |
+| Static IR drop | 1% (slice) and 2% (top) | 0.48% | 2.30% (VSS) |
 | SLVT share of cells | <= 28% (20% planned) | 12.1% | 7.6% |
 | Starting utilization | 52% | 52.2% | n/a |
 | Cells at synthesis (frozen RTL) | 27,000 and 16,000 | 50,890 | 19,963 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
 | Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
-| Bench runs | all pass | 12 of 12 (in place) | 12 of 12 |
+| Bench runs | all pass | 12 of 12 (in place), and on the final netlist | 12 of 12, and on the final netlist |
 | Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
-| Mutants caught | 85% and 70% | 86.7%, 100% (slice mutants in place) | TOP_MUT |
+| Mutants caught | 85% and 70% | 86.7%, 100% | 100%, 100% |
 
 What is open stands in signoff/pending, with its figure. The run records
 are runs/first_signoff.rst, runs/clock_tree.rst and runs/own_checks.rst.
+Each level was built stage by stage with the committed scripts; `make
+signoff` has not yet been run end to end from a clean checkout. No ECO
+stage exists yet, so the 1.188 GHz revision is not started.
 
 ## Documents
 
@@ -71,9 +74,10 @@ failing once on a bad input by its `-bad` target.
 
 ## Tools
 
-The project needs the machine's `signoff` command,
-Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, Python 3, and
-the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, Yosys with read_slang,
+OpenROAD and its `sta`, Verilator 5, Icarus Verilog, KLayout with its Python
+module, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME/platforms/asap7` (the GDS is streamed with its def2stream.py).
 The protocol models need Rumur (Debian package `rumur`).
 
 ## Make targets
