@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 20000
 
 [limits]
 ir_drop_pct = 2.0
@@ -64,3 +64,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 118623.5

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 51000
 
 [limits]
 ir_drop_pct = 1.0
@@ -23,3 +23,7 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"
+max = 19081.2
