@@ -586,9 +586,7 @@ slice        27,000      51,000       50,890
 salerno_vse  16,000      20,000       19,963
 ============ =========== ============ ===========
 
-The counts are those of synthesis, before scan, clock tree and repair. The
-top level has 37 cells of room left under its limit, so a later change there
-must stay small.
+The counts are those of synthesis, before scan, clock tree and repair.
 
 15. RTL freeze
 ==============
