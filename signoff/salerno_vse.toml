@@ -46,10 +46,10 @@ sdc  = ["constraints/salerno_vse/shift.sdc"]
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain ones after synthesis and are stitched after placement"
+reason = "scan flops replace the plain ones after synthesis and are stitched after placement, and the chains reach the slices' scan inputs only then"
 
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and olink_clk
