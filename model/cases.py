@@ -436,10 +436,17 @@ def reload_scene(width, height, noise, zplane, variant):
     return scene
 
 
+# Same active area as the short timing, with another sync width, back porch
+# and polarity, so that the set applied at the end of line AAH shows.
+RELOAD_TIMING = dict(hsync=12, hback=12, hfront=20)
+RELOAD_GCR    = 0xA0000000
+
+
 def case_reload(stim, noise):
     width, height = 512, 3
     zplane = 0x8000
     timing = short_timing(width, height)
+    panel = Timing(width, height, **RELOAD_TIMING)
     start(stim, width, height, timing, bccr=0x000040, gain=8, zplane=zplane,
           thresh=0x0400, slant=1, offset=2)
 
@@ -455,6 +462,9 @@ def case_reload(stim, noise):
         stim.write(vse.ADDR_L2CACR, 0x80)
         stim.write(vse.ADDR_EDGE, 0x0100)
         stim.write(vse.ADDR_ILV, ilv_reg(5, 3))
+        for addr in sorted(panel.regs):
+            stim.write(addr, panel.regs[addr])
+        stim.write(vse.ADDR_GCR, RELOAD_GCR)
         stim.reload_vblank()
 
     send_frame(stim, reload_scene(width, height, noise, zplane, 0), noise,
@@ -770,12 +780,18 @@ def case_core_reset(stim, noise):
 # ----------------------------------------------------------------------------
 # Case 10: output-link reset
 # ----------------------------------------------------------------------------
+# The set written at the start hold has another size and shorter back porches
+# in both directions, so the frame after it matches only if the set is taken
+# there and the counters are loaded from it.
+OLINK_RESET_WIDTH = 384
+
+
 def case_olink_reset(stim, noise):
     width, height = 512, 3
     zplane = 0x8000
-    timing = short_timing(width, height)
-    start(stim, width, height, timing, bccr=0x600000, gain=14, zplane=zplane,
-          thresh=0x0400, slant=1, offset=7)
+    timing = Timing(width, height, hsync=8, hback=24, hfront=20, vsync=2, vback=2)
+    settings = dict(bccr=0x600000, gain=14, zplane=zplane, thresh=0x0400, slant=1, offset=7)
+    start(stim, width, height, timing, **settings)
 
     def link_reset(stim):
         stim.olink_reset(8)
@@ -784,7 +800,15 @@ def case_olink_reset(stim, noise):
     stim.wait_output(1)
     send_frame(stim, generic_scene(width, height, noise, zplane, 1500, 1), noise,
                {(2, 100): link_reset})
-    send_frame(stim, generic_scene(width, height, noise, zplane, 1500, 2), noise)
+
+    # The generator restarts at line 0 after the reset and holds at the start
+    # of line AVBP + 1 for want of a frame start. Line operations pace the
+    # wait, because an idle this long would read as an input stall.
+    stim.line(0)
+    stim.line((timing.blank_lines + 1) * timing.line_cycles)
+    narrow = short_timing(OLINK_RESET_WIDTH, height)
+    program(stim, OLINK_RESET_WIDTH, height, narrow, **settings)
+    send_frame(stim, generic_scene(OLINK_RESET_WIDTH, height, noise, zplane, 1500, 2), noise)
     stim.end()
 
 
@@ -925,11 +949,6 @@ def protocol_frames(noise):
         stim.write(vse.ADDR_L1CACR, PROTOCOL_CONSTA)
         stim.reload_now()
 
-    # Frames are ordered by falling AAH, and each TOTALH reaches one line past
-    # the AAH before it, because the generator switches sets at the end of
-    # line AAH and counts on from there. Only the narrow frame raises AAH,
-    # which makes the lines up to its AAH active in the frame before, and
-    # those are sent as underrun ahead of its vertical sync.
     return [
         ProtocolFrame(272, 3, short_timing(272, 3), 0x20000000,
                       protocol_settings(bccr=0x183050, gain=PROTOCOL_GAIN, slant=3, offset=2),
@@ -953,23 +972,18 @@ def protocol_frames(noise):
     ]
 
 
-def announce(frames_before, previous, timing, gcr):
-    # The set must reach the output side after the last line of the previous
-    # frame has ended there, front porch included, and before this frame
-    # ends. It waits for that frame and its porch at the start of the last
-    # input line, where the line-start hold keeps the panel from underrun.
-    # Line operations pace the wait, since an idle this long would cut the
-    # frame in the model.
-    def hook(stim):
-        if frames_before:
-            stim.wait_output(frames_before)
-            stim.line(0)
-            stim.line(4 * previous.front_clocks + ANNOUNCE_MARGIN)
-        for addr in sorted(timing.regs):
-            stim.write(addr, timing.regs[addr])
-        stim.write(vse.ADDR_GCR, gcr)
-        stim.reload_vblank()
-    return hook
+def announce(stim, shown, previous, timing, gcr):
+    # The set of the next frame is written with a reload in blanking once the
+    # frame before has been shown, front porch included, so it reaches the
+    # output side after line AAH and is taken at the next start hold. Line
+    # operations pace the wait, since an idle would read as an input stall.
+    stim.wait_output(shown)
+    stim.line(0)
+    stim.line(4 * previous.front_clocks + ANNOUNCE_MARGIN)
+    for addr in sorted(timing.regs):
+        stim.write(addr, timing.regs[addr])
+    stim.write(vse.ADDR_GCR, gcr)
+    stim.reload_vblank()
 
 
 def case_protocol(stim, noise):
@@ -978,16 +992,10 @@ def case_protocol(stim, noise):
     start(stim, first.width, first.height, first.timing, gcr=first.gcr, **first.settings)
 
     for number, frame in enumerate(frames):
-        hooks = dict(frame.hooks)
-        following = frames[number + 1] if number + 1 < len(frames) else None
-        if following is not None:
-            if (frame.height - 1, 0) in hooks:
-                raise ValueError("protocol: two hooks before one pixel")
-            previous = frames[number - 1].timing if number else None
-            hooks[(frame.height - 1, 0)] = announce(number, previous, following.timing,
-                                                    following.gcr)
-        send_frame(stim, frame.scene, noise, hooks)
-        if following is not None:
+        send_frame(stim, frame.scene, noise, frame.hooks)
+        if number + 1 < len(frames):
+            following = frames[number + 1]
+            announce(stim, number + 1, frame.timing, following.timing, following.gcr)
             program(stim, following.width, following.height, following.timing,
                     gcr=following.gcr, **following.settings)
     stim.end()

@@ -39,6 +39,7 @@ module tb_olink_check (
     localparam int  OLINK_RESET_SETTLE = 8;
     localparam real DISTURB_PERIODS    = 64.0;
     localparam real BACKGROUND_PERIODS = 16.0;
+    localparam int  RESET_LOST_EDGES   = 4;
 
     localparam logic [31:0] RESET_SSCR = 32'h002B_0009;
     localparam logic [31:0] RESET_BPCR = 32'h00BF_0051;
@@ -63,6 +64,7 @@ module tb_olink_check (
     localparam int CHECKING   = 0;
     localparam int WAIT_VSYNC = 1;
     localparam int WAIT_COUNT = 2;
+    localparam int WAIT_START = 3;
 
     // pixel comparison modes
     localparam int BETWEEN  = 0;
@@ -212,11 +214,23 @@ module tb_olink_check (
     // A marker still in the core when a core reset starts is lost, so sets
     // recorded before it are never required to take effect.
     int core_reset_sets;
+    int core_reset_edges;
 
-    initial core_reset_sets = 0;
+    initial begin
+        core_reset_sets  = 0;
+        core_reset_edges = RESET_LOST_EDGES;
+    end
 
+    always @(negedge core_rst_n) core_reset_edges = 0;
+    always @(posedge core_clk)
+        if (core_reset_edges < RESET_LOST_EDGES)
+            core_reset_edges++;
+
+    // A word taken at the fourth rising edge after core_rst_n falls, or
+    // before, is lost with the rest of the stream, so it is not decoded. The
+    // sample at a falling edge shows the word taken at the next rising edge.
     always @(negedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n || core_reset_edges < RESET_LOST_EDGES) begin
             shadow_reset();
             core_reset_sets = set_count;
         end else if (in_valid && in_ready && in_cfg) begin
@@ -250,6 +264,8 @@ module tb_olink_check (
     longint  hyp_born         [HYPOTHESES];
     int      hyp_due          [HYPOTHESES];
     int      hyp_porch_left   [HYPOTHESES];
+    logic    hyp_start_open   [HYPOTHESES];
+    int      hyp_start_next   [HYPOTHESES];
 
     // sync and enable runs
     logic    hyp_hs_prev      [HYPOTHESES];
@@ -344,6 +360,8 @@ module tb_olink_check (
         hyp_born[target]        = hyp_born[source];
         hyp_due[target]         = hyp_due[source];
         hyp_porch_left[target]  = hyp_porch_left[source];
+        hyp_start_open[target]  = hyp_start_open[source];
+        hyp_start_next[target]  = hyp_start_next[source];
         hyp_hs_prev[target]     = hyp_hs_prev[source];
         hyp_vs_prev[target]     = hyp_vs_prev[source];
         hyp_de_prev[target]     = hyp_de_prev[source];
@@ -642,6 +660,52 @@ module tb_olink_check (
         hyp_set[h]    = newest_same;
     endtask
 
+    // Called at every clock from the end of a vertical sync pulse, or from
+    // the end of an output-link reset, until the first active line. The
+    // output side applies a set received since line AAH at the start hold
+    // and loads its counters from it, so each newer set that differs is
+    // followed from the first data enable under its own polarity.
+    task automatic follow_start_sets(input int h);
+        int  slot;
+        bit  superseded;
+        bit  waiting;
+
+        if (hyp_start_next[h] <= hyp_set[h])
+            hyp_start_next[h] = hyp_set[h] + 1;
+        if (hyp_start_next[h] < set_count - SET_WINDOW)
+            hyp_start_next[h] = set_count - SET_WINDOW;
+
+        for (int set = hyp_start_next[h]; set < set_count; set++) begin
+            if (same_set(set, hyp_set[h]))
+                continue;
+
+            superseded = 1'b0;
+            for (int later = set + 1; later < set_count; later++)
+                if (same_set(set, later))
+                    superseded = 1'b1;
+            waiting = 1'b0;
+            for (int other = 0; other < HYPOTHESES; other++)
+                if (hyp_live[other] && hyp_set[other] == set && hyp_state[other] == WAIT_START)
+                    waiting = 1'b1;
+            if (superseded || waiting)
+                continue;
+
+            slot = free_slot();
+            if (slot < 0) begin
+                $display("NOTE register set %0d not followed at the start hold, all hypotheses in use", set);
+                continue;
+            end
+            copy_hypothesis(slot, h);
+            hyp_set[slot]        = set;
+            hyp_bg_low[slot]     = set;
+            hyp_state[slot]      = WAIT_START;
+            hyp_born[slot]       = olink_cycle;
+            hyp_start_open[slot] = 1'b0;
+            set_previous(slot);
+        end
+        hyp_start_next[h] = set_count;
+    endtask
+
     task automatic frame_end(input int h);
         int set;
 
@@ -657,8 +721,10 @@ module tb_olink_check (
         hyp_frame_open[h] = 1'b0;
     endtask
 
-    task automatic start_checking(input int h);
+    task automatic start_checking(input int h, input bit before_start);
         hyp_state[h]       = CHECKING;
+        hyp_start_open[h]  = before_start;
+        hyp_start_next[h]  = hyp_set[h] + 1;
         hyp_hs_valid[h]    = 1'b0;
         hyp_vs_valid[h]    = 1'b0;
         hyp_de_valid[h]    = 1'b0;
@@ -711,6 +777,14 @@ module tb_olink_check (
                 return;
             end
         end
+        if (!vs && hyp_vs_prev[h]) begin
+            hyp_start_open[h] = 1'b1;
+            hyp_start_next[h] = hyp_set[h] + 1;
+        end
+
+        // sets taken at the start hold
+        if (hyp_start_open[h] && !(de && !hyp_de_prev[h]))
+            follow_start_sets(h);
 
         // horizontal sync
         if (hs && !hyp_hs_prev[h]) begin
@@ -748,6 +822,7 @@ module tb_olink_check (
             hyp_de_length[h]   = 0;
             hyp_de_valid[h]    = 1'b1;
 
+            hyp_start_open[h] = 1'b0;
             if (!hyp_frame_open[h]) begin
                 hyp_frame_open[h] = 1'b1;
                 hyp_lines[h]      = 0;
@@ -826,7 +901,7 @@ module tb_olink_check (
                 if (!hyp_vs_prev[h] && vs_active(set))
                     hyp_count[h] = 1;
                 if (hyp_vs_prev[h] && !vs_active(set) && hyp_count[h] > 0) begin
-                    start_checking(h);
+                    start_checking(h, 1'b1);
                     if (hyp_live[h])
                         check_sample(h);
                 end
@@ -835,7 +910,14 @@ module tb_olink_check (
                 if (hyp_count[h] > 0) begin
                     hyp_count[h]--;
                 end else if (!de_active(set)) begin
-                    start_checking(h);
+                    start_checking(h, 1'b1);
+                    if (hyp_live[h])
+                        check_sample(h);
+                end
+            end
+            WAIT_START: begin
+                if (!hyp_de_prev[h] && de_active(set)) begin
+                    start_checking(h, 1'b0);
                     if (hyp_live[h])
                         check_sample(h);
                 end
@@ -919,6 +1001,8 @@ module tb_olink_check (
             hyp_born[slot]        = olink_cycle;
             hyp_due[slot]         = 0;
             hyp_porch_left[slot]  = 0;
+            hyp_start_open[slot]  = 1'b0;
+            hyp_start_next[slot]  = set + 1;
             hyp_frame_open[slot]  = 1'b0;
             hyp_lines_valid[slot] = 1'b0;
             hyp_lines[slot]       = 0;

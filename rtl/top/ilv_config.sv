@@ -16,6 +16,8 @@ module ilv_config
   input  logic         ocfg_req,
   output logic         ocfg_ack,
   input  logic         apply_point,
+  input  logic         start_point,
+  output logic         set_pending,
 
   output logic [11:0]  hsw,
   output logic [11:0]  vsh,
@@ -118,7 +120,7 @@ module ilv_config
   // Apply
   // ==========================================================================
   // The first set after an output-link reset is applied at once, every later
-  // one at the start of vertical blanking.
+  // one at the end of line AAH or, if it came after that, at the start hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
@@ -129,7 +131,8 @@ module ilv_config
     end
   end
 
-  assign apply = pending_valid && (apply_now || apply_point);
+  assign apply       = pending_valid && (apply_now || apply_point || start_point);
+  assign set_pending = pending_valid;
 
   // ==========================================================================
   // Active copy

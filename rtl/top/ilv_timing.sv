@@ -27,6 +27,8 @@ module ilv_timing
   input  logic               depol,
   input  logic [PIX_W-1:0]   background,
   output logic               apply_point,
+  output logic               start_point,
+  input  logic               set_pending,
 
   input  logic [ENTRY_W-1:0] head,
   input  logic [LEVEL_W-1:0] level,
@@ -98,14 +100,28 @@ module ilv_timing
   // start hold, to avoid stopping the panel while the FIFO is being flushed.
   logic frame_locked;
   logic line_underrun;
+  logic start_load;
   logic hold_start;
   logic hold_line;
   logic hold;
   logic discard;
 
+  // A set waiting at the start hold is applied there. The counters are
+  // loaded with its start position one clock later, and the hold is judged
+  // on the new set from the clock after that.
+  assign start_point = at_start && !core_seen && set_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_load <= 1'b0;
+    end else begin
+      start_load <= start_point;
+    end
+  end
+
   assign hold_start = at_start && !core_seen && !start_ready;
   assign hold_line  = at_line && !first_line && frame_locked && !core_seen && !line_ready;
-  assign hold       = hold_start || hold_line;
+  assign hold       = hold_start || hold_line || start_point || start_load;
   assign discard    = head_valid &&
                       ((hold_start && !head_sof) || (hold_line && !head_sol && !head_sof));
 
@@ -135,6 +151,9 @@ module ilv_timing
     if (!rst_n) begin
       h_count <= '0;
       v_count <= '0;
+    end else if (start_load) begin
+      h_count <= ahbp;
+      v_count <= avbp + 12'd1;
     end else if (!hold) begin
       if (h_last) begin
         h_count <= '0;

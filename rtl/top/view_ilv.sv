@@ -86,6 +86,8 @@ module view_ilv
   // Output side
   // ==========================================================================
   logic        apply_point;
+  logic        start_point;
+  logic        set_pending;
   logic [11:0] hsw;
   logic [11:0] vsh;
   logic [11:0] ahbp;
@@ -107,6 +109,8 @@ module view_ilv
     .ocfg_req    (ocfg_req),
     .ocfg_ack    (ocfg_ack),
     .apply_point (apply_point),
+    .start_point (start_point),
+    .set_pending (set_pending),
     .hsw         (hsw),
     .vsh         (vsh),
     .ahbp        (ahbp),
@@ -142,6 +146,8 @@ module view_ilv
     .depol       (depol),
     .background  (background),
     .apply_point (apply_point),
+    .start_point (start_point),
+    .set_pending (set_pending),
     .head        (fifo_head),
     .level       (fifo_level),
     .read        (fifo_read),
