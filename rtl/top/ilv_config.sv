@@ -16,8 +16,10 @@ module ilv_config
   input  logic         ocfg_req,
   output logic         ocfg_ack,
   input  logic         apply_point,
-  input  logic         start_point,
+  input  logic         start_take,
   output logic         set_pending,
+  output logic [11:0]  pending_ahbp,
+  output logic [11:0]  pending_avbp,
 
   output logic [11:0]  hsw,
   output logic [11:0]  vsh,
@@ -131,8 +133,10 @@ module ilv_config
     end
   end
 
-  assign apply       = pending_valid && (apply_now || apply_point || start_point);
-  assign set_pending = pending_valid;
+  assign apply        = pending_valid && (apply_now || apply_point || start_take);
+  assign set_pending  = pending_valid;
+  assign pending_ahbp = pending.ahbp;
+  assign pending_avbp = pending.avbp;
 
   // ==========================================================================
   // Active copy

@@ -27,8 +27,10 @@ module ilv_timing
   input  logic               depol,
   input  logic [PIX_W-1:0]   background,
   output logic               apply_point,
-  output logic               start_point,
+  output logic               start_take,
   input  logic               set_pending,
+  input  logic [11:0]        pending_ahbp,
+  input  logic [11:0]        pending_avbp,
 
   input  logic [ENTRY_W-1:0] head,
   input  logic [LEVEL_W-1:0] level,
@@ -100,30 +102,33 @@ module ilv_timing
   // start hold, to avoid stopping the panel while the FIFO is being flushed.
   logic frame_locked;
   logic line_underrun;
-  logic start_load;
   logic hold_start;
   logic hold_line;
   logic hold;
   logic discard;
 
-  // A set waiting at the start hold is applied there. The counters are
-  // loaded with its start position one clock later, and the hold is judged
-  // on the new set from the clock after that.
-  assign start_point = at_start && !core_seen && set_pending;
+  assign hold_start = at_start && !core_seen && !start_ready;
+  assign hold_line  = at_line && !first_line && frame_locked && !core_seen && !line_ready;
+  assign hold       = hold_start || hold_line;
+  assign discard    = head_valid &&
+                      ((hold_start && !head_sof) || (hold_line && !head_sol && !head_sof));
+
+  // A set waiting at the start position is applied one clock later, with
+  // the counters loaded from its start position on the same edge, so the
+  // hold is judged on the new set. The counters stand still meanwhile, and
+  // the outputs are inactive there. The register keeps the counter compares
+  // out of the path to the active set's clock gate.
+  logic start_point;
+
+  assign start_point = at_start && !core_seen && set_pending && !start_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_load <= 1'b0;
+      start_take <= 1'b0;
     end else begin
-      start_load <= start_point;
+      start_take <= start_point;
     end
   end
-
-  assign hold_start = at_start && !core_seen && !start_ready;
-  assign hold_line  = at_line && !first_line && frame_locked && !core_seen && !line_ready;
-  assign hold       = hold_start || hold_line || start_point || start_load;
-  assign discard    = head_valid &&
-                      ((hold_start && !head_sof) || (hold_line && !head_sol && !head_sof));
 
   always_ff @(posedge clk) begin
     if (!rst_n || core_seen) begin
@@ -151,10 +156,10 @@ module ilv_timing
     if (!rst_n) begin
       h_count <= '0;
       v_count <= '0;
-    end else if (start_load) begin
-      h_count <= ahbp;
-      v_count <= avbp + 12'd1;
-    end else if (!hold) begin
+    end else if (start_take) begin
+      h_count <= pending_ahbp;
+      v_count <= pending_avbp + 12'd1;
+    end else if (!hold && !start_point) begin
       if (h_last) begin
         h_count <= '0;
         v_count <= v_last ? '0 : v_count + 12'd1;

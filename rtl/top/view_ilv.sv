@@ -86,8 +86,10 @@ module view_ilv
   // Output side
   // ==========================================================================
   logic        apply_point;
-  logic        start_point;
+  logic        start_take;
   logic        set_pending;
+  logic [11:0] pending_ahbp;
+  logic [11:0] pending_avbp;
   logic [11:0] hsw;
   logic [11:0] vsh;
   logic [11:0] ahbp;
@@ -102,60 +104,64 @@ module view_ilv
   logic [23:0] background;
 
   ilv_config u_config (
-    .clk         (olink_clk),
-    .rst_n       (olink_rst_n),
-    .scan_en     (scan_en),
-    .ocfg_set    (ocfg_set),
-    .ocfg_req    (ocfg_req),
-    .ocfg_ack    (ocfg_ack),
-    .apply_point (apply_point),
-    .start_point (start_point),
-    .set_pending (set_pending),
-    .hsw         (hsw),
-    .vsh         (vsh),
-    .ahbp        (ahbp),
-    .avbp        (avbp),
-    .aaw         (aaw),
-    .aah         (aah),
-    .totalw      (totalw),
-    .totalh      (totalh),
-    .hspol       (hspol),
-    .vspol       (vspol),
-    .depol       (depol),
-    .background  (background)
+    .clk          (olink_clk),
+    .rst_n        (olink_rst_n),
+    .scan_en      (scan_en),
+    .ocfg_set     (ocfg_set),
+    .ocfg_req     (ocfg_req),
+    .ocfg_ack     (ocfg_ack),
+    .apply_point  (apply_point),
+    .start_take   (start_take),
+    .set_pending  (set_pending),
+    .pending_ahbp (pending_ahbp),
+    .pending_avbp (pending_avbp),
+    .hsw          (hsw),
+    .vsh          (vsh),
+    .ahbp         (ahbp),
+    .avbp         (avbp),
+    .aaw          (aaw),
+    .aah          (aah),
+    .totalw       (totalw),
+    .totalh       (totalh),
+    .hspol        (hspol),
+    .vspol        (vspol),
+    .depol        (depol),
+    .background   (background)
   );
 
   ilv_timing #(
-    .PIX_W   (PIX_W),
-    .ENTRY_W (ENTRY_W),
-    .LEVEL_W (PTR_W + 1)
+    .PIX_W        (PIX_W),
+    .ENTRY_W      (ENTRY_W),
+    .LEVEL_W      (PTR_W + 1)
   ) u_timing (
-    .clk         (olink_clk),
-    .rst_n       (olink_rst_n),
-    .core_seen   (core_seen),
-    .hsw         (hsw),
-    .vsh         (vsh),
-    .ahbp        (ahbp),
-    .avbp        (avbp),
-    .aaw         (aaw),
-    .aah         (aah),
-    .totalw      (totalw),
-    .totalh      (totalh),
-    .hspol       (hspol),
-    .vspol       (vspol),
-    .depol       (depol),
-    .background  (background),
-    .apply_point (apply_point),
-    .start_point (start_point),
-    .set_pending (set_pending),
-    .head        (fifo_head),
-    .level       (fifo_level),
-    .read        (fifo_read),
-    .olink_pix0  (olink_pix0),
-    .olink_pix1  (olink_pix1),
-    .olink_hsync (olink_hsync),
-    .olink_vsync (olink_vsync),
-    .olink_de    (olink_de)
+    .clk          (olink_clk),
+    .rst_n        (olink_rst_n),
+    .core_seen    (core_seen),
+    .hsw          (hsw),
+    .vsh          (vsh),
+    .ahbp         (ahbp),
+    .avbp         (avbp),
+    .aaw          (aaw),
+    .aah          (aah),
+    .totalw       (totalw),
+    .totalh       (totalh),
+    .hspol        (hspol),
+    .vspol        (vspol),
+    .depol        (depol),
+    .background   (background),
+    .apply_point  (apply_point),
+    .start_take   (start_take),
+    .set_pending  (set_pending),
+    .pending_ahbp (pending_ahbp),
+    .pending_avbp (pending_avbp),
+    .head         (fifo_head),
+    .level        (fifo_level),
+    .read         (fifo_read),
+    .olink_pix0   (olink_pix0),
+    .olink_pix1   (olink_pix1),
+    .olink_hsync  (olink_hsync),
+    .olink_vsync  (olink_vsync),
+    .olink_de     (olink_de)
   );
 
 endmodule
