@@ -691,6 +691,14 @@ FORWARD_VIEW  = 7
 FORWARD_CHAIN = {0: 5, 1: 4, 2: 3, 5: 0, 7: -2, 10: -5}
 FORWARD_START = (40, 101, 300, 420)
 
+# A translucent splat at t = 128 lands exactly 2v - 7 pixels to the left in
+# view v, on the pixel of an opaque neighbour at t = 0. In views 0 to 3 it
+# comes first and hides the neighbour, in views 4 to 7 it comes second and
+# the neighbour shows through it.
+FORWARD_COVER_T     = 128
+FORWARD_COVER_ALPHA = {201: 128, 470: 64}
+FORWARD_COVER_REACH = 7
+
 
 def case_forward(stim, noise):
     width, height = 512, 3
@@ -717,6 +725,12 @@ def case_forward(stim, noise):
         return (noise.between(150, 230), noise.below(256), noise.below(256), noise.below(256))
 
     scene = Scene(width, height, depth, colour)
+    for x, alpha in FORWARD_COVER_ALPHA.items():
+        scene.depth[0][x] = zplane - FORWARD_COVER_T
+        scene.colour[0][x] = (alpha, 250, 250, 60)
+        for neighbour in range(x - FORWARD_COVER_REACH, x + FORWARD_COVER_REACH + 1):
+            if neighbour != x:
+                scene.colour[0][neighbour] = (255, 30, 110 + 10 * (neighbour - x), 220)
     send_frame(stim, scene, noise)
     stim.end()
 
@@ -727,6 +741,27 @@ def check_forward(model, stim):
     for distance in range(2, 7):
         if not directed[distance] or not dense[distance]:
             raise ValueError("forward: no operations %d cycles apart" % distance)
+
+    # The neighbour is hidden where the translucent splat comes first and
+    # shows where it comes second, and the panel shows both orders.
+    result = line_result(model, 0, 0)
+    for x in FORWARD_COVER_ALPHA:
+        shown = set()
+        for view in range(vse.VIEWS):
+            pixel = x - (2 * view - 7)
+            writers = [position for position, ops in enumerate(result.views[view].issued)
+                       if any(target == pixel for _, target in ops)]
+            near_first = view < 4
+            if writers != sorted([x, pixel]) or (writers[0] == x) != near_first:
+                raise ValueError("forward: pixel %d of view %d written by %s" % (pixel, view, writers))
+            word = result.views[view].words[pixel]
+            if word[5] != 255 or (word[0] < 255) != near_first:
+                raise ValueError("forward: view %d at pixel %d does not show the order" % (view, pixel))
+            for channel in range(3):
+                if vse.subpixel_view(pixel, 0, channel, 0, 0) == view:
+                    shown.add(near_first)
+        if shown != {True, False}:
+            raise ValueError("forward: the panel lacks one order at position %d" % x)
 
 
 # ----------------------------------------------------------------------------
@@ -857,6 +892,16 @@ PROTOCOL_RUN_START  = -21
 PROTOCOL_LEAD_PIXEL = 40
 PROTOCOL_LEAD_X     = 72
 
+# In views 0 to 3 near positions land 32 pixels to the left and far ones to
+# the right. Near positions from 74 to 12 before the boundary and far ones
+# from 11 before it leave pixels -42 to 19 bare, and the far position 11
+# before the boundary writes pixel 20 of the next tile before the tile
+# completes. No later position writes below pixel 63 of that tile.
+PROTOCOL_EARLY_BOUNDARY = 1024
+PROTOCOL_EARLY_NEAR     = (-74, -12)
+PROTOCOL_EARLY_RUN      = (-42, 19)
+PROTOCOL_EARLY_X        = -11
+
 # GAIN -16 and t = -240 give d16 of 15 in view 4 and 45 in view 5. The near
 # end at t = 8192 saturates views 4 to 7 to the left, so tile 1 ends in a
 # run whose nearest covered pixel to the right is beyond the line end.
@@ -935,6 +980,16 @@ def lead_scene(width, height, noise):
                              grain=4))
         scene.paint(lead + 32, lead + 32, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_LEAD_T),
                     lambda x, y: (255, 250, 20 + 100 * y, 200))
+
+    boundary = PROTOCOL_EARLY_BOUNDARY
+    first, last = (boundary + offset for offset in PROTOCOL_EARLY_NEAR)
+    scene.paint(first, last, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_NEAR_T),
+                gradient((60, 200, 90), (90, 120, 220), last - first + 1, noise=noise, grain=4))
+    early = boundary + PROTOCOL_EARLY_X
+    scene.paint(early, early, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_FAR_T),
+                lambda x, y: (255, 255, 255, 255))
+    scene.paint(early + 1, boundary + 95, 0, height - 1, flat(PROTOCOL_ZPLANE - PROTOCOL_FAR_T),
+                lambda x, y: (255, 10, 10 + 20 * y, 20))
     return scene
 
 
@@ -1105,6 +1160,32 @@ def check_protocol(model, stim):
             parities.add((tiles[(4, result.y)] + boundary // vse.TILE_PIXELS - 1) % 2)
     if parities != {0, 1}:
         raise ValueError("protocol: hole runs in tiles of one buffer only")
+
+    # The right neighbour of the run before the early boundary is written
+    # before the tile completes, and a record cleared at the start of the
+    # tile's drain would hold another pixel of another colour.
+    boundary = PROTOCOL_EARLY_BOUNDARY
+    run = set(range(boundary + PROTOCOL_EARLY_RUN[0], boundary + PROTOCOL_EARLY_RUN[1] + 1))
+    right = boundary + PROTOCOL_EARLY_RUN[1] + 1
+    for result in frame_lines(model, 4):
+        for view in range(4):
+            line = result.views[view]
+            bare = set(holes(result, view))
+            window = set(range(min(run) - 1, boundary + vse.HOLE_REACH))
+            if bare & window != run:
+                raise ValueError("protocol: view %d lacks the run before pixel %d" % (view, right))
+            writers = [x for x, ops in enumerate(line.issued)
+                       if any(pixel == right for _, pixel in ops)]
+            if writers != [boundary + PROTOCOL_EARLY_X]:
+                raise ValueError("protocol: pixel %d of view %d written by %s" % (right, view, writers))
+            if line.words[right][4] <= line.words[min(run) - 1][4]:
+                raise ValueError("protocol: the run before pixel %d takes L" % right)
+            late = [pixel for x, ops in enumerate(line.issued) if x > boundary + 31
+                    for _, pixel in ops if boundary <= pixel < boundary + vse.HOLE_REACH]
+            late_colour = vse.output_colour(line.words[min(late)], (0, 0, 0))
+            if vse.output_colour(line.words[right], (0, 0, 0)) == late_colour:
+                raise ValueError("protocol: a late record at pixel %d shows the same colour"
+                                 % min(late))
 
     # frame 5
     narrow = frame_lines(model, 5)
