@@ -131,8 +131,8 @@ specification settles each as shown.
 The changes of section 4 were read again against the requirements, with the
 same method. Item C7 was found later by the four-state reset check on the
 placed netlist. The following table gives the faults found, the action taken
-and what covers them. Items marked open are listed in the project's pending
-list and are the next work.
+and what covers them. Bench cases are named by their folder under
+tests/cases/.
 
 .. list-table::
    :header-rows: 1
@@ -145,13 +145,13 @@ list and are the next work.
    * - C1
      - high
      - A set sent during the start hold after an output-link reset, or a blanking reload sent after the panel has passed line AAH, waits a whole frame, so the first frame is shown on the old timing
-     - Open. Planned fix: apply at the start hold any set received since line AAH, and load the counters from it before the hold is judged. The output checker of the testbench takes a new set only at the end of line AAH or after an output-link reset, so it must first learn to follow a set taken at the start hold
-     - The bench cases reset the output link after programming, so no case shows it yet
+     - Fixed: a set that arrives after line AAH is applied at the start position of the next frame, and the counters are loaded from it before the hold is judged (specification, section 15). The output checker follows every newer set from the start hold
+     - Bench case olink_reset (a set of another size and shorter back porches written while the panel waits at the start hold after the reset) and bench case protocol (each set of the next frame written after the frame before has been shown). The RTL before the fix fails both
    * - C2
      - medium
      - With constant alpha 128, a near splat followed by an opaque far one leaves the far one hidden, while the other order shows it, because u is taken from coverage and not from opacity
-     - Specification corrected: the result is order-free for opaque splats only. Planned fix: take u from the accumulated alpha, with the alpha result in P2
-     - Open
+     - Specified as the behaviour of the design, with its reason: the word keeps coverage, and an opacity result in P2 would have to close a loop of select, product, add and clamp within the two cycles between operations on one word (specification, section 8.2). The slice RTL is not changed. Opaque splats agree in both orders within two codes
+     - Bench case forward, line 0 (a translucent splat on an opaque neighbour, first in views 0 to 3 and second in views 4 to 7, both orders compared with the model)
    * - C3
      - medium
      - A 62-pixel hole at the start of a tile in view 7 delays the first drained pixel of that tile by up to 32 cycles, which uses up the margin of a start level of 32 pixels
@@ -166,7 +166,7 @@ list and are the next work.
      - medium
      - The clearing point of the lead record could be read as the start of a tile's drain, which loses a right neighbour written before the tile completes
      - Specification states that the record of tile n + 1 is cleared when tile n - 1 is released
-     - No directed case yet
+     - Bench case protocol, frame 4 (the right neighbour of a run before pixel 1024 is written by position 1013, before tile 3 completes, and no later position writes below pixel 1087). A record cleared at the start of the drain was also seen to fail cases edges, width and protocol in a trial build
    * - C6
      - low
      - in_ready falls at the fifth edge after core_rst_n falls while the input logic is in reset from the fourth, so one word can be taken by logic in reset; the slice takes reset one edge later than the interface states
@@ -212,3 +212,6 @@ following changes, each recorded with its report:
   settled (gate-level runs from random state failed at time zero).
 * The interface specification states a power-up reset of 64 core cycles
   (review item C7).
+* The slices' scan inputs, stitched after placement, are held as inserted
+  pins in the top's equivalence checks. The 30 `u_ilv.fifo_head` registers
+  that stayed undecided were then decided with no change to the design.

@@ -128,10 +128,22 @@ core reset is sent as underrun, because the pixels that follow the reset
 belong to the next frame.
 
 A received output-side set is applied at the last clock of line AAH, after
-its front porch. The first set after an output-link reset is applied at
-once. The counters keep their values when a set is applied, so a line counter
-at or past the new TOTALH returns to 0 at the end of its line, and lines that
-the new set makes active before the next frame start are sent as underrun.
+its front porch. The counters keep their values when a set is applied there,
+so a line counter at or past the new TOTALH returns to 0 at the end of its
+line, and lines that the new set makes active before the next frame start
+are sent as underrun.
+
+A set that arrives after that clock is applied at the start position of the
+next frame (h = AHBP of line AVBP + 1), whether or not the generator holds
+there. The generator stands at that position for two clocks with all
+outputs inactive, applies the set and loads its counters with the start
+position of the new set on the second clock, and judges the start hold on
+the new set from the next. A set sent during the start hold, or a blanking
+reload that reaches the output side after line AAH, is therefore in use for
+the next frame shown. During a core reset no set is applied at the start
+position.
+
+The first set after an output-link reset is applied at once.
 
 5. Registers
 ============
@@ -204,8 +216,8 @@ the first position of that line left `slice_in`.
 
 The output side of `view_ilv` receives the output-side set (SSCR, BPCR, AWCR,
 TWCR, GCR, BCCR) from `cfg_dec` through a handshake each time a marker passes
-`cfg_dec`, and applies it when the last active line of its frame ends
-(section 4). The set carries the shadow values at the time the marker
+`cfg_dec`, and applies it when the last active line of its frame ends or at
+the next start position (section 4). The set carries the shadow values at the time the marker
 passed, whatever its kind. A set offered while the previous handshake is open
 waits, and only the newest waiting set is sent.
 
@@ -274,6 +286,9 @@ Requests                                        Outcome
 Two splat operations on one tile word           Applied in stream order, as if one at a time (specification,
                                                 section 8.3). Operations on one word are at least two cycles
                                                 apart, and forwarding covers distances two to five.
+Farther splat and a translucent, fully          Stream order decides. A farther splat after the covering one
+covering splat on one pixel                     is hidden, one before it shows through (specification,
+                                                section 8.2).
 Splat of tile *n* + 2 against the drain of      The position waits until tile *n* is released. `bc_credit` and
 tile *n* (same buffer)                          then `in_ready` fall meanwhile. No word of tile *n* + 2 is
                                                 written before tile *n* is drained and cleared.
@@ -292,6 +307,8 @@ Register write against pixels                   Configuration items never overta
                                                 copies from the next item it handles after the marker.
 Two output-side sets before vertical blanking   The newest set is applied. An earlier set still waiting is
                                                 dropped.
+Output-side set against the start hold          A set that arrives after line AAH is applied at the start
+                                                position, and the start hold is judged on it.
 Core reset against traffic                      Every item in the core pipeline is lost, the tile buffers are
                                                 cleared, the FIFO is flushed, and the rest of the frame on the
                                                 panel is underrun. Output resumes with the first frame whose

@@ -80,11 +80,11 @@ model-test     Run the hand-computed checks of model/test_vse_model.py
 
 Every case begins by writing all registers it relies on, a reload at once,
 an idle of 32 cycles, an output-link reset of 4 clocks and an idle of 256
-cycles. The output side applies a set that arrives during vertical blanking
-only at its next blanking period, which at the reset timing is a full
-3840 x 2160 frame away. After an output-link reset `cfg_dec` resends the set
-and the output side applies it at once (section 12.2), so the first frame
-already uses the programmed timing.
+cycles. The output side applies a set at the start of the next frame at the
+earliest, which after power-on at the reset timing is 82 lines of 2200
+clocks away. After an output-link reset `cfg_dec` resends the set and the
+output side applies it at once (section 12.2), so the first frame already
+uses the programmed timing.
 
 The short cases use the panel timing of the following table, in
 output-link clocks and lines. A line of width *W* lasts *W*/2 + 44 clocks.
@@ -117,13 +117,14 @@ reload       512 x 3     3       4608   Reloads at once and in blanking in fligh
 saturation   768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
 width        1000 x 2    2 + 1   6000   Partial tile, flush, early in_sof (5.3)
 edges        1024 x 2    3       6144   Background drop, hole fill into next tile (7.2, 9.3)
-forward      512 x 3     1       1536   Same-pixel distances 2 to 6 (10.3)
+forward      512 x 3     1       1536   Same-pixel distances 2 to 6, blend order (8.2, 10.3)
 backpressure 512 x 3     2       3072   Output FIFO full, back-pressure to in_ready (11)
 core_reset   512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
-olink_reset  512 x 3     2 + 1   4608   Output-link reset mid-frame (12.2)
+olink_reset  512 x 3,    2 + 1   4224   Output-link reset mid-frame, set taken at the
+             384 x 3                    start hold (12.2)
 late         512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
-protocol     16 x 24 to  6       7104   Protocol counterexamples, size and timing changes
-             1552 x 2                   between frames (9, 11.2)
+protocol     16 x 24 to  6       7104   Protocol counterexamples, lead record, size and
+             1552 x 2                   timing changes at the start hold (9, 11.2)
 ============ =========== ======= ====== ==================================================
 
 3.1 workload
@@ -155,8 +156,9 @@ effect are listed in the following table.
 Written                        Registers                      Takes effect
 ============================== ============================== ==============================================
 Frame 0, line 1, pixel 200     DEPTH, L1CACR, reload at once  Slices from position 200 of line 0
-Frame 0, line 2, pixel 300     L1PFCR, BCCR, L2BFCR, L2CACR,  Frame 1 in every unit
-                               EDGE, ILV, reload in blanking
+Frame 0, line 2, pixel 300     L1PFCR, BCCR, L2BFCR, L2CACR,  Frame 1 in every unit. The output side
+                               EDGE, ILV, SSCR to TWCR, GCR,  switches at the end of line AAH of frame 0
+                               reload in blanking
 After frame 0                  L1BFCR, DEPTH                  Frame 1, written after the marker
 Frame 1, line 0, pixel 100     L1CACR                         Frame 1, reaches the slices before its first
                                                               position
@@ -165,8 +167,10 @@ After frame 1                  L1PFCR, DEPTH, EDGE, reload    Frame 2
                                in blanking
 ============================== ============================== ==============================================
 
-Every one of these writes changes the expected output. Removing any one of
-them from the stimulus changes at least 38 pixels.
+Every write to a core register here changes the expected output, and
+removing any one of them from the stimulus changes at least 38 pixels. The
+panel timing of frames 1 and 2 keeps the active area and changes the sync
+width, the back porch and the polarities of horizontal sync and data enable.
 
 3.4 saturation
 --------------
@@ -233,6 +237,15 @@ Distance     2      3      4      5      6
 Operations   2491   4037   1249   334    739
 ============ ====== ====== ====== ====== ======
 
+Line 0 also shows the blend order of specification section 8.2. Positions
+201 and 470 have t = 128 and alpha 128 and 64, and their neighbours up to
+seven pixels away are opaque at t = 0. With GAIN -32, t = 128 gives d16 =
+-16(2v - 7) exactly in view v, so the translucent splat covers the
+neighbour's pixel fully in every view. In views 0 to 3 it comes first and
+the neighbour is hidden, in views 4 to 7 it comes second and the neighbour
+shows through. The two positions are chosen so that the panel takes
+subpixels of both kinds of view at these pixels.
+
 3.8 backpressure
 ----------------
 
@@ -249,15 +262,23 @@ near, gets a core reset of 24 cycles before pixel 200 of line 1, and the
 rest of that line is offered in the first cycle after it and dropped. After
 the registers are written again, a third near frame gets a core reset of 2
 cycles before pixel 300 of line 1, followed at once by the configuration
-words. A frame of far content then follows and must match exactly, which it
-does only if the tile buffers were cleared.
+words. The first of them, SSCR, is taken at the fourth edge after the reset
+starts and is lost, so the output side goes on with the reset SSCR. A frame
+of far content then follows and must match exactly, which it does only if
+the tile buffers were cleared.
 
 3.10 olink_reset
 ----------------
 
-The first frame is compared and waited for. An output-link reset of 8
-clocks comes before pixel 100 of line 2 of the second frame, which is left
-out. The third frame is expected after a resync.
+The panel timing has two lines of vertical sync and two of back porch and a
+back porch of 24 clocks. The first frame is compared and waited for. An
+output-link reset of 8 clocks comes before pixel 100 of line 2 of the second
+frame, which is left out. After that frame, a wait of five panel lines lets
+the generator reach its start hold. All registers are then written for a
+frame of 384 x 3 with the short timing, whose back porches are shorter in
+both directions, and the third frame follows at that size. It is expected
+after a resync, and it matches only if the set is taken at the start hold
+and the counters are loaded from it (design review, item C1).
 
 3.11 late
 ---------
@@ -297,7 +318,9 @@ Frame Size     Timing                            GAIN  Shows
                                                        to 100 with a reload at once before pixel 100 of
                                                        line 1
 4     1552 x 2 Short                             127   Runs from pixel 21 before the end of tiles 2 and
-                                                       4 to pixel 39 of the next tile, in views 4 to 7
+                                                       4 to pixel 39 of the next tile, in views 4 to 7,
+                                                       and a run across pixel 1024 in views 0 to 3 whose
+                                                       R is written before tile 3 completes
 5     16 x 24  Front porch 100, HSPOL high       127   Lines 0 to 22 with every splat outside the line,
                                                        then line 23 at t = 0
 ===== ======== ================================= ===== ==================================================
@@ -307,7 +330,18 @@ Positions up to 9 past the boundary are far and land 32 pixels to the left,
 positions 10 to 71 past it are near and land 32 pixels to the right, and the
 position 72 past it is farther than the left neighbour of the run. It lands
 on pixel 40 of the next tile, which no other position writes, so every run
-takes that pixel's colour. Tile 1 of frame 2 is odd in lines 0 and 2, and
+takes that pixel's colour.
+
+In views 0 to 3 the directions change, near positions landing 32 pixels to
+the left and far ones to the right. Positions 950 to 1012 are near and the
+rest of the line is far, which leaves pixels 982 to 1043 bare. Pixel 1044,
+in the first 64 of tile 4, is written only by position 1013, before tile 3
+completes at position 1055, and it is farther than L, so the run takes it.
+Positions after 1055 write nothing below pixel 1087, which has another
+colour, so a lead record cleared at the start of tile 3's drain and not at
+the release of tile 2 would fill the run wrongly (design review, item C5).
+
+Tile 1 of frame 2 is odd in lines 0 and 2, and
 since tile 2 has no covered pixel its run must take L even though tile 1
 itself has a covered pixel in its first 64.
 
@@ -325,22 +359,15 @@ panel takes one line every 132 clocks, so the later saturated lines wait for
 a buffer release with the FIFO full, as with `dr_credit` withheld.
 
 The output-side set of each next frame (SSCR to TWCR and GCR) is written with
-a reload in blanking at the start of the last input line of a frame. A wait
-for the previous frame and two line operations spanning its last front porch
-come first, so that the set reaches the output side after the previous frame
-has ended there and before this one ends. An idle of that length would cut
-the frame in the model (section 1.1), and the line-start hold keeps the
-panel from running out of data meanwhile. After the frame all registers are
-written again with the new SIZE and a reload at once, which leaves the
-output-side set unchanged. The timing thus changes five times and the
-polarity four times.
-
-The output side switches sets at the end of line AAH and counts on from
-there, so the frames are ordered by falling AAH and each TOTALH reaches at
-least one line past the AAH of the frame before. Only the narrow frame
-raises AAH, so lines 4 to 25 of the panel frame that shows frame 4 become
-active under its set. They are sent as underrun before its vertical sync and
-are not compared.
+a reload in blanking once the frame before has been shown on the panel. A
+wait for that frame and two line operations spanning its last front porch
+come first, so that the set reaches the output side after line AAH and is
+taken at the start hold of the next frame (design review, item C1). Line
+operations pace the wait, since an idle of that length would cut a frame in
+the model (section 1.1). All registers are then written again with the new
+SIZE and a reload at once, which leaves the output-side set unchanged. The
+timing thus changes five times and the polarity four times, each time at the
+start hold.
 
 4. Forwarding distances
 =======================
@@ -390,13 +417,17 @@ rule, a blend code, the disparity rounding, the hole-fill compare, the
 `model/cases.py` fails when the workload disparities leave +-300 to +-340 in
 view 7, when the saturation depths miss d16 of +-510 and +-511 or raw values
 beyond, when the edges case loses its dropped splats or hole runs, and when
-the forward case lacks a distance from 2 to 6. It fails the protocol case
-when a frame has another width, when a hole run of section 3.12 moves or
-takes the other neighbour, when pixel 40 past a boundary of frame 4 has
-another writer, when the runs of frame 4 or tile 1 of frame 2 miss an odd
-tile, when bit 7 of an alpha operand does not show in views 4 and 5, and
-when a narrow line other than the last issues an operation. Each of these
-was seen to fail on a changed case.
+the forward case lacks a distance from 2 to 6 or a translucent splat of
+line 0 that is not the only other writer of its neighbour's pixel, comes in
+the wrong order or leaves the panel without both orders. It fails the
+protocol case when a frame has another width, when a hole run of section
+3.12 moves or takes the other neighbour, when pixel 40 past a boundary of
+frame 4 or pixel 1044 has another writer, when a late write below pixel 1088
+shows the colour of pixel 1044, when the runs of frame 4 or tile 1 of frame 2
+miss an odd tile, when bit 7 of an alpha operand does not show in views 4
+and 5, and when a narrow line other than the last issues an operation. Each
+of these was seen to fail on a changed case, except the check on the late
+write.
 
 6. Decisions
 ============

@@ -297,11 +297,26 @@ and F2 reads the word (C, Z, K) and writes back (C', Z', K'):
 * C'.A = min(255, div255(G1 x 255 + G2 x C.A))
 * C'.ch = min(255, div255(G1 x S.ch + G2 x C.ch)) for R, G and B
 
-A farther or equal splat thus fills only the part that is not yet covered,
-so for opaque splats the result does not depend on the order of a near and a
-far splat. Coverage K counts geometric coverage, not opacity, so a farther
-splat behind a fully covering but translucent one is hidden, while in the
-other order it shows through.
+A farther or equal splat thus fills only the part that is not yet covered.
+For opaque splats the two orders of a near and a far splat agree within two
+codes of each channel, the rounding of the 1/255 scaling.
+
+The limit of a farther splat is the geometric coverage K, not the
+accumulated opacity C.A. A farther splat that comes after a fully covering
+translucent splat on the same pixel (K = 255) therefore gets u = 0 and is
+hidden, while one that comes before it shows through it with weight F2. This
+dependence on stream order is the behaviour of the design, and the result is
+always the one of section 8.3.
+
+The factor is taken from coverage because of the pipeline of section 10.
+Operations on one word can be two cycles apart, and Z' and K' are final at
+the end of P2, so a later operation takes them through the one-cycle select
+of P1. The opacity C.A is final only at the end of P4 and reaches a later
+operation in P3. A factor taken from opacity would need the opacity result in
+P2 as well, a product, an add and a clamp behind the select in the same stage
+as u. Added stages within the write-back limit of seven cycles do not help,
+because the loop of select, factor and opacity update must close within the
+two cycles between operations on one word.
 
 8.3 Order
 ---------
@@ -577,32 +592,59 @@ The planned size is corrected to the frozen RTL instead: 51,000 cells a
 slice and 20,000 at the top, about 224,000 placed in all with the four
 slices. The sign-off limit on cells at each level states that planned size.
 The following table sets the estimate, the planned size and the count of
-the frozen RTL side by side.
+the first frozen RTL and of the base RTL (section 15) side by side.
 
-============ =========== ============ ===========
-Level        Estimate    Planned      Frozen RTL
-============ =========== ============ ===========
-slice        27,000      51,000       50,890
-salerno_vse  16,000      20,000       19,963
-============ =========== ============ ===========
+============ =========== ============ =========== ===========
+Level        Estimate    Planned      First RTL   Base RTL
+============ =========== ============ =========== ===========
+slice        27,000      51,000       50,890      50,890
+salerno_vse  16,000      20,000       19,963      22,599
+============ =========== ============ =========== ===========
 
-The counts are those of synthesis, before scan, clock tree and repair.
+The counts are those of synthesis, before scan, clock tree and repair, with
+the twelve macros and slices included. The top of the base RTL has 20,877
+cells without buffers and ties, which the size check of `signoff run
+--only size` holds against 1.5 times the planned size. ABC maps the whole
+`view_ilv` unit again after any change inside it. The start-hold change of
+section 15 adds a register and a load of the two counters, and moved the
+count by 2,636 cells, while variants of it gave 21,800 to 25,848 (`make
+synth-top`).
 
 15. RTL freeze
 ==============
 
-The RTL is frozen at commit 775f9bb. The floorplan derives both outlines
-from it at a starting utilization of 52% in the slice, and the figures are
-listed in the following table.
+The RTL of the base revision is frozen at the commit that carries this
+section. The netlist synthesized from it is the start of the ECO revision.
+The floorplan derives both outlines at a starting utilization of 52% in the
+slice, and the figures are listed in the following table.
 
 ============ ========== ======================= ============
 Level        Cells      Die                     Die area
 ============ ========== ======================= ============
 slice        50,890     168.264 x 113.400 um    19,081 um2
-salerno_vse  19,963     487.08 x 243.54 um      118,624 um2
+salerno_vse  22,599     487.08 x 243.54 um      118,624 um2
 ============ ========== ======================= ============
 
 The cell counts are those of synthesis, before scan, clock tree and repair.
-A later change to the RTL must name the report, review item or failing
-test that calls for it, and is recorded with the change. Review items C1
-and C2 are open and will be such changes.
+The slice RTL is that of the first freeze at commit 775f9bb. A later change
+to the RTL must name the report, review item or failing test that calls for
+it, and is recorded in the following table.
+
+====== ============================================ =========================================
+Item   Reason                                       Change
+====== ============================================ =========================================
+C1     A set sent during the start hold after an    `ilv_timing` applies a set that arrives
+       output-link reset, or a blanking reload      after line AAH at the start position and
+       that reaches the output side after line      loads its counters from it before the
+       AAH, waited a whole frame, so the frame      hold is judged (interface specification,
+       was shown on the old timing (design review,  section 4). `ilv_config` applies it on
+       item C1)                                     `start_take`.
+C2     A farther splat behind a translucent, fully  None. The order dependence is specified
+       covering splat is hidden in one order and    as the behaviour of the design (section
+       shown in the other (design review, item C2)  8.2), since the slice RTL stays frozen.
+====== ============================================ =========================================
+
+The undecided `u_ilv.fifo_head` registers of the first top sign-off run
+called for no change. They stayed undecided only while the slices' scan
+inputs differed from the RTL, and the rtl check decides them once these
+pins are held as inserted.

@@ -134,7 +134,9 @@ reset tree in front of `in_ready`.
 
 The checker decodes SSCR, BPCR, AWCR, TWCR, GCR and BCCR from the
 configuration words that the input link accepts. A core reset restores their
-reset values. Every SRCR write, and every end of an output-link reset,
+reset values. A word accepted at the fourth rising edge after `core_rst_n`
+falls, or before, is lost with the stream (interface specification, section
+3) and is not decoded. Every SRCR write, and every end of an output-link reset,
 records the decoded values as a candidate output-side set. The sets are
 numbered in the order they are recorded, from 0 for the reset values, and a
 failure message names the set it was checked against.
@@ -146,6 +148,12 @@ a hypothesis with its own timing and pixel state:
 * At the end of the last active line of a frame, every newer set that
   differs starts a hypothesis, which begins checking at the end of the next
   vertical sync pulse. The old hypothesis goes on unchanged.
+* From the end of a vertical sync pulse, or from the start of checking after
+  an output-link reset, until the first data enable of the frame, every
+  newer set that differs, including sets recorded meanwhile, starts a
+  hypothesis for the start hold. It begins checking at the first rising edge
+  of data enable under its own polarity, with that line as line 0 of the
+  frame.
 * At the end of an output-link reset, every set from the oldest one still
   followed starts a hypothesis, which begins checking 32 output-link cycles
   later, outside data enable.
@@ -252,5 +260,8 @@ The bench does not check the following:
 * The vertical sync and front porch of the frame in which a new set takes
   effect are not checked under the new set. Lines that a new set makes
   active after the last line of that frame are not compared either.
+* A set taken at the start hold is checked from the first data enable, so
+  the back porch of that line and the lines before it are checked only under
+  the old set.
 * Output frames after the end entry are not compared.
 * Scan shift is not exercised, and `scan_out` is not checked.

@@ -158,8 +158,8 @@ def program(stim, width, height, timing, gcr=0x20000000, bccr=0x000000, pf=0,
 
 
 def start(stim, *args, **kwargs):
-    # The output side applies a set received in vertical blanking only at the
-    # next blanking period, which at the reset timing is a 4K frame away. An
+    # The output side applies a new set at the next frame start at the
+    # earliest, which at the reset timing is 82 lines of 2200 clocks away. An
     # output-link reset makes cfg_dec resend the set, applied at once.
     program(stim, *args, **kwargs)
     # The slices take no item while they clear their tile buffers after the
