@@ -135,8 +135,9 @@ def short_timing(width, height):
 
 def program(stim, width, height, timing, gcr=0x20000000, bccr=0x000000, pf=0,
             l1cacr=0xFF, l1bfcr=0x0607, l2cacr=0xFF, l2bfcr=0x0607,
-            gain=0, zplane=0x8000, thresh=0x1000, slant=0, offset=0):
-    """Write every register a case relies on, then reload at once."""
+            gain=0, zplane=0x8000, thresh=0x1000, slant=0, offset=0, skip=()):
+    """Write every register a case relies on, except those in skip, then
+    reload at once."""
     values = dict(timing.regs)
     values.update({
         vse.ADDR_GCR:    gcr,
@@ -151,7 +152,7 @@ def program(stim, width, height, timing, gcr=0x20000000, bccr=0x000000, pf=0,
         vse.ADDR_EDGE:   thresh,
         vse.ADDR_ILV:    ilv_reg(slant, offset),
     })
-    for addr in sorted(values):
+    for addr in sorted(set(values) - set(skip)):
         stim.write(addr, values[addr])
     stim.reload_now()
     stim.pf = pf
@@ -800,12 +801,14 @@ def case_core_reset(stim, noise):
     def long_reset(stim):
         stim.core_reset(24)
 
+    # ILV is left at its reset value after each core reset, so a slice copy
+    # that kept the value from before the reset shows in the last frame.
     send_frame(stim, near(1), noise, {(1, 200): long_reset})
-    program(stim, width, height, timing, **settings)
+    program(stim, width, height, timing, skip=(vse.ADDR_ILV,), **settings)
 
     def short_reset(stim):
         stim.core_reset(2)
-        program(stim, width, height, timing, **settings)
+        program(stim, width, height, timing, skip=(vse.ADDR_ILV,), **settings)
 
     send_frame(stim, near(2), noise, {(1, 300): short_reset})
     send_frame(stim, far(3), noise)
