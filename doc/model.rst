@@ -265,7 +265,9 @@ cycles before pixel 300 of line 1, followed at once by the configuration
 words. The first of them, SSCR, is taken at the fourth edge after the reset
 starts and is lost, so the output side goes on with the reset SSCR. A frame
 of far content then follows and must match exactly, which it does only if
-the tile buffers were cleared.
+the tile buffers were cleared. ILV is not written after either core reset,
+so the last frame is interleaved with its reset value and shows a slice
+copy that kept the value from before the reset.
 
 3.10 olink_reset
 ----------------
