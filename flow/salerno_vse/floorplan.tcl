@@ -131,12 +131,72 @@ set middle [expr {$die_height / 2}]
 pin_row {in_ready in_cfg in_eol in_sof in_valid in_data*} left [expr {$middle - 40}] [expr {$middle + 40}]
 pin_row {olink_clk olink_de olink_hsync olink_vsync olink_pix0* olink_pix1*} right [expr {$middle - 40}] [expr {$middle + 40}]
 
-# Clock, resets and scan on the south edge. core_clk enters between the
-# slice columns, so that its tree starts at the middle of the slices.
+# Clock and resets on the south edge. core_clk enters between the slice
+# columns, so that its tree starts at the middle of the slices.
 set split_column [ord::dbu_to_microns [[[lindex $lines end] getBBox] xMax]]
-pin_row {core_rst_n scan_en scan_in* scan_out*} bottom [expr {$split_column + 2}] [expr {$west_column - 2}]
+set east_strip   [expr {$east_column + $slice_width + $macro_halo}]
 pin_row {core_clk} bottom [expr {$west_column + $slice_width + 1}] [expr {$east_column - 1}]
-pin_row {olink_rst_n} bottom [expr {$east_column + $slice_width + 2}] [expr {$core_right - 2}]
+
+# Scan pins
+# Each scan output stands on the south edge under the slice whose chain
+# ends it, and a chain without a slice ends beside its own flops. The
+# stitching cuts each clock's flops into strips from west to east, so a
+# chain's input goes to the west region or the east strip by where the
+# middle of its strip falls, counting the interleaver's flops as east.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set flop_count [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set clock [clock_port_of [$inst findITerm CLK]]
+    dict incr flop_count "$clock [expr {[string match u_ilv.* [$inst getName]] ? "east" : "west"}]"
+  }
+}
+
+set west_pins {core_rst_n scan_en}
+set east_pins {olink_rst_n}
+set column_pins [dict create]
+set chain_index [dict create]
+set chain_total [dict create]
+foreach chain $scan_chains {
+  dict incr chain_total [lindex $chain 2]
+}
+foreach chain $scan_chains {
+  lassign $chain scan_in scan_out clock segments
+  set west_count [expr {[dict exists $flop_count "$clock west"] ? [dict get $flop_count "$clock west"] : 0}]
+  set east_count [expr {[dict exists $flop_count "$clock east"] ? [dict get $flop_count "$clock east"] : 0}]
+  dict incr chain_index $clock
+  set index  [dict get $chain_index $clock]
+  set length [expr {double($west_count + $east_count) / [dict get $chain_total $clock]}]
+  set middle [expr {($index - 0.5) * $length}]
+  if {$middle < $west_count} {
+    lappend west_pins [escaped $scan_in]
+  } else {
+    lappend east_pins [escaped $scan_in]
+  }
+
+  if {[llength $segments]} {
+    set last [$block findInst [lindex $segments end-1]]
+    set pin  [$last findITerm "scan_out\[[lindex $segments end]\]"]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set column [expr {[[$last getBBox] xMin] < [ord::microns_to_dbu $east_column] ? "west" : "east"}]
+    dict lappend column_pins $column [list [ord::dbu_to_microns $pin_x] [escaped $scan_out]]
+  } elseif {$middle < $west_count} {
+    lappend west_pins [escaped $scan_out]
+  } else {
+    lappend east_pins [escaped $scan_out]
+  }
+}
+
+pin_row $west_pins bottom [expr {$split_column + 2}] [expr {$west_column - 2}]
+pin_row $east_pins bottom [expr {$east_strip + 1}] [expr {$core_right - 2}]
+dict for {column outputs} $column_pins {
+  set along [lsort -real [lmap entry $outputs {lindex $entry 0}]]
+  pin_row [lmap entry [lsort -real -index 0 $outputs] {lindex $entry 1}] bottom \
+    [expr {[lindex $along 0] - 4}] [expr {[lindex $along end] + 4}]
+}
 
 # ----------------------------------------------------------------------------
 # Supply grid
@@ -147,16 +207,21 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails and M5 straps, with the M8 and M9 mesh above them. M6 and M7 are
-# left to the signals, so M5 reaches M8 through a via stack.
+# left to the signals, so M5 reaches M8 through a via stack. M9 runs at
+# half the pitch of M8, since it alone feeds the slices.
 define_pdn_grid -name core -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 5.4  -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+
+# A stack's pads on M6 and M7 take the size of the crossing, and a pad
+# wider than 0.64 um across its layer's direction breaks M6.W.2 and
+# M7.W.2. Three cut rows keep the M6 pads under the M8 straps at 0.4 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Line-buffer rails on M4, reached by the M5 straps
@@ -164,8 +229,9 @@ define_pdn_grid -name line_macros -macro -cells fakeram_256x128 \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid line_macros -layers {M4 M5}
 
-# Slice supply pins on M6, reached from the M9 straps by via stacks
+# Slice supply pins on M6, reached from the M9 straps by via stacks. Three
+# cut columns keep the M7 pads at 0.4 um.
 define_pdn_grid -name slices -macro -cells slice -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 3
 
 pdngen
