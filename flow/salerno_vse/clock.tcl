@@ -41,32 +41,267 @@ proc buffer_port_pins {cell limit_um} {
 }
 buffer_port_pins BUFx4_ASAP7_75t_L 20.0
 
-# The line buffers and the slices leave the core tree for the build. With
-# the slices on it as sinks, the tree builder delayed every top register to
-# balance the slices' own insertion delay and spread the flops from 240 to
-# 710 ps. Each slice gets a buffer of its own instead, fed from the tree
-# where the arrival is the flops' mean less the slice's insertion delay of
-# about 270 ps (its view's clock tree paths are 147 to 284 ps at SS).
+# ----------------------------------------------------------------------------
+# Slice insertion delay
+# ----------------------------------------------------------------------------
+# The slice's own tree is read from its slow view, as the middle of its
+# shortest and longest clock tree paths, so that a new slice run moves the
+# slices' feed points with it.
+proc view_insertion {file clock_pin} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$clock_pin\")" $text]
+  if {$start < 0} {
+    error "cts: $file has no pin $clock_pin"
+  }
+  set paths {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)"\)} $text -> value]} {
+      error "cts: $file gives no ${kind}_clock_tree_path on $clock_pin"
+    }
+    lappend paths $value
+  }
+  puts [format "cts: slice clock tree paths %.1f to %.1f ps at SS" {*}$paths]
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+set slice_insertion [view_insertion build/slice/slice_slow.lib core_clk]
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# The line buffers and the slices leave the core tree for the build. Each
+# slice gets a buffer of its own, fed where the top's arrival is the flops'
+# mean less the slice's insertion delay. With the slices as sinks the tree
+# builder delayed every top register to balance them.
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set block_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clocks [detach_macro_clocks core_clk fake*]
 set block_clocks [detach_macro_clocks core_clk slice]
 
+# Most top flops sit behind the 147 clock gates, whose branches hold 8 to
+# 256 flops. Built as two trees, gates and ungated flops, the builder put a
+# chain of about 50 delay buffers at the root of the ungated tree to match
+# the deepest gate and still left 180 ps of spread. The gates and the
+# ungated flops now share one tree without insertion delay, and the leaves
+# are balanced below.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 40 \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 60 \
+  -no_insertion_delay \
   -apply_ndr none
 
-# The macro buffers hang on the clock gates' first level, so the line
-# buffers are clocked ahead of the flops. Their read paths gain, and their
-# inputs' hold needs fewer delay cells.
-attach_macro_clocks $macro_clocks clkbuf_1_*_core_clk
-attach_block_clocks $block_clocks core_clk 270.0
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+# A leaf buffer whose flops arrive early against the late end of the core
+# flops gets delay buffers ahead of it, on its own branch and so behind the
+# same gate. Ungated leaves are about 240 ps early, since a gate and its
+# own branch add that much, and gated ones up to 140 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# The scan links see the tree's spread of about 250 ps, and their hold
-# repair reached the default limit of delay cells with 103 ps still short.
+proc core_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+    if {[llength $pins] && [get_property [lindex [get_property [lindex $pins 0] clocks] 0] name] eq "core_clk"} {
+      lappend leaves [list [$inst getName] $pins]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set leaves [core_leaves]
+set arrivals [lsort -real [lmap leaf $leaves {leaf_arrival [lindex $leaf 1]}]]
+set balance_target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+puts [format "cts: %d core leaves from %.1f to %.1f ps, target %.1f ps" \
+  [llength $leaves] [lindex $arrivals 0] [lindex $arrivals end] $balance_target]
+
+# Leaf nets also carry clock gates, so each buffer takes only the leaf's
+# flops, and the next goes between it and them.
+set balance_buffers 0
+for {set round 0} {$round < 20} {incr round} {
+  set inserted 0
+  foreach leaf $leaves {
+    lassign $leaf name pins
+    if {[leaf_arrival $pins] > $balance_target - 10.0} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins [lmap pin $pins {get_full_name $pin}] -buffer_name clkdelay_[incr balance_buffers]_core_clk
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set arrivals [lsort -real [lmap leaf $leaves {leaf_arrival [lindex $leaf 1]}]]
+puts [format "cts: %d delay buffers in %d rounds, leaves now %.1f to %.1f ps" \
+  $balance_buffers $round [lindex $arrivals 0] [lindex $arrivals end]]
+
+# ----------------------------------------------------------------------------
+# Line buffers
+# ----------------------------------------------------------------------------
+# Each line buffer's clock buffer hangs on the nearest leaf of the ungated
+# register tree, so the macro is clocked one buffer after its flops on a
+# short net. On the first level of the gates' tree its input saw 517 ps of
+# slew from nets that crossed the west region.
+proc ungated_leaves {clock_port} {
+  set block [ord::get_db_block]
+  set root  [[$block findBTerm $clock_port] getNet]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match clkdelay* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set flops 0
+    foreach iterm [$output getITerms] {
+      if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {!$flops} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set ungated 0
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {$net eq $root} {
+        set ungated 1
+        break
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$ungated} {
+      lappend leaves [$inst getName]
+    }
+  }
+  return $leaves
+}
+
+# The leaves are renamed, since attach_macro_clocks takes its drivers by
+# name.
+set index 0
+foreach name [ungated_leaves core_clk] {
+  [[ord::get_db_block] findInst $name] rename clkleaf_[incr index]_core_clk
+}
+puts "cts: $index ungated leaf buffers"
+attach_macro_clocks $macro_clocks clkleaf_*_core_clk
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The input link leaves the registers at its pins about a third of the
+# cycle, so they must be clocked at the mean arrival of the core flops.
+# Each that arrives over 15 ps early gets a buffer on its own clock net,
+# behind the same gate, one round at a time.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc core_flop_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock core_clk -clock_pins]] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The registers behind the link pins, through the port buffers
+proc port_registers {port direction} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set found {}
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && ($direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+        lappend found [get_pins [$inst getName]/CLK]
+      } elseif {[string match BUF* $master]} {
+        if {$direction eq "in" && [$iterm isInputSignal]} {
+          set next [[$inst findITerm Y] getNet]
+        } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return $found
+}
+
+set port_clock_pins {}
+foreach port [get_ports {in_data[*] in_valid in_sof in_eol in_cfg}] {
+  lappend port_clock_pins {*}[port_registers [get_full_name $port] in]
+}
+lappend port_clock_pins {*}[port_registers in_ready out]
+set port_clock_pins [lsort -unique $port_clock_pins]
+puts "cts: [llength $port_clock_pins] link port registers"
+
+set port_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [core_flop_mean]
+  set early [dict create]
+  foreach pin $port_clock_pins {
+    if {[get_property $pin arrival_max_rise] < $mean - 15.0} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+  puts [format "cts: port registers, round %d, mean %.1f ps, %d early" $round $mean \
+    [llength [concat {*}[dict values $early]]]]
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net pins} $early {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+      -buffer_name port_clkbuf_[incr port_buffers]
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $port_buffers port register clock buffers"
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+attach_block_clocks $block_clocks core_clk $slice_insertion
+
+# The scan links see what spread the tree leaves, and their hold repair
+# can need more delay cells than the resistor's default limit.
 set shift_buffer_percent 60
