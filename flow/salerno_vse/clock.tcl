@@ -100,10 +100,10 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # Leaf balance
 # ----------------------------------------------------------------------------
-# A leaf buffer whose flops arrive early against the late end of the core
-# flops gets delay buffers ahead of it, on its own branch and so behind the
-# same gate. Ungated leaves are about 240 ps early, since a gate and its
-# own branch add that much, and gated ones up to 140 ps.
+# The flops of a leaf that arrives early against the 90th percentile of the
+# core leaves get delay buffers between them and their leaf buffer, behind
+# the same gate. Ungated leaves are about 240 ps early, since a gate and
+# its own branch add that much, and gated ones up to 140 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
