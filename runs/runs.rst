@@ -53,12 +53,21 @@ slice        final     +9.6 ps      -22.6 ps    -1,813 ps    +1.3 ps  n/a       
 salerno_vse  detail    -130.1 ps    -152.7 ps   -426 ps      +11.4 ps n/a       20,081
 salerno_vse  cts       +12.4 ps     -19.8 ps    -38 ps       +15.0 ps n/a       34,354
 salerno_vse  groute    -19.3 ps     -41.8 ps    -893 ps      +5.1 ps  0         34,642
+top (3)      detail    +75.2 ps     +63.9 ps    0            +11.4 ps n/a       20,057
+top (3)      cts       +16.8 ps     -1.3 ps     -1 ps        +15.0 ps n/a       33,966
+top (3)      groute    +1.2 ps      -31.0 ps    -110 ps      +5.4 ps  0         33,980
+top (3)      final     -2.5 ps      -13.7 ps    -291 ps      -5.4 ps  n/a       104,124
 ============ ========= ============ =========== ============ ======== ========= ========
 
 The top's placed slack was set by the scan outputs of the slices, whose
 wires to the pins were unbuffered until the tree stage (runs/clock_tree.rst,
 section 4). Sign-off figures of the same layouts are in
 runs/first_signoff.rst.
+
+The rows marked (3) are the top's second pass on the same RTL and slice
+views, with the scan pins, grid and clock tree of runs/top_closure.rst
+(flow of commit b55eac2). Its hold column is the flow's figure over SS and
+FF in both modes.
 
 2. Run records
 ==============
@@ -84,6 +93,8 @@ clock_tree.rst                  Tile macros and slices on buffers of their own; 
 first_signoff.rst               First whole sign-off runs of both levels, misses and fixes
 own_checks.rst                  Scan flush, four-state reset, flat timing, skew, Vt mix and
                                 utilization on the final layouts
+top_closure.rst                 Scan outputs under their slices, legal supply via pads and M9
+                                at 5.4 um, one top tree with balanced leaves
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main
