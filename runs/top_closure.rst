@@ -59,9 +59,9 @@ The rule does not yet see where a strip really starts. The chain of
 spine at x = 447 um, since the slices leave its lowest rows empty. Its pin
 stands in the west row, and the wire to the first flop runs 172 um behind
 one repeater (`wire3616/A`, 423 ps of slew against 320 ps at SS after
-global route). The pin should stand in the channel between the slice
-columns or in the east strip. This was found after the routed run had
-started and is not fixed in it.
+global route). The routed layout passed the electrical check, but the pin
+should stand in the channel between the slice columns or in the east
+strip. This was found after the routed run had started and is not fixed.
 
 The chains keep 1,003 top flops each, so chain 6, which runs on through
 both chains of `u_slice3`, holds 9,354 stages and the others 5,179 (chain
@@ -97,14 +97,14 @@ M7 over the slices (width)       1.514 um, 3,172   0.516 um, 6,344
 ================================ ================= ===================
 
 The slices draw their whole current through the stacks from M9 to their
-M6 supply pins, which are 0.288 um wide at a pitch of 4.32 um. M9 now runs
-at 5.4 um instead of 10.8 um (1.6 um straps of each net), which doubles
-the stacks on every slice pin to 6,344 for each net over the four slices,
-while three columns of the old 13 cuts keep each stack's cuts at about a
-quarter. The drop of the first run (16.1 mV on VSS at `u_slice3`) was set
-by the stacks and the M6 pins between them, so the number of feed points
-on each pin counts more than the cuts in each stack, and the pins'
-current now spreads over half the length between feed points.
+M6 supply pins, which are 0.288 um wide at a pitch of 4.32 um, and the
+first run's worst point lay on `u_slice3` (16.1 mV on VSS). M9 now runs at
+5.4 um instead of 10.8 um (1.6 um straps of each net), which doubles the
+feed points on every slice pin to 6,344 stacks for each net over the four
+slices and halves the length of pin that each feeds. Three cut columns,
+against about 13 before, leave each stack fewer cuts, so the total number
+of cuts into the slices falls, and the drop figure of section 5 is the
+check of the trade.
 
 4. Clock tree
 =============
@@ -210,7 +210,7 @@ Output setup, func SS           -42.3 ps                     met
 Hold, shift SS / TT / FF        -19.9 / -15.7 / -12.6 ps     +11.9 / +9.2 / -4.5 ps
 Hold, func SS / TT / FF         met                          +32.1 / +18.7 / -4.5 ps
 Clock pin slew, TT              66.8 ps on 11 pins           68.7 ps on 42 of 7,446 pins
-Port register skew, core_clk    48.6 ps                      within the bar
+Port register skew, core_clk    48.6 ps                      33.4 ps (`u_fmt`), bar 43.7 ps
 Core clock arrival, mean, SS    n/a                          441 ps
 Clock skew                      n/a                          110 ps
 Electrical                      517 ps on macro_clkbuf_*/A   clean at every corner
@@ -219,8 +219,11 @@ Grid                            pass                         pass
 =============================== ============================ ===============================
 
 The checks electrical and ir failed only on their pending rows, under which
-nothing failed any more, and those rows are removed. The drop is fed over
-the 89 VDD and 90 VSS pin shapes on M9. Its worst points now lie on the
+nothing failed any more, and those rows are removed. The ir check feeds
+each net over its block pins on their highest layer, here the 89 VDD and
+90 VSS pin shapes on M9, each an ideal supply along its whole strap. A
+package's bumps would feed fewer points, and the figure holds only for a
+supply spread along every M9 strap. Its worst points now lie on the
 line buffers, which the configuration loads with 5 mW each, as listed in
 the following table. The slice instances themselves are listed at
 0.00 mV in the voltage map, and the cells beside them at up to 0.83 mV.
@@ -238,12 +241,16 @@ VDD    cells beside `u_slice0`            111.3, 116.9     0.83 mV
 
 The remaining misses have plain causes in the new tree.
 
-- The input link's setup miss is the registers of `u_fmt`, clocked at
-  376 ps against the 475.7 ps reference of the port budget in the final
-  timing. The leaves were balanced on placement estimates with M5 wire
-  resistance, and these registers' leaves came out early once routed. The
-  port-register step looked only for registers early at the tree stage,
-  and found none.
+- The input link's setup miss is the capture registers of `u_fmt`, behind
+  their gate, which sign-off clocks 33.4 ps before the core mean at SS
+  (`u_fmt.capture_data[21]` at 407.7 ps against 441 ps, inside the
+  43.7 ps bar). The budget counts from a reference pin at 475.7 ps with
+  the late derate, and the capture clock of `capture_data[20]` reads
+  376 ps with the early one, so the 65% input budget leaves -2.4 ps. The
+  leaves were balanced on placement estimates with M5 wire resistance,
+  and the port-register step, which looked for registers over 15 ps early
+  at the tree stage, found none. These registers should be balanced to
+  the mean after routing estimates, or placed a little after it.
 - The hold miss is the write data of `u_depth_line1_1`, whose clock is at
   336.6 ps at FF against 236.7 ps at its register. The ungated leaves stand
   at the top registers, so the south-row line buffers hang on leaves 100
@@ -255,10 +262,30 @@ The remaining misses have plain causes in the new tree.
 6. Not run or not checked
 =========================
 
-The drc check ran once on the routed GDS, in the background beside the
-partial run (`--only drc --out build/signoff_drc -j 2`), with the result
-given in signoff/pending. The separate `--only ir --out build/signoff_ir`
-run repeated the ir check on the same database. Not run on this layout:
+The drc check was started once on the routed GDS, in the background
+beside the partial run (`--only drc --out build/signoff_drc -j 2`). At two
+windows at a time it took about 1.6 minutes a window, so its 245 windows
+could not end before the run was stopped, and it gave no verdict. The
+WINDOWS_N windows that it had finished were read from their marker databases, and
+their markers are given in the following table against the check's list of
+rules that stock blocks break too.
+
+=============== ======= ===================================================
+Rule            Markers Places (um)
+=============== ======= ===================================================
+M6.W.2, M7.W.2  0       none in the windows read
+GCUT.AUX.1      GCUT_N  fill and decap cells on the west spine (x 98.8 to
+                        119.9, y 116 to 126)
+V1.M2.EN.2      V1_N    west spine and x 30.4, y 122.7
+M1.A.1, M2.A.1  MA_N    x 416.9 and 86.2 to 90.1, on the spine
+M4.W.5, M5.W.5  MW_N    x 108.7 and 98.7, on the spine
+=============== ======= ===================================================
+
+The other markers lie in stock rules. Whether the new rules come from this
+layout or were outside the windows of the first run's check was not found
+out.
+
+Not run on this layout:
 `make port-skew` and `make flat-timing` (both need the flat timing of the
 final layouts, which did not fit beside the sign-off runs), the scan flush
 and the four-state check, and the sign-off checks outside the partial run
