@@ -220,7 +220,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # A stack's pads on M6 and M7 take the size of the crossing, and a pad
 # wider than 0.64 um across its layer's direction breaks M6.W.2 and
-# M7.W.2. Three cut rows keep the M6 pads under the M8 straps at 0.4 um.
+# M7.W.2. Three cut rows keep the M6 pads under the M8 straps at 0.26 um.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -230,7 +230,7 @@ define_pdn_grid -name line_macros -macro -cells fakeram_256x128 \
 add_pdn_connect -grid line_macros -layers {M4 M5}
 
 # Slice supply pins on M6, reached from the M9 straps by via stacks. Three
-# cut columns keep the M7 pads at 0.4 um.
+# cut columns keep the M7 pads at 0.52 um.
 define_pdn_grid -name slices -macro -cells slice -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 3
 
