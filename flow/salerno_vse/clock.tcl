@@ -168,9 +168,10 @@ puts [format "cts: %d delay buffers in %d rounds, leaves now %.1f to %.1f ps" \
 # Line buffers
 # ----------------------------------------------------------------------------
 # Each line buffer's clock buffer hangs on the nearest leaf of the ungated
-# register tree, so the macro is clocked one buffer after its flops on a
-# short net. On the first level of the gates' tree its input saw 517 ps of
-# slew from nets that crossed the west region.
+# register tree. On the first level of the gates' tree its input saw 517 ps
+# of slew from nets that crossed the west region. The ungated leaves stand
+# at their flops, so the south row's macros are fed over about 100 um and
+# clocked about 100 ps after the flops, which costs hold at their inputs.
 proc ungated_leaves {clock_port} {
   set block [ord::get_db_block]
   set root  [[$block findBTerm $clock_port] getNet]
@@ -303,5 +304,5 @@ puts "cts: $port_buffers port register clock buffers"
 attach_block_clocks $block_clocks core_clk $slice_insertion
 
 # The scan links see what spread the tree leaves, and their hold repair
-# can need more delay cells than the resistor's default limit.
+# can need more delay cells than the resizer's default limit.
 set shift_buffer_percent 60
