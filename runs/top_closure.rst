@@ -167,9 +167,15 @@ Leaf balance buffers         0               867
 Core flop arrivals           400 to 675 ps   461 to 506 ps (leaf means)
 Mean scan flop arrival       561 ps          461 ps
 Hold buffers, tree and route 13,200          11,758
+Clock buffers, all kinds     not counted     2,148
 Line-buffer clock input      first-level net ungated leaf net
 Slice feed net arrival       217 to 234 ps   165 to 193 ps
 ============================ =============== ==========================
+
+The clock buffers of the second pass are the tree builder's 1,269, the
+867 balance buffers (30 of them renamed as ungated leaves) and 12 for the
+line buffers and the slices, counted in the tree stage's database. The
+first pass's count was not kept.
 
 The hold cells are not reduced as hoped. With ideal clocks only 10 of the
 7,446 top scan inputs have less than the 15 ps hold margin in mode shift
@@ -264,26 +270,28 @@ The remaining misses have plain causes in the new tree.
 
 The drc check was started once on the routed GDS, in the background
 beside the partial run (`--only drc --out build/signoff_drc -j 2`). At two
-windows at a time it took about 1.6 minutes a window, so its 245 windows
+windows at a time each window took about 1.4 minutes, so its 245 windows
 could not end before the run was stopped, and it gave no verdict. The
-WINDOWS_N windows that it had finished were read from their marker databases, and
+53 windows that it had finished were read from their marker databases, and
 their markers are given in the following table against the check's list of
 rules that stock blocks break too.
 
-=============== ======= ===================================================
-Rule            Markers Places (um)
-=============== ======= ===================================================
-M6.W.2, M7.W.2  0       none in the windows read
-GCUT.AUX.1      GCUT_N  fill and decap cells on the west spine (x 98.8 to
-                        119.9, y 116 to 126)
-V1.M2.EN.2      V1_N    west spine and x 30.4, y 122.7
-M1.A.1, M2.A.1  MA_N    x 416.9 and 86.2 to 90.1, on the spine
-M4.W.5, M5.W.5  MW_N    x 108.7 and 98.7, on the spine
-=============== ======= ===================================================
+============== ======= ================================================
+Rule           Markers Places (um)
+============== ======= ================================================
+M6.W.2, M7.W.2 0       none
+GCUT.AUX.1     177     x 98.8 to 477.7, y 29.8 to 222.4; fill and decap
+                       cells on the spine where looked at
+M4.W.5         24      x 29.2 to 418.1, y 112.7 to 124.6
+M2.A.1         8       x 29.2 to 159.6, y 90.5 to 139.8
+V1.M2.EN.2     6       x 30.4 to 438.0, y 118.3 to 122.7
+M1.A.1         4       x 78.5 to 416.9, y 121.2 to 127.2
+M5.W.5         2       x 98.7, y 116.3
+============== ======= ================================================
 
-The other markers lie in stock rules. Whether the new rules come from this
-layout or were outside the windows of the first run's check was not found
-out.
+The other 48,587 markers lie in stock rules. Whether the new rules come
+from this layout or lay outside the windows of the first run's check was
+not found out.
 
 Not run on this layout:
 `make port-skew` and `make flat-timing` (both need the flat timing of the
