@@ -292,3 +292,114 @@ pictures: $(BUILD)/salerno_vse/groute.odb $(BUILD)/slice/groute.odb
 	ODB=$(BUILD)/slice/groute.odb DEF=$(BUILD)/picture/slice.def $(OPENROAD) flow/picture/write_def.tcl
 	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/top.def runs/layout_top.png $(BUILD)/slice/slice.lef
 	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/slice.def runs/layout_slice.png
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# The ECO starts from the final database and sign-off's parasitics of it,
+# from the run folder ECO_SIGNOFF (empty: the final stage's own extraction
+# at every corner). The SDCs and margins are those of the revision, and
+# ECO_CLOCK_NETS_<level> names the leaf clock nets that it may change for
+# clock pin slew. Its results stand beside the final ones as eco.*.
+ECO_SIGNOFF       ?= $(BUILD)/signoff/$*
+ECO_FUNC_SDC      ?= constraints/$*/func.sdc
+ECO_SHIFT_SDC     ?= constraints/$*/shift.sdc
+ECO_SETUP_MARGIN  ?= 5.0
+ECO_HOLD_MARGIN   ?= 5.0
+ECO_CLOCK_SLEW    ?= 57.0
+ECO_CLOCK_NETS_slice       ?= clknet_2_1__leaf_u_splat.g_view[0].g_bank[0].u_bank.p6_clk
+ECO_CLOCK_NETS_salerno_vse ?=
+
+eco_parasitics = $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json $(foreach corner,SS TT FF,$(ECO_SIGNOFF)/parasitics/$(corner).spef),$(BUILD)/$*/final.spef)
+eco_settings   = ECO_SIGNOFF="$(ECO_SIGNOFF)" ECO_FUNC_SDC="$(ECO_FUNC_SDC)" ECO_SHIFT_SDC="$(ECO_SHIFT_SDC)" \
+                 ECO_SETUP_MARGIN="$(ECO_SETUP_MARGIN)" ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" \
+                 ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" ECO_CLOCK_NETS="$(ECO_CLOCK_NETS_$*)"
+
+# The stamp also holds the settings, which are no files.
+$(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb $$(eco_parasitics) $$(stage_common) $$(ECO_FUNC_SDC) $$(ECO_SHIFT_SDC) \
+                      flow/common/eco.tcl flow/common/checks.tcl FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(eco_settings)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A net that the router leaves open fails the stage, even where it counts
+# no violation.
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
+	start=$$(date +%s); \
+	$(eco_settings) LEVEL=$* $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$*/logs/eco.log; \
+	echo "time: $* eco $$(($$(date +%s) - start)) s" | tee -a $(BUILD)/$*/logs/eco.log
+	@if grep -q -E "checkConnectivity break|pin not visited" $(BUILD)/$*/logs/eco.log; then \
+	  echo "eco: the router left open nets, see $(BUILD)/$*/logs/eco.log"; rm -f $@; exit 1; fi
+
+$(BUILD)/%/eco.def $(BUILD)/%/eco.v $(BUILD)/%/eco.spef: $(BUILD)/%/eco.odb ;
+
+$(BUILD)/%/eco.gds: $(BUILD)/%/eco.def $$(stream_blocks_$$*)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$*/klayout_eco.lyt \
+	  --lef-files $(stream_lefs) $(if $(stream_blocks_$*),$(BUILD)/slice/slice.lef) \
+	  --reference-dir $(BUILD)/$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(if $(filter slice,$*),slice,salerno_vse) \
+	  -rd in_def=$(BUILD)/$*/eco.def -rd in_files="$(stream_gds) $(stream_blocks_$*)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout_eco.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/eco_gds.log
+	@! grep -q "ERROR" $(BUILD)/$*/logs/eco_gds.log
+
+# Slack before and after, each from the parasitics given: sign-off's of the
+# final database before, and after either sign-off's of the ECO database
+# (ECO_AFTER_PARASITICS, a run folder's parasitics) or the stage's own.
+ECO_AFTER_PARASITICS ?=
+
+$(BUILD)/%/reports/eco_timing_before.txt: $(BUILD)/%/final.odb $$(eco_parasitics) flow/common/eco_timing.tcl flow/common/report.tcl
+	LEVEL=$* ODB=$< PARASITICS=$(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/parasitics,$(BUILD)/$*/final.spef) \
+	  $(OPENROAD) flow/common/eco_timing.tcl > $(BUILD)/$*/logs/eco_timing_before.log 2>&1
+	grep "^timing:" $(BUILD)/$*/logs/eco_timing_before.log | tee $@
+
+$(BUILD)/%/reports/eco_timing_after.txt: $(BUILD)/%/eco.odb flow/common/eco_timing.tcl flow/common/report.tcl FORCE
+	LEVEL=$* ODB=$< PARASITICS=$(or $(ECO_AFTER_PARASITICS),$(BUILD)/$*/eco.spef) \
+	  $(OPENROAD) flow/common/eco_timing.tcl > $(BUILD)/$*/logs/eco_timing_after.log 2>&1
+	grep "^timing:" $(BUILD)/$*/logs/eco_timing_after.log | tee $@
+
+.PHONY: eco-slice eco-top eco-timing-slice eco-timing-top
+eco-slice:        $(BUILD)/slice/eco.gds
+eco-top:          $(BUILD)/salerno_vse/eco.gds
+eco-timing-slice: $(BUILD)/slice/reports/eco_timing_before.txt $(BUILD)/slice/reports/eco_timing_after.txt
+eco-timing-top:   $(BUILD)/salerno_vse/reports/eco_timing_before.txt $(BUILD)/salerno_vse/reports/eco_timing_after.txt
+
+# ----------------------------------------------------------------------------
+# Touched cells
+# ----------------------------------------------------------------------------
+# Cells the ECO added, removed, resized, swapped or moved, against the final
+# database. Macros and the clock tree must be as they were, but for the
+# named leaf nets, and at most ECO_TOUCHED_LIMIT percent of the cells may
+# change.
+ECO_TOUCHED_LIMIT ?= 1.0
+
+# $1 level, $2 starting database, $3 ECO database, $4 report
+touched_check = BEFORE=$2 AFTER=$3 CLOCK_NETS='$(ECO_CLOCK_NETS_$1)' LIMIT_PCT=$(ECO_TOUCHED_LIMIT) REPORT=$4 \
+                $(OPENROAD) checks/eco/touched.tcl
+
+.PHONY: touched-slice touched-top touched-bad
+
+touched-slice touched-top: touched-%: $$(BUILD)/$$(subst top,salerno_vse,$$*)/eco.odb checks/eco/touched.tcl
+	@level=$(subst top,salerno_vse,$*); \
+	$(call touched_check,$(subst top,salerno_vse,$*),$(BUILD)/$$level/final.odb,$<,$(BUILD)/$$level/reports/eco_touched.rpt) \
+	  > $(BUILD)/$$level/logs/eco_touched.log 2>&1 || { grep -E "^(FAIL|summary|Error)" $(BUILD)/$$level/logs/eco_touched.log; exit 1; }; \
+	sed -n '1,/^$$/d; /^$$/q; p' $(BUILD)/$$level/reports/eco_touched.rpt; grep "^summary" $(BUILD)/$$level/logs/eco_touched.log
+
+# A copy of the slice's final database with a macro moved and the root clock
+# buffer resized, a database that is missing and one that is unreadable
+# must each be refused for that reason.
+touched_bad = $(BUILD)/eco/bad
+touched-bad: $(BUILD)/slice/final.odb
+	@rm -rf $(touched_bad) && mkdir -p $(touched_bad)
+	@ODB=$< OUT=$(touched_bad)/moved.odb $(OPENROAD) checks/eco/bad_touched.tcl > $(touched_bad)/make.log 2>&1 || \
+	  { tail -3 $(touched_bad)/make.log; exit 1; }
+	@echo "not a database" > $(touched_bad)/garbage.odb
+	@for case in moved:"FAIL macro .* changed" moved:"FAIL clock cell clkbuf_0_core_clk changed" \
+	             missing:"no database" garbage:"is unreadable"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if $(call touched_check,slice,$<,$(touched_bad)/$$name.odb,$(touched_bad)/$$name.rpt) > $(touched_bad)/$$name.log 2>&1; then \
+	    echo "touched: accepted the $$name database"; exit 1; fi; \
+	  if grep -q "$$expected" $(touched_bad)/$$name.log; then echo "touched: refused $$name as expected: $$(grep -m1 "$$expected" $(touched_bad)/$$name.log)"; \
+	  else echo "touched: refused $$name for another reason"; tail -3 $(touched_bad)/$$name.log; exit 1; fi; \
+	done

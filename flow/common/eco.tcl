@@ -1,0 +1,339 @@
+# ============================================================================
+# eco.tcl : timing ECO and incremental route of the final database
+# ============================================================================
+
+set corners {SS TT FF}
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+
+set func_sdc        $::env(ECO_FUNC_SDC)
+set shift_sdc       $::env(ECO_SHIFT_SDC)
+set setup_margin_ps $::env(ECO_SETUP_MARGIN)
+set hold_margin_ps  $::env(ECO_HOLD_MARGIN)
+set clock_slew_ps   $::env(ECO_CLOCK_SLEW)
+set clock_nets      $::env(ECO_CLOCK_NETS)
+set signoff_run     $::env(ECO_SIGNOFF)
+
+read_db $work/final.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Sign-off's extraction of this very database is read at each corner. Its
+# report names the hash of the database it judged, so a run on an older
+# layout is refused. With no sign-off run given, the final stage's own
+# extraction serves every corner.
+if {$signoff_run ne ""} {
+  set report [open $signoff_run/report.json]
+  set judged [read $report]
+  close $report
+  set wanted [lindex [exec sha256sum $work/final.odb] 0]
+  if {![regexp "\"$work/final.odb\": \"$wanted\"" $judged]} {
+    error "eco: $signoff_run/report.json did not judge $work/final.odb as it stands"
+  }
+}
+foreach corner $corners {
+  set spef [expr {$signoff_run ne "" ? "$signoff_run/parasitics/$corner.spef" : "$work/final.spef"}]
+  if {![file isfile $spef]} {
+    error "eco: no parasitics $spef"
+  }
+  puts "eco: corner $corner parasitics $spef"
+  read_spef -corner $corner $spef
+}
+
+set_flow_parasitics
+set_flow_dont_use
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# ----------------------------------------------------------------------------
+# Starting state
+# ----------------------------------------------------------------------------
+# Every cell's master, place and connections, fill aside, so that the
+# changes can be found afterwards without trusting the repair's own count.
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $pins]
+  }
+  return $state
+}
+
+set before [cell_state]
+set fill_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    dict set fill_before [list [[$inst getMaster] getName] {*}[$inst getLocation]] 1
+  }
+}
+
+# Global route follows every edit from here on.
+global_route -start_incremental
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Hold in mode shift
+# ----------------------------------------------------------------------------
+# Mode shift comes first, since the func SDC's false path to the scan inputs
+# and its case analysis on the scan enable would stay in force after it.
+set clock_tree_built 1
+
+proc read_eco_constraints {file} {
+  tee -variable messages [list read_sdc $file]
+  set unmatched [regexp -all -line -inline {^.*(?:not found|matches no|no valid).*$} $messages]
+  if {[llength $unmatched]} {
+    error "$file: [llength $unmatched] commands match nothing:\n[join $unmatched \n]"
+  }
+}
+
+proc report_corners {mode} {
+  foreach corner {SS FF} {
+    puts [format "eco: mode %s corner %s setup %.1f ps hold %.1f ps" $mode $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+read_eco_constraints $shift_sdc
+report_corners shift
+if {[worst_slack -min] < $hold_margin_ps} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+}
+
+# ----------------------------------------------------------------------------
+# Setup, slew and hold in mode func
+# ----------------------------------------------------------------------------
+read_eco_constraints $func_sdc
+report_corners func
+report_tns -digits 1
+
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -max_utilization [expr {100 * $max_utilization}]
+}
+if {[worst_slack -max] < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}]
+}
+if {[worst_slack -min] < $hold_margin_ps} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Only the leaf nets named for this revision are changed. A far leaf driver
+# is moved to the middle of its sinks, because the wire to a distant
+# cluster sets the slew there and a stronger driver does not (a BUFx24 on
+# the slice's worst leaf left 59.5 ps against 60 ps at TT).
+proc sink_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  return $worst
+}
+
+foreach pin [get_pins -quiet */CLK] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [lsearch -exact $clock_nets [get_full_name $net]] < 0} {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $clock_slew_ps} {
+      puts [format "eco: clock pin %s at %.1f ps is on no named leaf net" [get_full_name $pin] $slew]
+    }
+  }
+}
+
+# The database keeps the brackets of a name escaped, and the timer does not.
+set moved_drivers {}
+foreach name $clock_nets {
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    error "eco: $name is no clock net"
+  }
+  set driver {}
+  set x 0
+  set y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+  }
+  if {$driver eq "" || !$sinks} {
+    error "eco: $name has no driver or no sinks"
+  }
+  puts [format "eco: leaf %s slew %.1f ps at TT, driver %s moved to the sinks' middle" $name \
+    [sink_slew [get_nets $name]] [$driver getName]]
+  set master [$driver getMaster]
+  $driver setLocation [expr {int($x / $sinks - [$master getWidth] / 2)}] [expr {int($y / $sinks - [$master getHeight] / 2)}]
+  lappend moved_drivers [$driver getName]
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+# Cells that the repair left as they were are locked, so that only new,
+# resized and named cells move, and the wires of every other net stay valid.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED" || $name in $moved_drivers} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+# A threshold swap keeps the footprint and the pins, so its nets keep their
+# wires. Every other change takes the wires of the nets at its pins.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+set after [cell_state]
+set changes [dict create added {} removed {} resized {} swapped {} moved {} reconnected {}]
+set dirty [dict create]
+dict for {name state} $after {
+  lassign $state master location orient status pins
+  if {![dict exists $before $name]} {
+    dict lappend changes added $name
+    foreach {pin net} $pins { dict set dirty $net 1 }
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_orient old_status old_pins
+  set rewire 0
+  if {$master ne $old_master} {
+    if {[footprint $master] eq [footprint $old_master]} {
+      dict lappend changes swapped $name
+    } else {
+      dict lappend changes resized $name
+      set rewire 1
+    }
+  }
+  if {$location ne $old_location || $orient ne $old_orient} {
+    dict lappend changes moved $name
+    set rewire 1
+  }
+  if {$pins ne $old_pins} {
+    dict lappend changes reconnected $name
+    foreach {pin net} $old_pins { dict set dirty $net 1 }
+    set rewire 1
+  }
+  if {$rewire} {
+    foreach {pin net} $pins { dict set dirty $net 1 }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    dict lappend changes removed $name
+    foreach {pin net} [lindex $state 4] { dict set dirty $net 1 }
+  }
+}
+dict for {kind names} $changes {
+  puts [format "eco: %-12s %5d %s" $kind [llength $names] [lrange $names 0 9]]
+}
+
+set rerouted 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to reroute"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Fill goes back ahead of the router, as in the route stage, so that the
+# decaps' M1 is routed around. Gaps the ECO did not change get the same
+# cells as before.
+set fillers {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_supplies 0
+
+set fill_kept 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] && [dict exists $fill_before [list [[$inst getMaster] getName] {*}[$inst getLocation]]]} {
+    incr fill_kept
+  }
+}
+puts "eco: $fill_kept of [dict size $fill_before] fill cells back in their places"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+# Nets that kept their wires are taken as routed, and the router's first
+# passes route only the rest. Nothing may extract parasitics in this session
+# before the router has run, because extraction rewrites every net's wire in
+# memory without the router's patches, and the router then takes those
+# wires for the real ones.
+global_route -end_incremental -congestion_report_file $work/reports/eco_congestion.rpt
+
+detailed_route \
+  -output_drc           $work/reports/eco_drc.rpt \
+  -droute_end_iter      64 \
+  -verbose              1
+
+set markers [regexp -all {violation type} [read [set drc [open $work/reports/eco_drc.rpt]]]]
+close $drc
+if {$markers} {
+  error "eco: the router left $markers violations"
+}
+
+# ASAP7 has no antenna rules and no diode, so this must find nothing.
+tee -variable antenna_log [list check_antennas -report_file $work/reports/eco_antenna.rpt]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets] || $antenna_nets} {
+  error "eco: antenna check found violations or gave no count, and the kit has no diode to repair them"
+}
+
+global_connect
+check_supplies 0
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+# The database and DEF are written ahead of extraction, for the reason
+# given above.
+write_db $work/eco.odb
+write_def $work/eco.def
+write_verilog $work/eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $work/eco.spef
