@@ -132,7 +132,9 @@ if {[worst_slack -min] < $hold_margin_ps} {
 # Only the leaf nets named for this revision are changed. A far leaf driver
 # is moved to the middle of its sinks, because the wire to a distant
 # cluster sets the slew there and a stronger driver does not (a BUFx24 on
-# the slice's worst leaf left 59.5 ps against 60 ps at TT).
+# the slice's worst leaf left 59.5 ps against 60 ps at TT). The timer gives
+# a pin's slew as the worst of the loaded corners, which is SS, so the pins
+# listed here are only candidates for sign-off's limit at TT.
 proc sink_slew {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
@@ -146,7 +148,7 @@ foreach pin [get_pins -quiet */CLK] {
   if {$net ne "" && [lsearch -exact $clock_nets [get_full_name $net]] < 0} {
     set slew [get_property $pin slew_max_rise]
     if {$slew > $clock_slew_ps} {
-      puts [format "eco: clock pin %s at %.1f ps is on no named leaf net" [get_full_name $pin] $slew]
+      puts [format "eco: clock pin %s at %.1f ps (worst corner) is on no named leaf net" [get_full_name $pin] $slew]
     }
   }
 }
@@ -175,7 +177,7 @@ foreach name $clock_nets {
   if {$driver eq "" || !$sinks} {
     error "eco: $name has no driver or no sinks"
   }
-  puts [format "eco: leaf %s slew %.1f ps at TT, driver %s moved to the sinks' middle" $name \
+  puts [format "eco: leaf %s slew %.1f ps (worst corner), driver %s moved to the sinks' middle" $name \
     [sink_slew [get_nets $name]] [$driver getName]]
   set master [$driver getMaster]
   $driver setLocation [expr {int($x / $sinks - [$master getWidth] / 2)}] [expr {int($y / $sinks - [$master getHeight] / 2)}]
@@ -257,19 +259,68 @@ dict for {kind names} $changes {
   puts [format "eco: %-12s %5d %s" $kind [llength $names] [lrange $names 0 9]]
 }
 
-set rerouted 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
+# The router stops (DRT-1231) where it rips up an untouched net at a pin
+# that has no access point, which happened at a flop's SE pin beside a new
+# hold buffer. The signal nets of every cell that abuts a changed one, in
+# its row or the rows above and below, are therefore rerouted too. Clock
+# nets keep their wires.
+set changed {}
+foreach kind {added resized moved reconnected} {
+  foreach name [dict get $changes $kind] {
+    lappend changed [$block findInst $name]
+  }
+}
+set rows [dict create]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
 }
-puts "eco: $rerouted nets to reroute"
+set halo [expr {$row_height * 2}]
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $rows $near_row]} {
+      continue
+    }
+    foreach entry [dict get $rows $near_row] {
+      lassign $entry x_min x_max near
+      if {$x_max < [$box xMin] - $halo || $x_min > [$box xMax] + $halo} {
+        continue
+      }
+      incr neighbours
+      foreach iterm [$near getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set dirty [$net getName] 1
+        }
+      }
+    }
+  }
+}
+puts "eco: $neighbours cells beside the changed ones"
+
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+puts "eco: [destroy_wires [dict keys $dirty]] nets to reroute"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -305,10 +356,27 @@ puts "eco: $fill_kept of [dict size $fill_before] fill cells back in their place
 # wires for the real ones.
 global_route -end_incremental -congestion_report_file $work/reports/eco_congestion.rpt
 
-detailed_route \
-  -output_drc           $work/reports/eco_drc.rpt \
-  -droute_end_iter      64 \
-  -verbose              1
+# Should the router still stop on a pin without access, the nets it names
+# lose their wires too and the route starts again.
+set attempt 1
+while {[catch {tee -variable route_log [list detailed_route \
+          -output_drc           $work/reports/eco_drc.rpt \
+          -droute_end_iter      64 \
+          -verbose              1]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins] || $attempt == 3} {
+    error "eco: detailed route stopped: $message"
+  }
+  set names {}
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+    lappend names [[$iterm getNet] getName]
+  }
+  puts "eco: route attempt $attempt stopped on [llength $names] pins without access, nets [lsort -unique $names] rerouted"
+  destroy_wires [lsort -unique $names]
+  incr attempt
+}
 
 set markers [regexp -all {violation type} [read [set drc [open $work/reports/eco_drc.rpt]]]]
 close $drc
