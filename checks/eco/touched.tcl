@@ -216,8 +216,9 @@ foreach kind $kinds {
   puts $out [format "%-12s %8d" $kind [llength [dict get $changes $kind]]]
 }
 puts $out [format "%-12s %8d of %d cells (%.3f%%), fill aside" touched [dict size $touched] [dict size $before] $share]
-puts $out [format "%-12s %8d unchanged" macros [llength $macros]]
-puts $out [format "%-12s %8d cells and %d nets, %d nets named" "clock tree" [llength $tree] [dict size $before_clock] [llength $clock_nets]]
+puts $out [format "%-12s %8d compared" macros [llength $macros]]
+puts $out [format "%-12s %8d cells and %d nets compared, %d leaf nets named" "clock tree" [llength $tree] [dict size $before_clock] [llength $clock_nets]]
+puts $out [format "%-12s %8d" faults [llength $faults]]
 puts $out ""
 foreach kind $kinds {
   foreach name [dict get $changes $kind] {
