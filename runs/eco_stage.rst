@@ -100,3 +100,124 @@ nets of every cell that abuts a changed one (1,259 cells, which took the
 rerouted nets from 227 to 1,535), and should the router still stop so, it
 destroys the named nets' wires and starts again, three times at most. The
 second run needed no restart.
+
+3. Run on the slice
+===================
+
+The stage ran on the slice's final database of runs/first_signoff.rst
+(section 3), with sign-off's parasitics of that run and the settings of
+section 1, on 2 threads, with the script of commit e523c73:
+
+::
+
+   make THREADS=2 ECO_SIGNOFF=build/signoff_base/slice build/slice/eco.gds
+
+It found the two scan links of the shift miss and 65 further endpoints
+under the 5 ps margin at FF, and moved the leaf driver of the one clock net
+of the slew miss. Setup (+9.6 ps), slew and capacitance needed no repair,
+so the sizing and threshold-swap steps did not run. The log reads as
+follows.
+
+::
+
+   eco: mode shift corner FF setup 4503.1 ps hold -1.1 ps
+   [INFO RSZ-0032] Inserted 68 hold buffers.
+   eco: added           68
+   eco: moved            1 {clkbuf_2_1__f_u_splat.g_view\[0\].g_bank\[0\].u_bank.p6_clk}
+   eco: 1259 cells beside the changed ones
+   eco: 1535 nets to reroute
+   eco: 76924 of 77058 fill cells back in their places
+   [INFO DRT-0199]   Number of violations = 2441.   (iterations 0 to 5: 2441, 186, 86, 2, 2, 0)
+   [INFO ANT-0002] Found 0 net violations.
+   time: slice eco 2731 s
+
+The stage took 2,731 s, of which pin access took 14 min and the detailed
+route 25 min. The router's DRC report is empty and its log holds no
+connectivity break. The GDS was streamed from eco.def with the same two
+warnings as the final GDS.
+
+Sign-off judged the ECO outputs with `signoff run build/eco/slice_eco.toml
+--only routing,timing,clocks,electrical --out build/signoff_eco -j 2`.
+signoff/slice.toml names the final database and GDS in [files], and -D
+sets only [vars], so the run used a local copy under build/ (not
+committed) whose [files] name build/slice/eco.odb and eco.gds. Its results
+are given in the following table.
+
+============ ========== ===================================================================
+Check        Result     Items
+============ ========== ===================================================================
+routing      PASS 6/6   0 of 64,287 signal nets open, 0 violations, 0 shorts
+clocks       PASS 10/10 clock pin slew 52.3 ps at TT (limit 60), port register skew 14.9 ps
+electrical   PASS 13/13 no slew or capacitance over its limit
+slack        FAIL 34/36 hold/func/FF -3.8 ps on 1 endpoint, hold/shift/FF -3.8 ps on 3
+parasitics   PASS 3/3
+corners      PASS 11/11
+constrained  PASS 19/19
+sdc          PASS 20/20
+============ ========== ===================================================================
+
+4. Before and after
+===================
+
+The slack of both databases was timed by `make eco-timing-slice`
+(flow/common/eco_timing.tcl), each with sign-off's parasitics of that
+database, at the slow corner for setup and at both corners for hold. The
+ECO period is timed with the func SDC at 0.8418 ns, whose port budgets
+follow the period. The figures are given in the following table, in ps.
+
+=============================== ============ ============
+Figure                          Before       After
+=============================== ============ ============
+WNS at 0.874 ns, SS             +9.6         +9.6
+TNS at 0.874 ns, SS             0            0
+WNS at 0.8418 ns, SS            -22.6        -22.6
+TNS at 0.8418 ns, SS            -1,812.8     -1,791.9
+Hold, func, SS                  +28.7        +28.6
+Hold, func, FF                  +1.1         -3.8
+Hold, shift, SS                 +13.3        +13.3
+Hold, shift, FF                 -1.1         -3.8
+Clock pin slew at TT (sign-off) 62.2         52.3
+Router violations (sign-off)    0            0
+=============================== ============ ============
+
+Both scan links of the shift miss now pass. The new misses start at flops
+of the leaf whose driver was moved. Its sinks now stand under sign-off's
+worst clock pin slew of 52.3 ps at TT (12.9 ps at FF at `history_argb[62]`),
+and their clock arrives earlier, since the wire from the driver adds only
+1.4 ps at FF. The worst path runs from
+`history_argb[62]`, whose clock arrives at 135.0 ps, through three hold
+buffers to `history_argb[94]`, clocked from the p7_clk leaf at 206.1 ps,
+and misses by 3.8 ps. The stage repaired hold before it moved the driver,
+and the moved net's sign-off parasitics no longer applied, so the stage
+could not see the change.
+
+5. Open points
+==============
+
+The following items failed or were not checked.
+
+* Hold at FF misses by 3.8 ps after the ECO (section 4). The next round
+  must time the moved leaf before the hold repair, or run the stage again
+  on eco.odb with sign-off's parasitics of it.
+* The touched-cells check (`make touched-slice`) fails on this result.
+  Of 67,902 cells, 139 (0.205%) were touched: 68 added, 1 moved and 70
+  reconnected to the new buffers, none removed, resized or swapped. The 8
+  macros and every clock-tree cell but the named driver are unchanged, but
+  the router rewired two clock nets that were not named while it repaired
+  markers near the new cells, `clknet_3_5__leaf_...g_bank[1].u_bank.p0_clk`
+  and `clknet_3_2_0_...g_bank[0].u_bank.p0_clk`. Sign-off's clock latency
+  and skew did not change (262.6 ps and 69.4 ps).
+* `make touched-bad` refused a copy with a tile macro moved by one row and
+  the root clock buffer resized, a missing database and an unreadable one,
+  each for its reason.
+* The setup, slew, threshold-swap and DRT-1231 restart steps of the stage
+  did not run, and neither did the fall-back to the final stage's own
+  extraction. The top level's ECO was not run.
+* eco.gds was not judged by drc or lvs, and gatesim, equiv and flat timing
+  were not run on the ECO netlist. The slice's LEF and Liberty views were
+  not written from eco.odb, so the top still sees the final slice.
+* The timer gives a pin's slew as the worst of the loaded corners, so the
+  stage's list of clock pins over ECO_CLOCK_SLEW is at SS, not at TT.
+* The stage is not part of `make signoff` yet. Wiring it in takes
+  `signoff-slice` on `eco-slice touched-slice` and [files] in
+  signoff/slice.toml on eco.odb and eco.gds.

@@ -60,6 +60,19 @@ wires to the pins were unbuffered until the tree stage (runs/clock_tree.rst,
 section 4). Sign-off figures of the same layouts are in
 runs/first_signoff.rst.
 
+The ECO stage's first run on the slice (runs/eco_stage.rst) is given in
+the following table, timed with sign-off's parasitics of each database, at
+SS for setup. Hold is the worst of both modes at FF.
+
+============ ========= ============ =========== ============ ======== ========= ========
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
+============ ========= ============ =========== ============ ======== ========= ========
+slice        final     +9.6 ps      -22.6 ps    -1,813 ps    -1.1 ps  n/a       67,902
+slice        eco       +9.6 ps      -22.6 ps    -1,792 ps    -3.8 ps  n/a       67,970
+============ ========= ============ =========== ============ ======== ========= ========
+
+Cells count every instance except fill and decap cells, with taps and macros.
+
 2. Run records
 ==============
 
@@ -84,6 +97,8 @@ clock_tree.rst                  Tile macros and slices on buffers of their own; 
 first_signoff.rst               First whole sign-off runs of both levels, misses and fixes
 own_checks.rst                  Scan flush, four-state reset, flat timing, skew, Vt mix and
                                 utilization on the final layouts
+eco_stage.rst                   ECO stage on the routed slice: extraction ahead of the router
+                                broke 767 nets; 0 opens, slew met, hold at FF -3.8 ps
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main
