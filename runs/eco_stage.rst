@@ -31,6 +31,8 @@ ECO_SHIFT_SDC        constraints/slice/shift.sdc     SDC of mode shift
 ECO_SETUP_MARGIN     5.0                             Setup margin in ps
 ECO_HOLD_MARGIN      5.0                             Hold margin in ps, both modes
 ECO_CLOCK_NETS_slice the p6_clk leaf of view 0 bank 0 Leaf clock nets whose drivers may move
+ECO_CLOCK_SLEW       57.0                            Clock pin slew in ps over which the stage lists
+                                                     pins on other nets
 ECO_TOUCHED_LIMIT    1.0                             Cells the ECO may touch, in percent
 ==================== =============================== ================================================
 
