@@ -69,6 +69,19 @@ views, with the scan pins, grid and clock tree of runs/top_closure.rst
 (flow of commit b55eac2). Its hold column is the flow's figure over SS and
 FF in both modes.
 
+The ECO stage's first run on the slice (runs/eco_stage.rst) is given in
+the following table, timed with sign-off's parasitics of each database, at
+SS for setup. Hold is the worst of both modes at FF.
+
+============ ========= ============ =========== ============ ======== ========= ========
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
+============ ========= ============ =========== ============ ======== ========= ========
+slice        final     +9.6 ps      -22.6 ps    -1,813 ps    -1.1 ps  n/a       67,902
+slice        eco       +9.6 ps      -22.6 ps    -1,792 ps    -3.8 ps  n/a       67,970
+============ ========= ============ =========== ============ ======== ========= ========
+
+Cells count every instance except fill and decap cells, with taps and macros.
+
 2. Run records
 ==============
 
@@ -95,6 +108,8 @@ own_checks.rst                  Scan flush, four-state reset, flat timing, skew,
                                 utilization on the final layouts
 top_closure.rst                 Scan outputs under their slices, legal supply via pads and M9
                                 at 5.4 um, one top tree with balanced leaves
+eco_stage.rst                   ECO stage on the routed slice: extraction ahead of the router
+                                broke 767 nets; 0 opens, slew met, hold at FF -3.8 ps
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main
