@@ -1,0 +1,6 @@
+# ============================================================================
+# eco_shift.sdc : slice constraints of the ECO revision, scan shift mode
+# ============================================================================
+
+# Shift runs at the 10 ns scan period in both revisions.
+source constraints/slice/shift.sdc
