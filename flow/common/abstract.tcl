@@ -7,16 +7,27 @@
 set corners [list $::env(CORNER)]
 source flow/common/setup.tcl
 
-read_db $work/final.odb
+# ABSTRACT_SOURCE names another database of the level (eco reads eco.odb
+# and eco.spef), and its views then carry that name in front. Both
+# revisions read the same view clock, because the arcs of a view do not
+# depend on its period.
+set source final
+set prefix ""
+if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne "final"} {
+  set source $::env(ABSTRACT_SOURCE)
+  set prefix ${source}_
+}
+
+read_db $work/$source.odb
 read_sdc constraints/$level/view.sdc
 set_propagated_clock [all_clocks]
-read_spef $work/final.spef
+read_spef $work/$source.spef
 
 set role [dict get $corner_role $::env(CORNER)]
-write_timing_model -library_name ${design_top}_$role -cell_name $design_top $work/${design_top}_$role.lib
+write_timing_model -library_name ${design_top}_$role -cell_name $design_top $work/${prefix}${design_top}_$role.lib
 
 # Every occupied layer becomes a full obstruction, so the top routes over a
 # slice on M7 alone and reaches it only at its pins.
 if {$role eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $work/$design_top.lef
+  write_abstract_lef -bloat_occupied_layers $work/${prefix}$design_top.lef
 }
