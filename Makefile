@@ -292,3 +292,111 @@ pictures: $(BUILD)/salerno_vse/groute.odb $(BUILD)/slice/groute.odb
 	ODB=$(BUILD)/slice/groute.odb DEF=$(BUILD)/picture/slice.def $(OPENROAD) flow/picture/write_def.tcl
 	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/top.def runs/layout_top.png $(BUILD)/slice/slice.lef
 	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/slice.def runs/layout_slice.png
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# make handoff collects the views of both revisions for chip integration in
+# build/handoff/base and build/handoff/eco. The ECO part starts from the
+# ECO stage's eco.odb, eco.def, eco.v and eco.spef of each level.
+.PHONY: handoff handoff-base handoff-eco
+
+HANDOFF          := $(BUILD)/handoff
+handoff_levels   := slice salerno_vse
+handoff_modes    := func shift
+handoff_corners  := SS TT FF
+handoff_roles    := slow typical fast
+
+# ----------------------------------------------------------------------------
+# ECO slice views and GDS
+# ----------------------------------------------------------------------------
+$(BUILD)/slice/eco_abstract.stamp: $(BUILD)/slice/eco.odb $(BUILD)/slice/eco.spef flow/common/setup.tcl \
+                                   flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
+	$(write_stamp)
+
+eco_slice_views := $(addprefix $(BUILD)/slice/,eco_slice.lef eco_slice_slow.lib eco_slice_typical.lib eco_slice_fast.lib)
+
+$(BUILD)/slice/eco_slice.lef: $(BUILD)/slice/eco_abstract.stamp
+	for corner in $(handoff_corners); do \
+	  LEVEL=slice CORNER=$$corner ABSTRACT_SOURCE=eco $(OPENROAD) flow/common/abstract.tcl 2>&1 \
+	    | tee $(BUILD)/slice/logs/eco_abstract_$$corner.log; \
+	done
+	@test -s $@
+
+$(filter-out %.lef,$(eco_slice_views)): $(BUILD)/slice/eco_slice.lef ;
+
+# The ECO top streams the ECO slice's GDS in place of the base one.
+eco_stream_blocks_slice       =
+eco_stream_blocks_salerno_vse = $(BUILD)/slice/eco.gds
+
+$(BUILD)/%/eco.gds: $(BUILD)/%/eco.def $$(eco_stream_blocks_$$*) $$(if $$(eco_stream_blocks_$$*),$(BUILD)/slice/eco_slice.lef)
+	@mkdir -p $(BUILD)/$*/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$*/eco_klayout.lyt \
+	  --lef-files $(stream_lefs) $(if $(eco_stream_blocks_$*),$(BUILD)/slice/eco_slice.lef) \
+	  --reference-dir $(BUILD)/$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* \
+	  -rd in_def=$(BUILD)/$*/eco.def -rd in_files="$(stream_gds) $(eco_stream_blocks_$*)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/$*/eco_klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/eco_gds.log
+	@! grep -q "ERROR" $(BUILD)/$*/logs/eco_gds.log
+
+abstract-eco-slice: $(BUILD)/slice/eco_slice.lef
+gds-eco:            $(BUILD)/slice/eco.gds $(BUILD)/salerno_vse/eco.gds
+.PHONY: abstract-eco-slice gds-eco
+
+# ----------------------------------------------------------------------------
+# Views of one revision
+# ----------------------------------------------------------------------------
+# $1 revision, $2 stem of the level's files, $3 prefix of the slice views.
+# The flow extracts once with the kit's single rule set, so the three corner
+# SPEF files of a level hold the same extraction. The SDC of each mode is
+# written with its reference pins resolved, by the ECO SDCs in the ECO part.
+define handoff_revision
+$(HANDOFF)/$1/gds/%.gds: $(BUILD)/%/$2.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/netlist/%.v: $(BUILD)/%/$2.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach corner,$(handoff_corners),
+$(HANDOFF)/$1/spef/%_$(corner).spef: $(BUILD)/%/$2.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+
+$(HANDOFF)/$1/lef/slice.lef: $(BUILD)/slice/$3slice.lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$1/lib/slice_%.lib: $(BUILD)/slice/$3slice_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(foreach mode,$(handoff_modes),
+$(HANDOFF)/$1/sdc/%_$(mode).sdc: $(BUILD)/%/$2.odb $(BUILD)/%/$2.spef $$$$(stage_common) \
+                                 constraints/%/$(if $(filter eco,$1),eco_)$(mode).sdc flow/handoff/write_sdc.tcl \
+                                 $$$$(if $$$$(filter salerno_vse,$$$$*),$(slice_views))
+	@mkdir -p $$(@D) $(BUILD)/$$*/logs
+	LEVEL=$$* SOURCE=$2 MODE=$(if $(filter eco,$1),eco_)$(mode) OUT=$$@ $(OPENROAD) flow/handoff/write_sdc.tcl \
+	  2>&1 | tee $(BUILD)/$$*/logs/handoff_$1_$(mode)_sdc.log
+	@test -s $$@
+)
+
+handoff_$1_files := \
+  $(foreach level,$(handoff_levels),$(HANDOFF)/$1/gds/$(level).gds $(HANDOFF)/$1/netlist/$(level).v \
+    $(foreach corner,$(handoff_corners),$(HANDOFF)/$1/spef/$(level)_$(corner).spef) \
+    $(foreach mode,$(handoff_modes),$(HANDOFF)/$1/sdc/$(level)_$(mode).sdc)) \
+  $(HANDOFF)/$1/lef/slice.lef $(foreach role,$(handoff_roles),$(HANDOFF)/$1/lib/slice_$(role).lib)
+
+handoff-$1: $$(handoff_$1_files)
+	@cd $(HANDOFF)/$1 && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff $1: $$(words $$(handoff_$1_files)) files in $(HANDOFF)/$1"
+endef
+
+$(eval $(call handoff_revision,base,final,))
+$(eval $(call handoff_revision,eco,eco,eco_))
+
+handoff: handoff-base handoff-eco

@@ -87,5 +87,6 @@ The protocol models need Rumur (Debian package `rumur`).
 | `make ci` | The test command: model and cases check, bench, coverage and mutants through `signoff`, slice flow through global placement, floorplan check, early sign-off of both levels |
 | `make slice`, `make top` | Each level to its final database and GDS, the slice with its LEF and Liberty views |
 | `make signoff` | Both levels from the committed files to GDS, `signoff run` at each level, then the own checks (outside CI; `make -k` runs every step) |
+| `make handoff` | Views of both revisions for chip integration, in build/handoff/base and build/handoff/eco (`handoff-base`, `handoff-eco`) |
 | `make model` | Protocol models (outside CI) |
 | `make cases` | Regenerate the bench cases from the reference model |
