@@ -648,3 +648,124 @@ The undecided `u_ilv.fifo_head` registers of the first top sign-off run
 called for no change. They stayed undecided only while the slices' scan
 inputs differed from the RTL, and the rtl check decides them once these
 pins are held as inserted.
+
+16. ECO revision
+================
+
+16.1 Periods and budgets
+------------------------
+
+The ECO revision runs the frozen base layout faster. Its clocks are listed
+in the following table. The setup uncertainty stays at the base figures,
+which are above 3% of the ECO periods, so the same locked limits bind both
+revisions. Hold uncertainty is 8 ps, and the derates are 5% early and late
+in both.
+
+========== =========== ========== ================= ===============
+Clock      Base period ECO period Setup uncertainty Share of ECO
+========== =========== ========== ================= ===============
+core_clk   874 ps      841.8 ps   26.2 ps           3.1%
+olink_clk  3,496 ps    3,367 ps   104.9 ps          3.1%
+scan       10,000 ps   10,000 ps  300 ps            3.0%
+========== =========== ========== ================= ===============
+
+Every port budget is the same share of the period in both revisions. The
+budgets are given in the following table as the part of the period that
+lies outside the level, in mode `func`. In mode `shift` every port takes
+30% of the scan period (3,000 ps) in both revisions.
+
+================================ ====== ============ ============
+Ports                            Share  Base         ECO
+================================ ====== ============ ============
+Input link, `in_ready`           65%    568.1 ps     547.2 ps
+Output link                      40%    1,398.4 ps   1,346.8 ps
+Scan ports on core_clk           30%    262.2 ps     252.5 ps
+Scan port on olink_clk           30%    1,048.8 ps   1,010.1 ps
+Slice broadcast and drain ports  50%    437.0 ps     420.9 ps
+Slice scan ports                 30%    262.2 ps     252.5 ps
+================================ ====== ============ ============
+
+The resets and the crossings between the clocks are bounded at 874 ps in
+both revisions, because the base constraints give that bound as a fixed
+figure and not as a share of `core_period`. At the ECO period the bound is
+therefore one base period, not one ECO period.
+
+16.2 Slice boundary split
+-------------------------
+
+The slice's port budgets may be split again between the levels. The split
+is derived for each group of slice ports from the ECO runs of both levels,
+at the slow corner in mode `func`. The groups are the broadcast inputs
+(`bc_valid`, `bc_data`), `rst_n`, `dr_credit`, `bc_credit` and the drain
+outputs (`dr_valid`, `dr_data`, `dr_tag`). With the period *P* and the
+setup uncertainty *U*:
+
+* The slice's part *t*\ :sub:`s` is *P* less *U*, the present outside
+  budget and the group's worst setup slack in the slice's ECO sign-off
+  run (pin to register for inputs, register to pin for outputs).
+* The top's part *t*\ :sub:`t` is the group's worst path delay at the top
+  from the launching register to the slice pin, or from the slice pin to
+  the capturing register, counted from the mean clock arrival, in the flat
+  timing of the ECO layouts.
+* The margin is *m* = *P* - *U* - *t*\ :sub:`s` - *t*\ :sub:`t`. The
+  outside share is (*t*\ :sub:`t` + *m*/2) / *P*, rounded down to a whole
+  percent, and the slice keeps the rest of the period.
+
+Both sides of each slice boundary then sum to the period. A group with a
+negative margin cannot be split and is a timing miss of the ECO. The
+outside share goes into the slice's ECO constraints and into the port
+budgets of its ECO sign-off configuration. The base constraints write the
+share of 50% as a fixed factor of `core_period`, and OpenSTA cannot replace
+an input delay that carries a reference pin, so a new share needs the
+factor as a variable of the base constraints or ECO constraints that give
+the slice budgets in full.
+
+The ECO split has not been derived, because no ECO run exists yet. Its
+figures are entered in this section from the first ECO runs of both
+levels, and until then the starting split of 50% stands.
+
+16.3 Frozen items and limits
+----------------------------
+
+After base sign-off the netlist, floorplan, pins, macros and clock tree are
+frozen. ECO rounds may resize cells, swap their threshold flavour, insert
+buffers and move cells. The limits of the revision are given in the
+following table.
+
+=========================================== ======================================
+Limit                                       Value
+=========================================== ======================================
+Instances touched by all ECO rounds         At most 4% of each level's instances
+SLVT cells after the ECO                    At most 32% of each level's cells
+SLVT cells at base                          At most 28% of each level's cells
+=========================================== ======================================
+
+Sign-off compares each ECO database with the base's final database and
+keeps its ports, logic, clock tree, pins, pin order and outline. Only
+sizes, buffers, inverter pairs, cloned gates and swaps of like pins may
+differ in the logic, and equivalence and RTL checks compare the ECO netlist
+with the base's synthesis netlist and the frozen RTL.
+
+16.4 Constraints and configurations
+-----------------------------------
+
+The ECO constraints set the ECO periods and read the base constraints of
+their level and mode, so the two revisions share every budget and
+exception. The files are listed in the following table.
+
+============ ====== ======================================= ==============================
+Level        Mode   Constraints                             Sign-off configuration
+============ ====== ======================================= ==============================
+slice        func   constraints/slice/eco_func.sdc          signoff/slice_eco.toml
+slice        shift  constraints/slice/eco_shift.sdc         signoff/slice_eco.toml
+salerno_vse  func   constraints/salerno_vse/eco_func.sdc    signoff/salerno_vse_eco.toml
+salerno_vse  shift  constraints/salerno_vse/eco_shift.sdc   signoff/salerno_vse_eco.toml
+============ ====== ======================================= ==============================
+
+Both configurations include the locked limits of the base, whose clock
+entries allow the base periods as the longest. The ECO periods are shorter
+and pass them, but a later clock entry for the same clock and mode does not
+bind, so goals on the figures `period_core_clk_ns` (at most 0.8418 ns) and,
+at the top, `period_olink_clk_ns` (at most 3.367 ns) hold the ECO periods.
+The top judges the slice by the views written from the slice's ECO
+database and by the slice's ECO sign-off run.
