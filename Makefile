@@ -376,8 +376,8 @@ $(HANDOFF)/$1/lib/slice_%.lib: $(BUILD)/slice/$3slice_%.lib
 	cp $$< $$@
 
 $(foreach mode,$(handoff_modes),
-$(HANDOFF)/$1/sdc/%_$(mode).sdc: $(BUILD)/%/$2.odb $(BUILD)/%/$2.spef $$$$(stage_common) \
-                                 constraints/%/$(if $(filter eco,$1),eco_)$(mode).sdc flow/handoff/write_sdc.tcl \
+$(HANDOFF)/$1/sdc/%_$(mode).sdc: $(BUILD)/%/$2.odb $(BUILD)/%/$2.spef $$$$(stage_common) constraints/%/$(mode).sdc \
+                                 $(if $(filter eco,$1),constraints/%/eco_$(mode).sdc) flow/handoff/write_sdc.tcl \
                                  $$$$(if $$$$(filter salerno_vse,$$$$*),$(slice_views))
 	@mkdir -p $$(@D) $(BUILD)/$$*/logs
 	LEVEL=$$* SOURCE=$2 MODE=$(if $(filter eco,$1),eco_)$(mode) OUT=$$@ $(OPENROAD) flow/handoff/write_sdc.tcl \
