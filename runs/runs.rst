@@ -84,6 +84,8 @@ clock_tree.rst                  Tile macros and slices on buffers of their own; 
 first_signoff.rst               First whole sign-off runs of both levels, misses and fixes
 own_checks.rst                  Scan flush, four-state reset, flat timing, skew, Vt mix and
                                 utilization on the final layouts
+eco_configuration.rst           ECO periods held by goals; base layouts timed at the ECO
+                                periods; base hand-off built
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main
