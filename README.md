@@ -24,7 +24,7 @@ results, each from the run that runs/ names.
 |---|---|---|---|
 | Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.6 ps | -42.3 ps (one output, scan_out[5]) |
 | Hold at SS, TT and FF, modes func and shift | >= 0 | -1.1 ps (shift, FF; func +1.1 ps) | -19.9 ps (shift, SS; func met) |
-| Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | not run (no ECO yet) | not run |
+| Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | no ECO yet, base layout -22.6 ps | no ECO yet, base layout -64.8 ps (scan_out[5]) |
 | DRC, LVS, routing | clean | DRC 0, LVS clean, 0 router violations | DRC 1,744 markers (M6.W.2, M7.W.2), LVS clean, 0 router violations |
 | Static IR drop | 1% (slice) and 2% (top) | 0.48% | 2.30% (VSS) |
 | SLVT share of cells | <= 28% (20% planned) | 12.1% | 7.6% |
@@ -37,7 +37,8 @@ results, each from the run that runs/ names.
 | Mutants caught | 85% and 70% | 86.7%, 100% | 100%, 100% |
 
 What is open stands in signoff/pending, with its figure. The run records
-are runs/first_signoff.rst, runs/clock_tree.rst and runs/own_checks.rst.
+are runs/first_signoff.rst, runs/clock_tree.rst, runs/own_checks.rst and
+runs/eco_configuration.rst.
 Each level was built stage by stage with the committed scripts; `make
 signoff` has not yet been run end to end from a clean checkout. No ECO
 stage exists yet, so the 1.188 GHz revision is not started.
