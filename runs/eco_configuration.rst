@@ -113,3 +113,9 @@ The ECO part of `make handoff`, the ECO slice views and GDS, the frozen
 comparison and every other check of the ECO configurations wait for the
 ECO databases. The frozen check refuses a start that equals the final
 layout, so it could not be tried on the base.
+
+The frozen tables keep the clock tree, its cells included, and list no
+exception, since no ECO change is known yet that needs one. The clock-pin
+slew misses of the base (62.2 ps in the slice and 66.8 ps at the top, at
+TT against 60 ps) can only be mended by resizing clock buffers, which the
+frozen clock tree forbids, so the ECO cannot mend them.
