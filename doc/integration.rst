@@ -24,7 +24,9 @@ and the slice views of the base flow, and the ECO part from the ECO stage's
 databases (`build/<level>/eco.odb` with `eco.def`, `eco.v` and `eco.spef`).
 Each revision is written to a folder of its own, `build/handoff/base` and
 `build/handoff/eco`, with the same file names and a SHA256SUMS list. The
-views are listed in the following table.
+base part has been built from the layouts of the base runs, and the ECO
+part has not yet run (ECO configuration and hand-off trials, section 4).
+The views are listed in the following table.
 
 ============================== ================================================================
 File                           Contents and source
