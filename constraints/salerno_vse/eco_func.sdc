@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_func.sdc : top level constraints of the ECO revision, functional mode
+# eco_func.sdc : top level ECO constraints in functional mode
 # ============================================================================
 
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.

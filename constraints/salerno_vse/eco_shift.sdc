@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_shift.sdc : top level constraints of the ECO revision, scan shift mode
+# eco_shift.sdc : top level ECO constraints in scan shift mode
 # ============================================================================
 
 # Shift runs at the 10 ns scan period in both revisions. The reset and

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_func.sdc : slice constraints of the ECO revision, functional mode
+# eco_func.sdc : slice ECO constraints in functional mode
 # ============================================================================
 
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
