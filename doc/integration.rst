@@ -25,7 +25,8 @@ databases (`build/<level>/eco.odb` with `eco.def`, `eco.v` and `eco.spef`).
 Each revision is written to a folder of its own, `build/handoff/base` and
 `build/handoff/eco`, with the same file names and a SHA256SUMS list. The
 base part has been built from the layouts of the base runs, and the ECO
-part has not yet run (ECO configuration and hand-off trials, section 4).
+part only with the base layouts standing in for the ECO ones (ECO
+configuration and hand-off trials, section 4).
 The views are listed in the following table.
 
 ============================== ================================================================

@@ -29,7 +29,8 @@ Run                              Input                              Result
                                                                     (func, SS)
 `--only frozen`, slice           Start database a copy of the final Error: the start is the final layout
 `make handoff-base THREADS=2`    Base layouts                       18 files, exit 0
-`make -n handoff-eco`            Empty ECO files in a scratch build Recipes for 18 files, not run
+`make -n handoff-eco`            Empty ECO files in a scratch build Recipes for 18 files
+`make handoff-eco THREADS=3`     Base layouts as the ECO files      18 files, exit 0
 `make scan-flush-top`            Base netlists                      PASS, 8 chains, 0 mismatches
 ================================ ================================== =========================================
 
@@ -100,6 +101,15 @@ from the view constraints at 874 ps and at 841.8 ps differed in two
 values by under 0.1 fs, so both revisions write their views from the same
 view constraints.
 
+`make handoff-eco` ran once with each level's final database, DEF,
+netlist and SPEF linked in as its `eco.*` files (the top's DEF written from
+its final database), given to make as old files too, and the links and
+ECO outputs were removed afterwards. The ECO slice LEF and the three
+Liberty views came out identical to the base views, the two GDS files the
+same size as the base ones, and the hand-off constraints of mode `func`
+carry the ECO periods (841.8 ps and 3,367 ps) and budgets (for example an
+input link delay of 547.17 ps).
+
 The hand-off constraints take the reference pin nearest the mean at all
 three corners from the flow's extraction. Sign-off picks one for each
 corner from its own extraction, so the pins differ (for example
@@ -109,9 +119,9 @@ corner from its own extraction, so the pins differ (for example
 5. Not run
 ==========
 
-The ECO part of `make handoff`, the ECO slice views and GDS, the frozen
-comparison and every other check of the ECO configurations wait for the
-ECO databases. The frozen check refuses a start that equals the final
+The ECO part of `make handoff` has run only on the base layouts. The
+frozen comparison and every other check of the ECO configurations wait for
+the ECO databases. The frozen check refuses a start that equals the final
 layout, so it could not be tried on the base.
 
 The frozen tables keep the clock tree, its cells included, and list no
