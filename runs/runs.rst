@@ -110,6 +110,8 @@ top_closure.rst                 Scan outputs under their slices, legal supply vi
                                 at 5.4 um, one top tree with balanced leaves
 eco_stage.rst                   ECO stage on the routed slice: extraction ahead of the router
                                 broke 767 nets; 0 opens, slew met, hold at FF -3.8 ps
+eco_configuration.rst           ECO periods held by goals; base layouts timed at the ECO
+                                periods; base hand-off built
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main
