@@ -80,11 +80,11 @@ $(BUILD)/%/detail.stamp: $(BUILD)/%/repair.odb $$(stage_common) $$(sdc_func) flo
 
 # The clock tree follows the legal placement, and routing follows the tree.
 $(BUILD)/%/cts.stamp: $(BUILD)/%/detail.odb $$(stage_common) $$(sdc_func) flow/common/cts.tcl \
-                      flow/$$*/clock.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
+                      flow/common/scan.tcl flow/$$*/clock.tcl flow/common/report.tcl flow/common/checks.tcl FORCE
 	$(write_stamp)
 
 $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.odb $$(stage_common) $$(sdc_func) flow/common/groute.tcl \
-                         flow/common/report.tcl flow/common/checks.tcl FORCE
+                         $$(wildcard flow/$$*/route.tcl) flow/common/report.tcl flow/common/checks.tcl FORCE
 	$(write_stamp)
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/groute.odb $$(stage_common) flow/common/route.tcl \

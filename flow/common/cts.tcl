@@ -6,6 +6,7 @@ set corners {SS FF}
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/report.tcl
+source flow/common/scan.tcl
 
 # Mode shift is read first, because the func SDC's false path to the scan
 # inputs would stay in force after it and hide the chains' hold.
@@ -167,11 +168,153 @@ proc attach_block_clocks {pins clock_port insertion_ps} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf drivers
+# ----------------------------------------------------------------------------
+# Items are {x y object}. A group over the limit is halved at the median of
+# the longer side of its box, so groups stay compact and near in size.
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+proc register_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match SDFH* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  return $loads
+}
+
+proc place_at_centre {inst group} {
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Each clock gate is cloned until no copy drives more than the limit of
+# registers, and every copy stands at the centre of its own registers. The
+# gates then take the place of leaf buffers, so gated and free registers lie
+# at the same depth and the tree builder needs no delay chain to balance them.
+proc clone_clock_gates {limit gate_master} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $gate_master]
+  set gates  [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+
+  set clones 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set groups [split_by_place [register_clock_loads $output] $limit]
+    $gate swapMaster $master
+    place_at_centre $gate [lindex $groups 0]
+
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set clone [odb::dbInst_create $block $master [$gate getName]_clone_$index]
+      set net   [odb::dbNet_create $block [$output getName]_clone_$index]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach item $group {
+        set load [lindex $item 2]
+        $load disconnect
+        $load connect $net
+      }
+      place_at_centre $clone $group
+      incr clones
+    }
+  }
+  puts "cts: [llength $gates] clock gates, $clones clones of at most $limit registers"
+}
+
+# Registers straight on the clock port get a buffer for each group, at the
+# same depth as the clock gates' copies.
+proc buffer_free_registers {clock_port limit buffer_master} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set root   [[$block findBTerm $clock_port] getNet]
+
+  set index 0
+  foreach group [split_by_place [register_clock_loads $root] $limit] {
+    set buffer [odb::dbInst_create $block $master free_clkbuf_$index]
+    set net    [odb::dbNet_create $block free_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set load [lindex $item 2]
+      $load disconnect
+      $load connect $net
+    }
+    place_at_centre $buffer $group
+    incr index
+  }
+  puts "cts: $index buffers for the free registers of $clock_port"
+}
+
+# Leaf buffers whose output arrives more than the margin ahead of the mean
+# of all leaf buffers take the slower master, which pulls the early tail of
+# the registers toward the rest without a delay cell.
+proc slow_early_leaves {pattern slow_master margin_ps} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $slow_master]
+  estimate_parasitics -placement
+
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      lappend leaves [list $inst $arrival]
+    }
+  }
+  if {![llength $leaves]} {
+    error "cts: no leaf buffer matches $pattern"
+  }
+  set arrivals [lmap leaf $leaves {lindex $leaf 1}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set slowed 0
+  foreach leaf $leaves {
+    lassign $leaf inst arrival
+    if {$arrival < $mean - $margin_ps} {
+      $inst swapMaster $master
+      incr slowed
+    }
+  }
+  puts [format "cts: %d of %d leaf buffers slowed, mean arrival %.1f ps" $slowed [llength $leaves] $mean]
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 source flow/$level/clock.tcl
 detailed_placement
 global_connect
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+order_scan_chains $scan_chains
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -221,6 +221,289 @@ proc connect_chain {chain flops} {
   puts "scan: chain $in_port to $out_port on $clock holds [llength $flops] flops and [expr {[llength $segments] / 2}] block chains"
 }
 
+# ----------------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------------
+# Once the tree is built, the flops of each run between fixed points (ports
+# and block chains) are put in the order of the tree's leaves, so that a
+# shift link crosses between branches only where one leaf ends. Each run
+# keeps its flops and its first and last flop, so no chain gains a
+# synchronizer at its end. Links whose two flops sit on different leaf nets
+# are counted before and after.
+proc order_scan_chains {chains} {
+  set block [ord::get_db_block]
+  set cross_before 0
+  set cross_after  0
+  set flops 0
+  foreach chain $chains {
+    lassign $chain in_port out_port
+    set links [trace_scan_chain $in_port $out_port]
+    foreach run [scan_runs $links] {
+      incr flops [llength $run]
+      incr cross_before [leaf_crossings $run]
+      if {[llength $run] < 4} {
+        incr cross_after [leaf_crossings $run]
+        continue
+      }
+      set ordered [order_by_leaf $run]
+      relink_scan_run $ordered
+      incr cross_after [leaf_crossings $ordered]
+    }
+  }
+  puts "scan: $flops flops reordered by clock leaf, links across leaves $cross_before before and $cross_after after"
+}
+
+# The chain from its scan input to its scan output, as a list of flops and
+# of {block instance index} pairs, traced back from the output through
+# buffers.
+proc trace_scan_chain {in_port out_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $out_port] getNet]
+  set links {}
+  for {set count 0} {$count < 1000000} {incr count} {
+    set driver [scan_driver $net]
+    if {$driver eq "port"} {
+      if {[[lindex [$net getBTerms] 0] getName] ne $in_port} {
+        error "scan: the chain to $out_port starts at [[lindex [$net getBTerms] 0] getName], not $in_port"
+      }
+      return $links
+    }
+    set inst [$driver getInst]
+    set pin  [[$driver getMTerm] getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
+      set links [linsert $links 0 [list $inst $index]]
+      set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+    } elseif {[string match SDFH* [$master getName]] && $pin eq "QN"} {
+      set links [linsert $links 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "scan: the chain to $out_port passes [$inst getName]/$pin of [$master getName]"
+    }
+  }
+  error "scan: the chain to $out_port does not end"
+}
+
+proc scan_driver {net} {
+  if {$net eq "NULL"} {
+    error "scan: a chain has an open link"
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "scan: net [$net getName] of a chain has no driver"
+}
+
+# Runs of flops between ports and block chains
+proc scan_runs {links} {
+  set runs {}
+  set run {}
+  foreach link $links {
+    if {[llength $link] == 2} {
+      lappend runs $run
+      set run {}
+    } else {
+      lappend run $link
+    }
+  }
+  lappend runs $run
+  return [lmap run $runs {expr {[llength $run] ? $run : [continue]}}]
+}
+
+proc leaf_net {flop} {
+  return [[$flop findITerm CLK] getNet]
+}
+
+proc leaf_crossings {run} {
+  set count 0
+  for {set index 1} {$index < [llength $run]} {incr index} {
+    if {[leaf_net [lindex $run $index]] ne [leaf_net [lindex $run $index-1]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Clock cells from the root down to the leaf net
+proc leaf_ancestors {net} {
+  set ancestors {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set ancestors [linsert $ancestors 0 [$inst getName]]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $ancestors
+}
+
+proc flop_place {flop} {
+  lassign [[$flop findITerm CLK] getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Leaves are visited depth first through the tree, and the branches under
+# one node from the nearest onwards. The leaves of the run's first and last
+# flop go first and last.
+proc order_by_leaf {run} {
+  set first [lindex $run 0]
+  set last  [lindex $run end]
+  set by_leaf [dict create]
+  foreach flop [lrange $run 1 end-1] {
+    dict lappend by_leaf [[leaf_net $flop] getName] $flop
+  }
+  set leaves {}
+  dict for {name members} $by_leaf {
+    set xs [lmap flop $members {lindex [flop_place $flop] 0}]
+    set ys [lmap flop $members {lindex [flop_place $flop] 1}]
+    set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set path [leaf_ancestors [leaf_net [lindex $members 0]]]
+    lappend leaves [list [concat $path [list $name]] $centre $members]
+  }
+
+  set sequence [visit_leaves $leaves 0 [flop_place $first]]
+  set head_leaf [[leaf_net $first] getName]
+  set tail_leaf [[leaf_net $last] getName]
+  set head {}
+  set tail {}
+  set middle {}
+  foreach leaf $sequence {
+    set name [lindex [lindex $leaf 0] end]
+    if {$name eq $head_leaf} {
+      lappend head $leaf
+    } elseif {$name eq $tail_leaf} {
+      lappend tail $leaf
+    } else {
+      lappend middle $leaf
+    }
+  }
+
+  set ordered [list $first]
+  set position [flop_place $first]
+  foreach leaf [concat $head $middle $tail] {
+    set members [lindex $leaf 2]
+    while {[llength $members]} {
+      set best 0
+      set distance inf
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set here [manhattan $position [flop_place [lindex $members $index]]]
+        if {$here < $distance} {
+          set distance $here
+          set best $index
+        }
+      }
+      set flop [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend ordered $flop
+      set position [flop_place $flop]
+    }
+  }
+  lappend ordered $last
+  return $ordered
+}
+
+proc visit_leaves {leaves depth position} {
+  if {[llength $leaves] <= 1} {
+    return $leaves
+  }
+  set groups [dict create]
+  foreach leaf $leaves {
+    set path [lindex $leaf 0]
+    set key [lindex $path [expr {min($depth, [llength $path] - 1)}]]
+    dict lappend groups $key $leaf
+  }
+  if {[dict size $groups] == 1} {
+    return [visit_leaves $leaves [expr {$depth + 1}] $position]
+  }
+  set sequence {}
+  while {[dict size $groups]} {
+    set best ""
+    set distance inf
+    dict for {key members} $groups {
+      set xs [lmap leaf $members {lindex [lindex $leaf 1] 0}]
+      set ys [lmap leaf $members {lindex [lindex $leaf 1] 1}]
+      set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      set here [manhattan $position $centre]
+      if {$here < $distance} {
+        set distance $here
+        set best $key
+      }
+    }
+    set visited [visit_leaves [dict get $groups $best] [expr {$depth + 1}] $position]
+    set sequence [concat $sequence $visited]
+    set position [lindex [lindex $visited end] 1]
+    dict unset groups $best
+  }
+  return $sequence
+}
+
+# Each flop after the first takes its scan input from the flop before it.
+# Buffers left driving nothing on the old links go.
+proc relink_scan_run {flops} {
+  set old {}
+  set previous [lindex $flops 0]
+  foreach flop [lrange $flops 1 end] {
+    set input [$flop findITerm SI]
+    set net [[$previous findITerm QN] getNet]
+    if {[$input getNet] ne $net} {
+      lappend old [$input getNet]
+      $input disconnect
+      $input connect $net
+    }
+    set previous $flop
+  }
+  foreach net $old {
+    release_scan_net $net
+  }
+}
+
+proc release_scan_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      release_scan_net $input
+      return
+    }
+  }
+}
+
 # A tie net left with its tie cell alone goes, and the cell with it.
 # Synthesis puts a port buffer behind the tie of a scan output, and that
 # buffer goes too, or the old net keeps the port's name and the netlist
