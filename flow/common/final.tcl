@@ -25,8 +25,11 @@ write_spef $work/final.spef
 # Routed timing
 # ----------------------------------------------------------------------------
 # The SPEF is read ahead of the SDC, whose port budgets take the reference
-# pin nearest the mean arrival.
-read_spef $work/final.spef
+# pin nearest the mean arrival. It is read for each corner in turn, since
+# one reading for both left hold at the fast corner a few ps off.
+foreach corner $corners {
+  read_spef -corner $corner $work/final.spef
+}
 set clock_tree_built 1
 read_constraints func
 

@@ -30,8 +30,12 @@ tee -variable route_log [list global_route -congestion_iterations 50 -allow_cong
 # force after it. Repair works on the routes incrementally and only where
 # the routed estimate misses its margin, since each pass on the whole block
 # takes about 20 minutes.
+# A level's route.tcl may set its own hold margin.
 set clock_tree_built 1
 set hold_margin_ps   5.0
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
 
 estimate_parasitics -global_routing
 read_constraints shift
