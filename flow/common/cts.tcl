@@ -224,6 +224,7 @@ proc clone_clock_gates {limit gate_master} {
     set groups [split_by_place [register_clock_loads $output] $limit]
     $gate swapMaster $master
     place_at_centre $gate [lindex $groups 0]
+    share_scan_enable $gate [lindex $groups 0]
 
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -241,10 +242,21 @@ proc clone_clock_gates {limit gate_master} {
         $load connect $net
       }
       place_at_centre $clone $group
+      share_scan_enable $clone $group
       incr clones
     }
   }
   puts "cts: [llength $gates] clock gates, $clones clones of at most $limit registers"
+}
+
+# A gate takes its test enable from the branch of the scan enable tree that
+# serves its own flops. On the original gate's branch, the copies spread
+# over the gate's whole span left their SE pins at a 0.66 ns slew.
+proc share_scan_enable {gate group} {
+  set enable [[[lindex [lindex $group 0] 2] getInst] findITerm SE]
+  set pin [$gate findITerm SE]
+  $pin disconnect
+  $pin connect [$enable getNet]
 }
 
 # Registers straight on the clock port get a buffer for each group, at the
@@ -348,7 +360,15 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-repair_design -max_utilization [expr {100 * $max_utilization}]
+# The scan enable is freed for the design repair, as at placement, so that
+# its tree serves the clock gates' copies too. Slew is repaired with a
+# margin, since the copies' enable nets came out of extraction a few ps over
+# the 320 ps limit without it.
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin 15 -max_utilization [expr {100 * $max_utilization}]
+read_constraints func
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 10.0 -repair_tns 20 -skip_last_gasp \
   -max_utilization [expr {100 * $max_utilization}]
 repair_timing -hold -hold_margin $hold_margin_ps \
