@@ -107,14 +107,25 @@ proc attach_block_clocks {pins clock_port insertion_ps} {
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  # Only registers of the block's own clock count toward the mean. With the
+  # early olink_clk flops in it, the slices were fed 43 ps ahead of it.
   set arrivals {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
     }
+    set pin [get_pins [$inst getName]/CLK]
+    set names [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {[lsearch -exact $names $clock_port] < 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no register is clocked by $clock_port"
   }
   set mean   [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$mean - $insertion_ps - 30.0}]
