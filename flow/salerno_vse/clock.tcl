@@ -229,8 +229,9 @@ attach_macro_clocks $macro_clocks clkleaf_*_core_clk
 # ----------------------------------------------------------------------------
 # The input link leaves the registers at its pins about a third of the
 # cycle, so they must be clocked at the mean arrival of the core flops.
-# Each that arrives over 15 ps early gets a buffer on its own clock net,
-# behind the same gate, one round at a time.
+# Each that arrives over 5 ps early gets a buffer on its own clock net,
+# behind the same gate, one round at a time. With 15 ps the routed
+# registers stood 33 ps ahead of the mean and missed setup by 2.4 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -281,7 +282,7 @@ for {set round 0} {$round < 4} {incr round} {
   set mean [core_flop_mean]
   set early [dict create]
   foreach pin $port_clock_pins {
-    if {[get_property $pin arrival_max_rise] < $mean - 15.0} {
+    if {[get_property $pin arrival_max_rise] < $mean - 5.0} {
       dict lappend early [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
   }

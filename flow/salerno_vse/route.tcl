@@ -1,0 +1,8 @@
+# ============================================================================
+# route.tcl : top settings of the global route stage
+# ============================================================================
+
+# Extraction took about 10 ps of hold from the global route's estimate at
+# the line buffers' write inputs (+5.4 ps to -4.5 ps at FF), so routed hold
+# is repaired to 16 ps, as in the slice.
+set hold_margin_ps 16.0
