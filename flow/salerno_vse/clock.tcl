@@ -142,7 +142,9 @@ puts [format "cts: %d core leaves from %.1f to %.1f ps, target %.1f ps" \
   [llength $leaves] [lindex $arrivals 0] [lindex $arrivals end] $balance_target]
 
 # Leaf nets also carry clock gates, so each buffer takes only the leaf's
-# flops, and the next goes between it and them.
+# flops, and the next goes between it and them. The last buffer drives up
+# to 17 flops, which a BUFx4 did at 68.7 ps of clock pin slew at TT, so
+# the delay buffers are BUFx6f.
 set balance_buffers 0
 for {set round 0} {$round < 20} {incr round} {
   set inserted 0
@@ -151,7 +153,7 @@ for {set round 0} {$round < 20} {incr round} {
     if {[leaf_arrival $pins] > $balance_target - 10.0} {
       continue
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
       -load_pins [lmap pin $pins {get_full_name $pin}] -buffer_name clkdelay_[incr balance_buffers]_core_clk
     incr inserted
   }
