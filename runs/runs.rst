@@ -50,10 +50,17 @@ slice        detail    +25.8 ps     -6.4 ps     -73 ps       +10.9 ps n/a       
 slice        cts       -16.7 ps     -48.9 ps    -3,517 ps    +15.0 ps n/a       63,929
 slice        groute    -5.5 ps      -37.7 ps    -8,538 ps    +5.0 ps  0         64,151
 slice        final     +9.6 ps      -22.6 ps    -1,813 ps    +1.3 ps  n/a       102,301
+slice (3)    cts       -13.7 ps     -45.9 ps    -3,868 ps    +15.0 ps n/a       54,501
+slice (3)    groute    -0.6 ps      -32.8 ps    -7,355 ps    +12.2 ps 0         54,533
+slice (3)    final     +9.5 ps      -22.7 ps    -1,740 ps    +5.8 ps  n/a       95,626
 salerno_vse  detail    -130.1 ps    -152.7 ps   -426 ps      +11.4 ps n/a       20,081
 salerno_vse  cts       +12.4 ps     -19.8 ps    -38 ps       +15.0 ps n/a       34,354
 salerno_vse  groute    -19.3 ps     -41.8 ps    -893 ps      +5.1 ps  0         34,642
 ============ ========= ============ =========== ============ ======== ========= ========
+
+The rows marked (3) rebuild the slice from the same placement with the
+clock tree and scan order of the record Slice clock tree and scan order,
+with the flow of commit 351844d.
 
 The top's placed slack was set by the scan outputs of the slices, whose
 wires to the pins were unbuffered until the tree stage (runs/clock_tree.rst,
@@ -84,6 +91,8 @@ clock_tree.rst                  Tile macros and slices on buffers of their own; 
 first_signoff.rst               First whole sign-off runs of both levels, misses and fixes
 own_checks.rst                  Scan flush, four-state reset, flat timing, skew, Vt mix and
                                 utilization on the final layouts
+slice_closure.rst               Slice clock gates cloned to their loads, tree built on the port
+                                net alone, scan chains ordered by clock leaf
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main

@@ -22,12 +22,12 @@ results, each from the run that runs/ names.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.6 ps | -42.3 ps (one output, scan_out[5]) |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | -1.1 ps (shift, FF; func +1.1 ps) | -19.9 ps (shift, SS; func met) |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.5 ps | -42.3 ps (one output, scan_out[5]) |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | +5.8 ps (FF, func and shift) | -19.9 ps (shift, SS; func met) |
 | Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | not run (no ECO yet) | not run |
 | DRC, LVS, routing | clean | DRC 0, LVS clean, 0 router violations | DRC 1,744 markers (M6.W.2, M7.W.2), LVS clean, 0 router violations |
-| Static IR drop | 1% (slice) and 2% (top) | 0.48% | 2.30% (VSS) |
-| SLVT share of cells | <= 28% (20% planned) | 12.1% | 7.6% |
+| Static IR drop | 1% (slice) and 2% (top) | 0.46% | 2.30% (VSS) |
+| SLVT share of cells | <= 28% (20% planned) | 13.3% (flow count) | 7.6% |
 | Starting utilization | 52% | 52.2% | n/a |
 | Cells at synthesis, frozen RTL (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,890 | 19,963 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
@@ -37,7 +37,8 @@ results, each from the run that runs/ names.
 | Mutants caught | 85% and 70% | 86.7%, 100% | 100%, 100% |
 
 What is open stands in signoff/pending, with its figure. The run records
-are runs/first_signoff.rst, runs/clock_tree.rst and runs/own_checks.rst.
+are runs/first_signoff.rst, runs/clock_tree.rst, runs/own_checks.rst and
+runs/slice_closure.rst.
 Each level was built stage by stage with the committed scripts; `make
 signoff` has not yet been run end to end from a clean checkout. No ECO
 stage exists yet, so the 1.188 GHz revision is not started.
