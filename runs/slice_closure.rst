@@ -80,7 +80,9 @@ keeps its flops and its first and last flop, so chain lengths, ends and
 the rule on synchronizer stages hold. The links whose two flops sit on
 different leaf nets fell from 6,589 to 1,056, and shift-mode hold repair at
 the clock tree stage took 1,600 delay cells where the previous tree took
-9,963.
+9,963. The own scan flush (`make scan-flush-slice`'s script, run on build
+A's final netlist) passed both chains, 4,176 and 4,175 stages long with
+parities 0 and 1, with no mismatch.
 
 Routed hold is now repaired at the global route stage to a margin that
 the slice sets for itself, while the top keeps 5 ps. The final stage reads
