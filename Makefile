@@ -245,7 +245,7 @@ early-top: $(BUILD)/salerno_vse/synth.v
 
 signoff: signoff-slice signoff-top own-checks
 
-signoff-slice: slice
+signoff-slice: slice $(BUILD)/slice/eco.gds
 	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
 
 signoff-top: top signoff-slice
@@ -301,19 +301,25 @@ pictures: $(BUILD)/salerno_vse/groute.odb $(BUILD)/slice/groute.odb
 # at every corner). The SDCs and margins are those of the revision, and
 # ECO_CLOCK_NETS_<level> names the leaf clock nets that it may change for
 # clock pin slew. Its results stand beside the final ones as eco.*.
-ECO_SIGNOFF       ?= $(BUILD)/signoff/$*
+ECO_SIGNOFF       ?= $(BUILD)/signoff/$*_final
 ECO_FUNC_SDC      ?= constraints/$*/func.sdc
 ECO_SHIFT_SDC     ?= constraints/$*/shift.sdc
 ECO_SETUP_MARGIN  ?= 5.0
 ECO_HOLD_MARGIN   ?= 5.0
 ECO_CLOCK_SLEW    ?= 57.0
-ECO_CLOCK_NETS_slice       ?= clknet_2_1__leaf_u_splat.g_view[0].g_bank[0].u_bank.p6_clk
+ECO_CLOCK_NETS_slice       ?=
 ECO_CLOCK_NETS_salerno_vse ?=
 
 eco_parasitics = $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json $(foreach corner,SS TT FF,$(ECO_SIGNOFF)/parasitics/$(corner).spef),$(BUILD)/$*/final.spef)
 eco_settings   = ECO_SIGNOFF="$(ECO_SIGNOFF)" ECO_FUNC_SDC="$(ECO_FUNC_SDC)" ECO_SHIFT_SDC="$(ECO_SHIFT_SDC)" \
                  ECO_SETUP_MARGIN="$(ECO_SETUP_MARGIN)" ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" \
                  ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" ECO_CLOCK_NETS="$(ECO_CLOCK_NETS_$*)"
+
+# Sign-off's extraction of the routed database, which the ECO reads. The
+# configuration's stage variable points its files at final.odb.
+$(BUILD)/signoff/%_final/report.json $(foreach corner,SS TT FF,$(BUILD)/signoff/%_final/parasitics/$(corner).spef): \
+    $(BUILD)/%/final.odb $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml -D stage=final --only parasitics -j $(THREADS) --out $(BUILD)/signoff/$*_final
 
 # The stamp also holds the settings, which are no files.
 $(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb $$(eco_parasitics) $$(stage_common) $$(ECO_FUNC_SDC) $$(ECO_SHIFT_SDC) \

@@ -5,10 +5,16 @@
 include = "signoff/slice.limits.toml"
 design  = "designs/slice.json"
 
+# The slice is signed off on the ECO stage's database, which repairs the
+# last violations of the routed one. The ECO reads sign-off's parasitics of
+# the routed database, from a run of this file with stage = "final".
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/slice/synth.v"
-odb   = "build/slice/final.odb"
-gds   = "build/slice/final.gds"
+odb   = "build/slice/$stage.odb"
+gds   = "build/slice/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
