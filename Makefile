@@ -286,11 +286,11 @@ include checks/netsim.mk
 # ----------------------------------------------------------------------------
 .PHONY: pictures
 PYTHON_EXE ?= python3
-pictures: $(BUILD)/salerno_vse/groute.odb $(BUILD)/slice/groute.odb
+# The top's picture is drawn from its GDS, which holds the slices' layouts.
+pictures: $(BUILD)/salerno_vse/final.gds $(BUILD)/slice/groute.odb
 	@mkdir -p $(BUILD)/picture
-	ODB=$(BUILD)/salerno_vse/groute.odb DEF=$(BUILD)/picture/top.def $(OPENROAD) flow/picture/write_def.tcl
+	$(PYTHON_EXE) flow/picture/gds_picture.py $(BUILD)/salerno_vse/final.gds runs/layout_top.png
 	ODB=$(BUILD)/slice/groute.odb DEF=$(BUILD)/picture/slice.def $(OPENROAD) flow/picture/write_def.tcl
-	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/top.def runs/layout_top.png $(BUILD)/slice/slice.lef
 	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/slice.def runs/layout_slice.png
 
 # ----------------------------------------------------------------------------
