@@ -11,7 +11,7 @@
 
 BUILD          ?= build
 PYTHON         ?= python3
-SLICE_NETLIST  ?= $(BUILD)/slice/final.v
+SLICE_NETLIST  ?= $(BUILD)/slice/eco.v
 TOP_NETLIST    ?= $(BUILD)/salerno_vse/final.v
 NETSIM_THREADS ?= 4
 NETSIM         := $(BUILD)/netsim

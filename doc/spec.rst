@@ -577,6 +577,27 @@ clocked from the register tree, not from a separate macro tree). The port
 registers of the input link stand at the west pins and are placed near the
 mean clock arrival, since the input budget leaves about a third of the cycle.
 
+In the slice every clock gate is cloned into copies of at most 12 flops,
+each placed at the centre of its flops, and the free flops get a buffer per
+group of 12. The tree is built on the clock port's net with these as its
+sinks, so gated and free flops lie at the same depth and no delay chain
+balances them. The tile macros are clocked from buffers of their own on the
+tree's third level, ahead of the flops.
+
+The top's tree is one tree built without insertion delay. Leaves whose
+flops arrive early against the 90th percentile of the core leaves get delay
+buffers in front of their flops, the line buffers hang on the nearest
+ungated leaf, and the link's port registers are clocked within 5 ps of the
+core flops' mean. Each slice clock pin has a buffer of its own, fed where
+the tree arrives at the mean of the top's core_clk flops less the slice's
+insertion delay taken from its timing view.
+
+After the tree, each scan chain is put in the order of the tree's leaves,
+so that shift-mode links stay within one branch. Eight slice chains share
+the seven core_clk scan ports, so one top chain carries two of them, and
+its length (9,354 stages) sets the shift time. The shortest possible
+longest chain is 8,351 stages.
+
 14. Size
 ========
 

@@ -15,34 +15,44 @@ four times, with 40 SRAM macros in all.
 
 ## Status
 
-The RTL is frozen at commit 775f9bb (specification, section 15). Both levels
-run through the flow to GDS and a whole `signoff run`. The design is not
-signed off. The following table gives the targets against the measured
-results, each from the run that runs/ names.
+The RTL is frozen at the commit that carries section 15 of the
+specification, which lists the changes since the first freeze (review item
+C1). Both levels run through the flow, the slice also through the ECO stage
+that repairs its last violations, and each level through a whole `signoff
+run`. The slice's run on its ECO database is given below; the top is not
+signed off. The following table gives the targets against the results of
+the closure pass (runs/closure_signoff.rst, slice at commit 05b618d and top
+at commit 7a657e2).
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.6 ps | -42.3 ps (one output, scan_out[5]) |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | -1.1 ps (shift, FF; func +1.1 ps) | -19.9 ps (shift, SS; func met) |
-| Setup at 1.188 GHz (0.8418 ns) | WNS >= 0 after the ECO | no ECO yet, base layout -22.6 ps | no ECO yet, base layout -64.8 ps (scan_out[5]) |
-| DRC, LVS, routing | clean | DRC 0, LVS clean, 0 router violations | DRC 1,744 markers (M6.W.2, M7.W.2), LVS clean, 0 router violations |
-| Static IR drop | 1% (slice) and 2% (top) | 0.46% | 2.30% (VSS) |
-| SLVT share of cells | <= 28% (20% planned) | 13.3% (flow count) | 7.6% |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | SLICE_SETUP | +6.6 ps |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | SLICE_HOLD | -8.2 ps (FF, slice `bc_data` inputs) |
+| Setup at 0.8418 ns on the base layout (1.188 GHz) | WNS >= 0 after the ECO revision | -33.4 ps (flow, slice B) | -25.6 ps (flow) |
+| Clock pin slew at TT | <= 60 ps | SLICE_SLEW | 153.8 ps on 32 output FIFO flops |
+| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | SLICE_CLOCK | 418 ps, 110 ps |
+| Hold cells | well under 5% of cells | 2,185 of 55,115 | 4,448 of 29,713 |
+| DRC, LVS, routing | clean | SLICE_DRC | DRC 0 beyond stock classes, LVS clean, 0 router violations |
+| Static IR drop | 1% (slice) and 2% (top) | SLICE_IR | 1.80% |
+| SLVT share of cells | <= 28% (20% planned) | 13.3% (flow count) | 7.3% (flow count) |
 | Starting utilization | 52% | 52.2% | n/a |
-| Cells at synthesis, frozen RTL (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,890 | 19,963 |
+| Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,882 | 22,587 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
 | Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
 | Bench runs | all pass | 12 of 12 (in place), and on the final netlist | 12 of 12, and on the final netlist |
-| Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
-| Mutants caught | 85% and 70% | 86.7%, 100% | 100%, 100% |
+| Coverage, lines and branches | 90% | SLICE_COVERAGE | 98.8%, 98.2% |
+| Mutants caught | 85% and 70% | SLICE_MUTANTS | 100%, 100% |
+| Verdict | SIGNOFF PASS | SLICE_VERDICT | FAIL (hold, slew, clock slew, levels, and stale pending rows) |
 
-What is open stands in signoff/pending, with its figure. The run records
-are runs/first_signoff.rst, runs/clock_tree.rst, runs/own_checks.rst and
-runs/eco_configuration.rst.
-runs/slice_closure.rst.
-Each level was built stage by stage with the committed scripts; `make
-signoff` has not yet been run end to end from a clean checkout. No ECO
-stage exists yet, so the 1.188 GHz revision is not started.
+The top's synthesis count rose from 19,963 to 22,587 with the start-hold
+change, since ABC maps the output FIFO's read multiplexer differently
+(specification, section 15). What is open stands in signoff/pending, with
+its figure. The run records of this pass are runs/slice_closure.rst,
+runs/top_closure.rst, runs/eco_stage.rst, runs/eco_configuration.rst and
+runs/closure_signoff.rst. Each level was built stage by stage with the
+committed scripts; `make signoff` has not been run end to end from a clean
+checkout. The 1.188 GHz revision has its constraints, configurations and
+hand-off targets, but no ECO round has run.
 
 ## Documents
 
@@ -73,6 +83,7 @@ failing once on a bad input by its `-bad` target.
 | `make flat-timing` | Flat timing of the top with the four slices' netlists and parasitics, every mode and corner, beside each level's own figures |
 | `make port-skew` | Clock insertion delay and skew at port registers, per level and across the slice boundary |
 | `make vt-mix`, `make utilization` | Threshold mix and utilization of each level |
+| `make touched-slice`, `touched-top` | Cells that the ECO stage added, removed, resized, swapped or moved, against the routed database, with macros and clock tree unchanged |
 
 ## Tools
 
@@ -89,6 +100,7 @@ The protocol models need Rumur (Debian package `rumur`).
 | `make ci` | The test command: model and cases check, bench, coverage and mutants through `signoff`, slice flow through global placement, floorplan check, early sign-off of both levels |
 | `make slice`, `make top` | Each level to its final database and GDS, the slice with its LEF and Liberty views |
 | `make signoff` | Both levels from the committed files to GDS, `signoff run` at each level, then the own checks (outside CI; `make -k` runs every step) |
+| `make eco-slice`, `make eco-top` | ECO stage on the routed database of a level (`flow/common/eco.tcl`), with sign-off's extraction of it |
 | `make handoff` | Views of both revisions for chip integration, in build/handoff/base and build/handoff/eco (`handoff-base`, `handoff-eco`) |
 | `make model` | Protocol models (outside CI) |
 | `make cases` | Regenerate the bench cases from the reference model |
