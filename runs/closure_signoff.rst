@@ -63,17 +63,18 @@ The figures of the runs are given in the following table.
 ============================== ============== ============== ==============
 Figure (sign-off)              First pass     Slice B        Slice B, ECO
 ============================== ============== ============== ==============
-Setup, func SS                 +9.6 ps        -1.2 ps        see section 5
-Hold, func FF                  +1.1 ps        +8.9 ps        see section 5
-Hold, shift FF                 -1.1 ps        +7.7 ps        see section 5
-Clock latency, skew (SS)       263 ps, 69 ps  203 ps, 50 ps  see section 5
-Clock pin slew (TT)            62.2 ps        44.9 ps        see section 5
-Port register skew             37 ps          32 ps          see section 5
+Setup, func SS                 +9.6 ps        -1.2 ps        +9.5 ps
+Hold, func FF                  +1.1 ps        +8.9 ps        +8.9 ps
+Hold, shift FF                 -1.1 ps        +7.7 ps        +7.7 ps
+Clock latency, skew (SS)       263 ps, 69 ps  203 ps, 50 ps  203 ps, 50 ps
+Clock pin slew (TT)            62.2 ps        44.9 ps        44.9 ps
+Port register skew             37 ps          32 ps          32 ps
 Placed cells                   64,151         55,115         55,115
 Utilization                    59.8%          56.3%          56.3%
-Static IR drop                 0.48%          0.46%          not rerun
-DRC, LVS                       0, clean       0, clean       see section 5
-Mutants caught                 86.7%, 100%    93.3%, 100%    n/a
+Static IR drop                 0.48%          0.46%          0.46%
+DRC, LVS                       0, clean       0, clean       0, clean
+Mutants caught                 86.7%, 100%    93.3%, 100%    93.3%, 100%
+Verdict                        FAIL           FAIL           PASS
 ============================== ============== ============== ==============
 
 3. Top
@@ -113,9 +114,11 @@ clocks       Clock pin slew 153.8 ps at TT on 32 of 7,447 pins (output FIFO flop
              Port register skew is met
 equiv, rtl   Every point decided and equal, with the slices' scan inputs held as
              inserted. Both failed only on the pending rows of the first top run
-ir, grid     Passed, see section 5
+ir, grid     Passed, static drop 1.80% (12.6 mV) against the top's 2%
 lvs, routing Passed
-drc          See section 5
+drc          No marker beyond the 18 rules that stock blocks break (146,828 stock
+             markers in 245 of 1,225 windows). The M6.W.2 and M7.W.2 markers of the
+             first pass are gone. The check failed only on its stale pending row
 ============ ==========================================================================
 
 The hold misses came from extraction. Global route read +14.8 ps against
@@ -141,4 +144,46 @@ ECO database.
 5. Results of the last runs
 ===========================
 
-(Filled from the whole runs of this pass.)
+The slice's configuration then named the ECO database, and its whole run
+on it, with the stale rows removed from the pending list and `--record`,
+ended as follows.
+
+::
+
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are the last column of the table of section 2. The own checks
+were run on the slice's ECO database and the top's final database, with
+the results of the following table.
+
+==================== ==========================================================================
+Own check            Result
+==================== ==========================================================================
+Scan flush           Pass at both levels. Slice chains 4,176 and 4,175 stages; top chains
+                     5,179 or 5,178 (six), 9,354 and 426
+Four-state reset     Pass at both levels
+Vt mix               SLVT 13.5% of the slice's cells, 10.7% of the top's
+Utilization          Slice 52.2% at the start and 55.7% final; top 80.2% final with the
+                     slices and line buffers as macros
+Flat timing          Setup -14.0 ps at func SS (TNS -565 ps), 20.6 ps below the lower of the
+                     levels' own slack; hold -11.7 ps at FF in both modes on the paths into
+                     the slices (the top alone reads -8.2 ps)
+Port-register skew   Top 60.3 ps spread (olink_clk, SS), slice 24.8 ps; the slices' registers
+                     arrive 9.8 to 80.4 ps ahead of the top's launching registers (u_slice0
+                     worst, SS)
+Touched cells        34 of 58,866 slice cells (0.058%); refused, since one neighbour net
+                     that the ECO rerouted is a clock leaf
+==================== ==========================================================================
+
+The slices are clocked early because the slice feed buffers of the west
+column hang on a net that arrives at 206 ps against the target of
+264.6 ps. The worst flat setup path is the input link into
+`u_fmt.capture_data[40]`. In the flat session the port budget counts from
+the mean arrival of every core_clk register, the slices' included
+(489 ps at SS), while the capture register is clocked at 380 ps, and five
+hold buffers from the input's minimum delay of zero lie on the pin path.
+The top alone counts from its own mean (418 ps) and reads +6.6 ps. The
+next pass must feed the slice pins at the target (a delay buffer, or a
+feed point of its own), clock the link's port registers at the mean of the
+routed tree, rebuild the top on the ECO slice's views, and keep clock nets
+out of the ECO stage's reroute.

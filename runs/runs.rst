@@ -89,6 +89,30 @@ slice        eco       +9.6 ps      -22.6 ps    -1,792 ps    -3.8 ps  n/a       
 
 Cells count every instance except fill and decap cells, with taps and macros.
 
+The closure pass (runs/closure_signoff.rst) built slice B with the flow of
+commit ef5676e, repaired its last setup miss with the ECO stage, and built
+the top on the new RTL and slice B's views with the flow of commit 7a657e2.
+Its stage summaries are given in the following table, timed by the flow at
+SS with propagated clocks, with the flow's own extraction at the final
+stage. The ECO row gives sign-off's figures of the ECO database.
+
+============ ========= ============ =========== ============ ======== ========= ========
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
+============ ========= ============ =========== ============ ======== ========= ========
+slice B      cts       -13.7 ps     -45.9 ps    -3,730 ps    +15.0 ps n/a       54,508
+slice B      groute    -1.0 ps      -33.2 ps    -7,345 ps    +16.0 ps 0         55,115
+slice B      final     -1.2 ps      -33.4 ps    -1,759 ps    +8.9 ps  n/a       55,115
+slice B      eco       +9.5 ps      n/a         n/a          +7.7 ps  n/a       55,115
+top (4)      detail    +78.8 ps     +67.5 ps    0            +11.4 ps n/a       22,598
+top (4)      cts       +23.9 ps     -8.3 ps     -13 ps       +15.0 ps n/a       28,964
+top (4)      groute    -1.5 ps      -33.7 ps    -181 ps      +14.8 ps 0         29,713
+top (4)      final     +6.6 ps      -25.6 ps    -29 ps       -8.2 ps  n/a       29,713
+============ ========= ============ =========== ============ ======== ========= ========
+
+Cells count placed cells without fill, taps and macros. Sign-off read
++6.6 ps of setup and -8.2 ps of hold on the top's final database, and DRC 0
+beyond the stock classes.
+
 2. Run records
 ==============
 
@@ -119,6 +143,8 @@ eco_stage.rst                   ECO stage on the routed slice: extraction ahead 
                                 broke 767 nets; 0 opens, slew met, hold at FF -3.8 ps
 eco_configuration.rst           ECO periods held by goals; base layouts timed at the ECO
                                 periods; base hand-off built
+closure_signoff.rst             Slice signed off on its ECO database; top misses hold at the
+                                slice inputs and clock slew in the output FIFO
 slice_closure.rst               Slice clock gates cloned to their loads, tree built on the port
                                 net alone, scan chains ordered by clock leaf
 =============================== ===============================================================

@@ -2,31 +2,31 @@ name,figure,value
 salerno_vse,bench_cycles_per_pixel,1.99
 salerno_vse,bench_frames_checked,1
 salerno_vse,bench_pixels_checked,15360
-salerno_vse,cell_area_um2,5249.37
+salerno_vse,cell_area_um2,5018.68
 salerno_vse,core_area_um2,115486
 salerno_vse,die_area_um2,118623
-salerno_vse,excepted_endpoints,8226
+salerno_vse,excepted_endpoints,8227
 salerno_vse,exceptions,14
-salerno_vse,hold_slack_ns,-0.019944
+salerno_vse,hold_slack_ns,-0.008164
 salerno_vse,max_delays_ns,0.874
 salerno_vse,period_ns,0.874
-salerno_vse,power_mw,417.936
-salerno_vse,setup_slack_ns,-0.04229
-salerno_vse,synth_cells,19951
-salerno_vse,timed_endpoints,33473
-salerno_vse,wire_length_um,317629
+salerno_vse,power_mw,422.14
+salerno_vse,setup_slack_ns,0.006558
+salerno_vse,synth_cells,22587
+salerno_vse,timed_endpoints,33477
+salerno_vse,wire_length_um,359344
 slice,bench_cycles_per_pixel,1.99
 slice,bench_frames_checked,1
 slice,bench_pixels_checked,15360
-slice,cell_area_um2,8683.98
+slice,cell_area_um2,8044.22
 slice,core_area_um2,18477.4
 slice,die_area_um2,19081.1
 slice,excepted_endpoints,8351
 slice,exceptions,2
-slice,hold_slack_ns,-0.001107
+slice,hold_slack_ns,0.007708
 slice,period_ns,0.874
-slice,power_mw,86.7896
-slice,setup_slack_ns,0.009572
+slice,power_mw,87.5561
+slice,setup_slack_ns,0.009518
 slice,synth_cells,50882
-slice,timed_endpoints,34947
-slice,wire_length_um,282728
+slice,timed_endpoints,37458
+slice,wire_length_um,284537

@@ -101,10 +101,10 @@ the tree stage with the scan enable freed and a 15% margin, and repairs
 routed hold to 16 ps, since extraction had taken 6.4 ps from build A's
 global-route hold. Build B came out clean of slew in the flow and with
 8.9 ps of hold, but 1.2 ps short of setup on one `bank_pipe` scale row,
-whose capturing flop is clocked 50 ps ahead of the launching one. It
-ended after the views of build A had been handed to the top, so build A
-stands as the slice's layout and is the one signed off, and build B was
-not run through sign-off. The committed flow builds B.
+whose capturing flop is clocked 50 ps ahead of the launching one. The
+committed flow builds B. In the closure pass (record Closure pass: whole
+sign-off runs) build B became the slice's layout, its setup miss was
+repaired by the ECO stage, and the top was rebuilt on build B's views.
 
 The following table compares the previous slice run (First whole sign-off
 runs, section 3) with both builds. Sign-off figures are those of the whole

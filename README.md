@@ -19,30 +19,30 @@ The RTL is frozen at the commit that carries section 15 of the
 specification, which lists the changes since the first freeze (review item
 C1). Both levels run through the flow, the slice also through the ECO stage
 that repairs its last violations, and each level through a whole `signoff
-run`. The slice's run on its ECO database is given below; the top is not
-signed off. The following table gives the targets against the results of
+run`. The slice is signed off at 1.144 GHz on its ECO database; the top is
+not signed off. The following table gives the targets against the results of
 the closure pass (runs/closure_signoff.rst, slice at commit 05b618d and top
 at commit 7a657e2).
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | SLICE_SETUP | +6.6 ps |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | SLICE_HOLD | -8.2 ps (FF, slice `bc_data` inputs) |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.5 ps | +6.6 ps |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | +7.7 ps (shift, FF) | -8.2 ps (FF, slice `bc_data` inputs) |
 | Setup at 0.8418 ns on the base layout (1.188 GHz) | WNS >= 0 after the ECO revision | -33.4 ps (flow, slice B) | -25.6 ps (flow) |
-| Clock pin slew at TT | <= 60 ps | SLICE_SLEW | 153.8 ps on 32 output FIFO flops |
-| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | SLICE_CLOCK | 418 ps, 110 ps |
+| Clock pin slew at TT | <= 60 ps | 44.9 ps | 153.8 ps on 32 output FIFO flops |
+| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 203 ps, 50 ps | 418 ps, 110 ps |
 | Hold cells | well under 5% of cells | 2,185 of 55,115 | 4,448 of 29,713 |
-| DRC, LVS, routing | clean | SLICE_DRC | DRC 0 beyond stock classes, LVS clean, 0 router violations |
-| Static IR drop | 1% (slice) and 2% (top) | SLICE_IR | 1.80% |
+| DRC, LVS, routing | clean | DRC 0 beyond stock classes, LVS clean, 0 router violations | DRC 0 beyond stock classes, LVS clean, 0 router violations |
+| Static IR drop | 1% (slice) and 2% (top) | 0.46% | 1.80% |
 | SLVT share of cells | <= 28% (20% planned) | 13.3% (flow count) | 7.3% (flow count) |
 | Starting utilization | 52% | 52.2% | n/a |
 | Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,882 | 22,587 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
 | Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
 | Bench runs | all pass | 12 of 12 (in place), and on the final netlist | 12 of 12, and on the final netlist |
-| Coverage, lines and branches | 90% | SLICE_COVERAGE | 98.8%, 98.2% |
-| Mutants caught | 85% and 70% | SLICE_MUTANTS | 100%, 100% |
-| Verdict | SIGNOFF PASS | SLICE_VERDICT | FAIL (hold, slew, clock slew, levels, and stale pending rows) |
+| Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
+| Mutants caught | 85% and 70% | 93.3%, 100% | 100%, 100% |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (ECO database) | FAIL (hold, slew, clock slew, levels, and stale pending rows) |
 
 The top's synthesis count rose from 19,963 to 22,587 with the start-hold
 change, since ABC maps the output FIFO's read multiplexer differently
