@@ -135,34 +135,45 @@ stream_lefs    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 stream_gds     = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# The top streams the signed-off slice, the eco stage's layout, at both of
+# its own stages.
 stream_blocks_slice       =
-stream_blocks_salerno_vse = $(BUILD)/slice/final.gds
+stream_blocks_salerno_vse = $(BUILD)/slice/eco.gds
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def $$(stream_blocks_$$*)
+# $1 stem of the layout, $2 slice GDS merged at the top, $3 slice LEF
+define gds_rule
+$(BUILD)/%/$1.gds: $(BUILD)/%/$1.def $$$$(if $$$$(filter salerno_vse,$$$$*),$2 $3)
+	@mkdir -p $(BUILD)/$$*/logs
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \
-	  --lef-files $(stream_lefs) $(if $(stream_blocks_$*),$(BUILD)/slice/slice.lef) \
-	  --reference-dir $(BUILD)/$*
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(if $(filter slice,$*),slice,salerno_vse) \
-	  -rd in_def=$(BUILD)/$*/final.def -rd in_files="$(stream_gds) $(stream_blocks_$*)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/gds.log
-	@! grep -q "ERROR" $(BUILD)/$*/logs/gds.log
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$$*/$1_klayout.lyt \
+	  --lef-files $(stream_lefs) $$(if $$(filter salerno_vse,$$*),$3) \
+	  --reference-dir $(BUILD)/$$*
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$$* \
+	  -rd in_def=$(BUILD)/$$*/$1.def -rd in_files="$(stream_gds) $$(if $$(filter salerno_vse,$$*),$2)" \
+	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$$*/$1_klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$$*/logs/$1_gds.log
+	@! grep -q "ERROR" $(BUILD)/$$*/logs/$1_gds.log
+endef
+
+$(eval $(call gds_rule,final,$(BUILD)/slice/eco.gds,$(BUILD)/slice/slice.lef))
+$(eval $(call gds_rule,eco,$(BUILD)/slice/eco.gds,$(BUILD)/slice/slice.lef))
 
 # ----------------------------------------------------------------------------
 # Slice views for the top level
 # ----------------------------------------------------------------------------
-$(BUILD)/slice/abstract.stamp: $(BUILD)/slice/final.odb $(BUILD)/slice/final.spef flow/common/setup.tcl \
+$(BUILD)/slice/abstract.stamp: $(BUILD)/slice/eco.odb $(BUILD)/slice/eco.spef flow/common/setup.tcl \
                                flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
 	$(write_stamp)
 
 slice_views := $(addprefix $(BUILD)/slice/,slice.lef slice_slow.lib slice_typical.lib slice_fast.lib)
 
-# Each corner's view is written in a session of its own. The LEF stands for
-# all four views, as the final database does for its stage.
+# The views are written from the slice's signed-off database, the eco
+# stage's, each corner's in a session of its own. The LEF stands for all
+# four views, as the final database does for its stage.
 $(BUILD)/slice/slice.lef: $(BUILD)/slice/abstract.stamp
 	for corner in SS TT FF; do \
-	  LEVEL=slice CORNER=$$corner $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/slice/logs/abstract_$$corner.log; \
+	  LEVEL=slice CORNER=$$corner VIEW_SOURCE=eco $(OPENROAD) flow/common/abstract.tcl 2>&1 \
+	    | tee $(BUILD)/slice/logs/abstract_$$corner.log; \
 	done
 	@test -s $(BUILD)/slice/slice.lef
 
@@ -196,8 +207,8 @@ cts-top:          $(BUILD)/salerno_vse/cts.odb
 groute-top:       $(BUILD)/salerno_vse/groute.odb
 route-top:        $(BUILD)/salerno_vse/route.odb
 final-top:        $(BUILD)/salerno_vse/final.odb
-slice:            $(BUILD)/slice/final.gds abstract-slice
-top:              $(BUILD)/salerno_vse/final.gds
+slice:            $(BUILD)/slice/eco.gds abstract-slice
+top:              $(BUILD)/salerno_vse/eco.gds
 all:              slice top
 
 # ----------------------------------------------------------------------------
@@ -245,7 +256,7 @@ early-top: $(BUILD)/salerno_vse/synth.v
 
 signoff: signoff-slice signoff-top own-checks
 
-signoff-slice: slice $(BUILD)/slice/eco.gds
+signoff-slice: slice
 	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
 
 signoff-top: top signoff-slice
@@ -253,7 +264,7 @@ signoff-top: top signoff-slice
 
 own-checks: signoff-top
 	$(MAKE) -k -j 3 scan-flush-slice scan-flush-top four-state-slice four-state-top \
-	  flat-timing port-skew vt-mix utilization
+	  flat-timing port-skew vt-mix utilization touched-slice touched-top
 
 # ----------------------------------------------------------------------------
 # Results
@@ -287,9 +298,9 @@ include checks/netsim.mk
 .PHONY: pictures
 PYTHON_EXE ?= python3
 # The top's picture is drawn from its GDS, which holds the slices' layouts.
-pictures: $(BUILD)/salerno_vse/final.gds $(BUILD)/slice/groute.odb
+pictures: $(BUILD)/salerno_vse/eco.gds $(BUILD)/slice/groute.odb
 	@mkdir -p $(BUILD)/picture
-	$(PYTHON_EXE) flow/picture/gds_picture.py $(BUILD)/salerno_vse/final.gds runs/layout_top.png
+	$(PYTHON_EXE) flow/picture/gds_picture.py $(BUILD)/salerno_vse/eco.gds runs/layout_top.png
 	ODB=$(BUILD)/slice/groute.odb DEF=$(BUILD)/picture/slice.def $(OPENROAD) flow/picture/write_def.tcl
 	$(PYTHON_EXE) flow/picture/layout_picture.py $(BUILD)/picture/slice.def runs/layout_slice.png
 
@@ -311,7 +322,7 @@ ECO_CLOCK_NETS_slice       ?=
 ECO_CLOCK_NETS_salerno_vse ?=
 
 eco_parasitics = $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json $(foreach corner,SS TT FF,$(ECO_SIGNOFF)/parasitics/$(corner).spef),$(BUILD)/$*/final.spef)
-eco_settings   = ECO_SIGNOFF="$(ECO_SIGNOFF)" ECO_FUNC_SDC="$(ECO_FUNC_SDC)" ECO_SHIFT_SDC="$(ECO_SHIFT_SDC)" \
+eco_settings   = ECO_FROM=final ECO_TO=eco ECO_SIGNOFF="$(ECO_SIGNOFF)" ECO_FUNC_SDC="$(ECO_FUNC_SDC)" ECO_SHIFT_SDC="$(ECO_SHIFT_SDC)" \
                  ECO_SETUP_MARGIN="$(ECO_SETUP_MARGIN)" ECO_HOLD_MARGIN="$(ECO_HOLD_MARGIN)" \
                  ECO_CLOCK_SLEW="$(ECO_CLOCK_SLEW)" ECO_CLOCK_NETS="$(ECO_CLOCK_NETS_$*)"
 
@@ -403,8 +414,8 @@ touched-bad: $(BUILD)/slice/final.odb
 # Hand-off
 # ============================================================================
 # make handoff collects the views of both revisions for chip integration in
-# build/handoff/base and build/handoff/eco. The ECO part starts from the
-# ECO stage's eco.odb, eco.def, eco.v and eco.spef of each level.
+# build/handoff/base and build/handoff/eco. The base part starts from each
+# level's signed-off eco stage, the ECO part from the revision's rev stage.
 .PHONY: handoff handoff-base handoff-eco
 
 HANDOFF          := $(BUILD)/handoff
@@ -414,42 +425,30 @@ handoff_corners  := SS TT FF
 handoff_roles    := slow typical fast
 
 # ----------------------------------------------------------------------------
-# ECO slice views and GDS
+# Revision slice views and GDS
 # ----------------------------------------------------------------------------
-$(BUILD)/slice/eco_abstract.stamp: $(BUILD)/slice/eco.odb $(BUILD)/slice/eco.spef flow/common/setup.tcl \
+# The ECO revision's last round leaves rev.odb, rev.def, rev.v and rev.spef
+# at each level (flow/revision.mk). Its slice views carry the prefix rev_.
+$(BUILD)/slice/rev_abstract.stamp: $(BUILD)/slice/rev.odb $(BUILD)/slice/rev.spef flow/common/setup.tcl \
                                    flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
 	$(write_stamp)
 
-eco_slice_views := $(addprefix $(BUILD)/slice/,eco_slice.lef eco_slice_slow.lib eco_slice_typical.lib eco_slice_fast.lib)
+rev_slice_views := $(addprefix $(BUILD)/slice/,rev_slice.lef rev_slice_slow.lib rev_slice_typical.lib rev_slice_fast.lib)
 
-$(BUILD)/slice/eco_slice.lef: $(BUILD)/slice/eco_abstract.stamp
+$(BUILD)/slice/rev_slice.lef: $(BUILD)/slice/rev_abstract.stamp
 	for corner in $(handoff_corners); do \
-	  LEVEL=slice CORNER=$$corner ABSTRACT_SOURCE=eco $(OPENROAD) flow/common/abstract.tcl 2>&1 \
-	    | tee $(BUILD)/slice/logs/eco_abstract_$$corner.log; \
+	  LEVEL=slice CORNER=$$corner VIEW_SOURCE=rev VIEW_PREFIX=rev_ $(OPENROAD) flow/common/abstract.tcl 2>&1 \
+	    | tee $(BUILD)/slice/logs/rev_abstract_$$corner.log; \
 	done
 	@test -s $@
 
-$(filter-out %.lef,$(eco_slice_views)): $(BUILD)/slice/eco_slice.lef ;
+$(filter-out %.lef,$(rev_slice_views)): $(BUILD)/slice/rev_slice.lef ;
 
-# The ECO top streams the ECO slice's GDS in place of the base one.
-eco_stream_blocks_slice       =
-eco_stream_blocks_salerno_vse = $(BUILD)/slice/eco.gds
+$(eval $(call gds_rule,rev,$(BUILD)/slice/rev.gds,$(BUILD)/slice/rev_slice.lef))
 
-$(BUILD)/%/eco.gds: $(BUILD)/%/eco.def $$(eco_stream_blocks_$$*) $$(if $$(eco_stream_blocks_$$*),$(BUILD)/slice/eco_slice.lef)
-	@mkdir -p $(BUILD)/$*/logs
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$*/eco_klayout.lyt \
-	  --lef-files $(stream_lefs) $(if $(eco_stream_blocks_$*),$(BUILD)/slice/eco_slice.lef) \
-	  --reference-dir $(BUILD)/$*
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* \
-	  -rd in_def=$(BUILD)/$*/eco.def -rd in_files="$(stream_gds) $(eco_stream_blocks_$*)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/$*/eco_klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$*/logs/eco_gds.log
-	@! grep -q "ERROR" $(BUILD)/$*/logs/eco_gds.log
-
-abstract-eco-slice: $(BUILD)/slice/eco_slice.lef
-gds-eco:            $(BUILD)/slice/eco.gds $(BUILD)/salerno_vse/eco.gds
-.PHONY: abstract-eco-slice gds-eco
+abstract-rev-slice: $(BUILD)/slice/rev_slice.lef
+gds-rev:            $(BUILD)/slice/rev.gds $(BUILD)/salerno_vse/rev.gds
+.PHONY: abstract-rev-slice gds-rev
 
 # ----------------------------------------------------------------------------
 # Views of one revision
@@ -502,7 +501,7 @@ handoff-$1: $$(handoff_$1_files)
 	@echo "handoff $1: $$(words $$(handoff_$1_files)) files in $(HANDOFF)/$1"
 endef
 
-$(eval $(call handoff_revision,base,final,))
-$(eval $(call handoff_revision,eco,eco,eco_))
+$(eval $(call handoff_revision,base,eco,))
+$(eval $(call handoff_revision,eco,rev,rev_))
 
 handoff: handoff-base handoff-eco

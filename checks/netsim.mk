@@ -12,7 +12,7 @@
 BUILD          ?= build
 PYTHON         ?= python3
 SLICE_NETLIST  ?= $(BUILD)/slice/eco.v
-TOP_NETLIST    ?= $(BUILD)/salerno_vse/final.v
+TOP_NETLIST    ?= $(BUILD)/salerno_vse/eco.v
 NETSIM_THREADS ?= 4
 NETSIM         := $(BUILD)/netsim
 

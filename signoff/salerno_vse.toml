@@ -9,10 +9,16 @@ design  = "design.json"
 # so every tool's time-out is tripled.
 patience = 3
 
+# The top is signed off on the ECO stage's database, as the slice is. The
+# ECO reads sign-off's parasitics of the routed database, from a run of this
+# file with stage = "final".
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/salerno_vse/synth.v"
-odb   = "build/salerno_vse/final.odb"
-gds   = "build/salerno_vse/final.gds"
+odb   = "build/salerno_vse/$stage.odb"
+gds   = "build/salerno_vse/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -28,7 +34,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "slice"
 lef  = "build/slice/slice.lef"
-gds  = "build/slice/final.gds"
+gds  = "build/slice/eco.gds"
 lib  = { slow = "build/slice/slice_slow.lib", typical = "build/slice/slice_typical.lib", fast = "build/slice/slice_fast.lib" }
 
 # ----------------------------------------------------------------------------

@@ -13,14 +13,14 @@ patience = 3
 # and the frozen RTL.
 [files]
 synth = "build/salerno_vse/synth.v"
-odb   = "build/salerno_vse/eco.odb"
-gds   = "build/salerno_vse/eco.gds"
+odb   = "build/salerno_vse/rev.odb"
+gds   = "build/salerno_vse/rev.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 [frozen]
-start = "build/salerno_vse/final.odb"
+start = "build/salerno_vse/eco.odb"
 keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------------
@@ -34,13 +34,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The slice's views are written from its ECO database, and its drc and lvs
+# The slice's views are written from its revision database, and its drc and lvs
 # are those of its own ECO run.
 [[macro]]
 name   = "slice"
-lef    = "build/slice/eco_slice.lef"
-gds    = "build/slice/eco.gds"
-lib    = { slow = "build/slice/eco_slice_slow.lib", typical = "build/slice/eco_slice_typical.lib", fast = "build/slice/eco_slice_fast.lib" }
+lef    = "build/slice/rev_slice.lef"
+gds    = "build/slice/rev.gds"
+lib    = { slow = "build/slice/rev_slice_slow.lib", typical = "build/slice/rev_slice_typical.lib", fast = "build/slice/rev_slice_fast.lib" }
 report = "build/signoff/slice_eco/report.json"
 
 # ----------------------------------------------------------------------------

@@ -9,14 +9,14 @@ design  = "designs/slice.json"
 # and the frozen RTL.
 [files]
 synth = "build/slice/synth.v"
-odb   = "build/slice/eco.odb"
-gds   = "build/slice/eco.gds"
+odb   = "build/slice/rev.odb"
+gds   = "build/slice/rev.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 [frozen]
-start = "build/slice/final.odb"
+start = "build/slice/eco.odb"
 keep  = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------------

@@ -7,16 +7,12 @@
 set corners [list $::env(CORNER)]
 source flow/common/setup.tcl
 
-# ABSTRACT_SOURCE names another database of the level (eco reads eco.odb
-# and eco.spef), and its views then carry that name in front. Both
-# revisions read the same view clock, because the arcs of a view do not
-# depend on its period.
-set source final
-set prefix ""
-if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne "final"} {
-  set source $::env(ABSTRACT_SOURCE)
-  set prefix ${source}_
-}
+# VIEW_SOURCE names the database that the views are written from, the
+# signed-off eco stage of the base or a revision's, and VIEW_PREFIX goes in
+# front of a revision's view names. Both revisions read the same view clock,
+# because the arcs of a view do not depend on its period.
+set source $::env(VIEW_SOURCE)
+set prefix [expr {[info exists ::env(VIEW_PREFIX)] ? $::env(VIEW_PREFIX) : ""}]
 
 read_db $work/$source.odb
 read_sdc constraints/$level/view.sdc

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing ECO and incremental route of the final database
+# eco.tcl : timing ECO and incremental route of a routed database
 # ============================================================================
 
 set corners {SS TT FF}
@@ -13,8 +13,10 @@ set hold_margin_ps  $::env(ECO_HOLD_MARGIN)
 set clock_slew_ps   $::env(ECO_CLOCK_SLEW)
 set clock_nets      $::env(ECO_CLOCK_NETS)
 set signoff_run     $::env(ECO_SIGNOFF)
+set from            $::env(ECO_FROM)
+set to              $::env(ECO_TO)
 
-read_db $work/final.odb
+read_db $work/$from.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -28,13 +30,13 @@ if {$signoff_run ne ""} {
   set report [open $signoff_run/report.json]
   set judged [read $report]
   close $report
-  set wanted [lindex [exec sha256sum $work/final.odb] 0]
-  if {![regexp "\"$work/final.odb\": \"$wanted\"" $judged]} {
-    error "eco: $signoff_run/report.json did not judge $work/final.odb as it stands"
+  set wanted [lindex [exec sha256sum $work/$from.odb] 0]
+  if {![regexp "\"$work/$from.odb\": \"$wanted\"" $judged]} {
+    error "eco: $signoff_run/report.json did not judge $work/$from.odb as it stands"
   }
 }
 foreach corner $corners {
-  set spef [expr {$signoff_run ne "" ? "$signoff_run/parasitics/$corner.spef" : "$work/final.spef"}]
+  set spef [expr {$signoff_run ne "" ? "$signoff_run/parasitics/$corner.spef" : "$work/$from.spef"}]
   if {![file isfile $spef]} {
     error "eco: no parasitics $spef"
   }
@@ -77,8 +79,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Global route follows every edit from here on.
-global_route -start_incremental
 remove_fillers
 
 # ----------------------------------------------------------------------------
@@ -105,6 +105,38 @@ proc report_corners {mode} {
 
 read_eco_constraints $shift_sdc
 report_corners shift
+
+# Slew and load
+# The design repair builds its buffer trees from the global routes once
+# they are loaded, and the routed database's routes stopped it (RSZ-0074).
+# It therefore runs ahead of the incremental route, and the nets that it
+# changed are connected again afterwards, so that the route takes them up.
+# The scan enable is free here, as in the tree stage.
+unset_case_analysis [get_ports $scan_enable]
+set design_before [cell_state]
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -max_utilization [expr {100 * $max_utilization}]
+}
+set design_changed {}
+dict for {name state} [cell_state] {
+  if {![dict exists $design_before $name] || [dict get $design_before $name] ne $state} {
+    lappend design_changed $name
+  }
+}
+read_eco_constraints $shift_sdc
+
+global_route -start_incremental
+foreach name $design_changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+puts "eco: design repair changed [llength $design_changed] cells ahead of the incremental route"
+
 if {[worst_slack -min] < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
 }
@@ -116,9 +148,6 @@ read_eco_constraints $func_sdc
 report_corners func
 report_tns -digits 1
 
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-  repair_design -max_utilization [expr {100 * $max_utilization}]
-}
 if {[worst_slack -max] < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}]
 }
@@ -354,13 +383,13 @@ puts "eco: $fill_kept of [dict size $fill_before] fill cells back in their place
 # before the router has run, because extraction rewrites every net's wire in
 # memory without the router's patches, and the router then takes those
 # wires for the real ones.
-global_route -end_incremental -congestion_report_file $work/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $work/reports/${to}_congestion.rpt
 
 # Should the router still stop on a pin without access, the nets it names
 # lose their wires too and the route starts again.
 set attempt 1
 while {[catch {tee -variable route_log [list detailed_route \
-          -output_drc           $work/reports/eco_drc.rpt \
+          -output_drc           $work/reports/${to}_drc.rpt \
           -droute_end_iter      64 \
           -verbose              1]} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
@@ -378,14 +407,14 @@ while {[catch {tee -variable route_log [list detailed_route \
   incr attempt
 }
 
-set markers [regexp -all {violation type} [read [set drc [open $work/reports/eco_drc.rpt]]]]
+set markers [regexp -all {violation type} [read [set drc [open $work/reports/${to}_drc.rpt]]]]
 close $drc
 if {$markers} {
   error "eco: the router left $markers violations"
 }
 
 # ASAP7 has no antenna rules and no diode, so this must find nothing.
-tee -variable antenna_log [list check_antennas -report_file $work/reports/eco_antenna.rpt]
+tee -variable antenna_log [list check_antennas -report_file $work/reports/${to}_antenna.rpt]
 if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets] || $antenna_nets} {
   error "eco: antenna check found violations or gave no count, and the kit has no diode to repair them"
 }
@@ -398,10 +427,10 @@ check_supplies 0
 # ----------------------------------------------------------------------------
 # The database and DEF are written ahead of extraction, for the reason
 # given above.
-write_db $work/eco.odb
-write_def $work/eco.def
-write_verilog $work/eco.v
+write_db $work/$to.odb
+write_def $work/$to.def
+write_verilog $work/$to.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/eco.spef
+write_spef $work/$to.spef

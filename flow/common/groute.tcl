@@ -30,9 +30,10 @@ tee -variable route_log [list global_route -congestion_iterations 50 -allow_cong
 # force after it. Repair works on the routes incrementally and only where
 # the routed estimate misses its margin, since each pass on the whole block
 # takes about 20 minutes.
-# A level's route.tcl may set its own hold margin.
-set clock_tree_built 1
-set hold_margin_ps   5.0
+# A level's route.tcl may set its own hold and slew margins.
+set clock_tree_built   1
+set hold_margin_ps     5.0
+set slew_margin_pct    0
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
@@ -53,7 +54,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_design -max_utilization [expr {100 * $max_utilization}]
+repair_design -slew_margin $slew_margin_pct -max_utilization [expr {100 * $max_utilization}]
 if {[worst_slack -max] < 0} {
   repair_timing -setup -max_utilization [expr {100 * $max_utilization}]
 }

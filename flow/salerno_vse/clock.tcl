@@ -135,7 +135,46 @@ proc leaf_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-set leaves [core_leaves]
+# A leaf of the output FIFO held flops over 147 um of the east strip, and its
+# delay buffer gave them 153.8 ps of clock pin slew at TT. A leaf wider than
+# 40 um is therefore split by place, and each part gets its own buffers.
+proc compact_groups {pins span_um} {
+  set items {}
+  foreach pin $pins {
+    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    lappend items [list $x $y $pin]
+  }
+  set span [ord::microns_to_dbu $span_um]
+  set groups {}
+  set pending [list $items]
+  while {[llength $pending]} {
+    set pending [lassign $pending group]
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] == 1 || $width + $height <= $span} {
+      lappend groups [lmap item $group {lindex $item 2}]
+    } else {
+      lappend pending {*}[split_by_place $group [expr {([llength $group] + 1) / 2}]]
+    }
+  }
+  return $groups
+}
+
+set leaves {}
+set split_leaves 0
+foreach leaf [core_leaves] {
+  lassign $leaf name pins
+  set groups [compact_groups $pins 40.0]
+  if {[llength $groups] > 1} {
+    incr split_leaves
+  }
+  foreach group $groups {
+    lappend leaves [list $name $group]
+  }
+}
+puts "cts: $split_leaves leaves split by place"
 set arrivals [lsort -real [lmap leaf $leaves {leaf_arrival [lindex $leaf 1]}]]
 set balance_target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
 puts [format "cts: %d core leaves from %.1f to %.1f ps, target %.1f ps" \
@@ -153,8 +192,17 @@ for {set round 0} {$round < 20} {incr round} {
     if {[leaf_arrival $pins] > $balance_target - 10.0} {
       continue
     }
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $pins]}]] [ord::dbu_to_microns [expr {$y / [llength $pins]}]]]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
-      -load_pins [lmap pin $pins {get_full_name $pin}] -buffer_name clkdelay_[incr balance_buffers]_core_clk
+      -load_pins [lmap pin $pins {get_full_name $pin}] -location $location \
+      -buffer_name clkdelay_[incr balance_buffers]_core_clk
     incr inserted
   }
   if {!$inserted} {
@@ -304,7 +352,42 @@ puts "cts: $port_buffers port register clock buffers"
 # ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
-attach_block_clocks $block_clocks core_clk $slice_insertion
+# Each slice hangs on a tree net that is surely early, and delay buffers in
+# front of its clock buffer then bring its pin to the top flops' mean less
+# the slice's insertion delay. The routed tree of the previous build came
+# out 40 ps faster at the top flops than its placement estimate and only 10
+# to 30 ps faster at the slice pins, which were then 19 to 40 ps late, so
+# the pins aim 20 ps ahead of the estimated target.
+attach_block_clocks $block_clocks core_clk [expr {$slice_insertion + 100.0}]
+
+set slice_pins [lmap pin $block_clocks {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+set slice_delays 0
+for {set round 0} {$round < 16} {incr round} {
+  estimate_parasitics -placement
+  set target [expr {[core_flop_mean] - $slice_insertion - 20.0}]
+  set inserted 0
+  set index -1
+  foreach pin $slice_pins {
+    incr index
+    set arrival [get_property $pin arrival_max_rise]
+    if {$round == 0 || $arrival < $target - 4.0} {
+      puts [format "cts: round %d, %s at %.1f ps, target %.1f ps" $round [get_full_name $pin] $arrival $target]
+    }
+    if {$arrival >= $target - 4.0} {
+      continue
+    }
+    set feed [[ord::get_db_block] findInst block_clkbuf_$index]
+    lassign [$feed getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins block_clkbuf_$index/A]]] \
+      -load_pins [list block_clkbuf_$index/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slice_clkdelay_[incr slice_delays]
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+puts "cts: $slice_delays slice feed delay buffers"
 
 # The scan links see what spread the tree leaves, and their hold repair
 # can need more delay cells than the resizer's default limit.
