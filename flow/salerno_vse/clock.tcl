@@ -141,7 +141,7 @@ proc leaf_arrival {pins} {
 proc compact_groups {pins span_um} {
   set items {}
   foreach pin $pins {
-    lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     lappend items [list $x $y $pin]
   }
   set span [ord::microns_to_dbu $span_um]
@@ -195,7 +195,7 @@ for {set round 0} {$round < 20} {incr round} {
     set x 0
     set y 0
     foreach pin $pins {
-      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] pin_x pin_y
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }
