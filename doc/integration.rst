@@ -19,14 +19,13 @@ block and the views that it receives.
 
 The views of both revisions are built by `make handoff` from a clean
 checkout, the base part by `make handoff-base` and the ECO part by `make
-handoff-eco`. The base part starts from the final databases of both levels
-and the slice views of the base flow, and the ECO part from the ECO stage's
-databases (`build/<level>/eco.odb` with `eco.def`, `eco.v` and `eco.spef`).
+handoff-eco`. Each level's flow ends with an ECO stage that repairs the last
+violations of the routed database, and the base part starts from that
+stage's signed-off databases (`build/<level>/eco.odb` with `eco.def`,
+`eco.v` and `eco.spef`). The ECO part starts from the last round of the ECO
+revision (`build/<level>/rev.odb` with `rev.def`, `rev.v` and `rev.spef`).
 Each revision is written to a folder of its own, `build/handoff/base` and
-`build/handoff/eco`, with the same file names and a SHA256SUMS list. The
-base part has been built from the layouts of the base runs, and the ECO
-part only with the base layouts standing in for the ECO ones (ECO
-configuration and hand-off trials, section 4).
+`build/handoff/eco`, with the same file names and a SHA256SUMS list.
 The views are listed in the following table.
 
 ============================== ================================================================
@@ -58,15 +57,16 @@ each exception remain in the source constraints. The slice timing views
 are written from a clock-only constraint file without port drivers,
 uncertainty or derates, which the top applies to them.
 
-The make targets that write the ECO slice views and GDS are given in the
-following table. The ECO stage itself is not part of the hand-off section.
+The make targets that write the ECO revision's slice views and GDS are
+given in the following table. The revision's rounds are described in
+section 8.
 
 ========================== =====================================================================
 Target                     Action
 ========================== =====================================================================
-`make abstract-eco-slice`  Slice LEF and Liberty at SS, TT and FF from `build/slice/eco.odb`
-`make gds-eco`             GDS of both levels from `eco.def`, the top with the ECO slice merged
-`make handoff-eco`         The ECO views into `build/handoff/eco`
+`make abstract-rev-slice`  Slice LEF and Liberty at SS, TT and FF from `build/slice/rev.odb`
+`make gds-rev`             GDS of both levels from `rev.def`, the top with the revision's slice
+`make handoff-eco`         The ECO revision's views into `build/handoff/eco`
 ========================== =====================================================================
 
 3. Clocks and resets
@@ -206,19 +206,24 @@ of sign-off.
 8. ECO
 ======
 
-The ECO stage runs flow/common/eco.tcl on each level's final database and
-writes `eco.odb` beside it with its DEF, netlist and parasitics. It is
-rerun by `make build/slice/eco.odb` and then `make
-build/salerno_vse/eco.odb`. Its rounds may resize, swap threshold flavour,
-buffer and move cells, on at most 4% of each level's instances in all,
-with at most 32% SLVT cells afterwards. The netlist, floorplan, pins,
-macros and clock tree stay those of the base.
+Each level's flow ends with the ECO stage, flow/common/eco.tcl, which reads
+the routed database and sign-off's extraction of it, repairs the last
+violations at the base periods and writes `eco.odb` with its DEF, netlist
+and parasitics. This is the signed-off base. It is rerun by `make
+build/slice/eco.odb` and then `make build/salerno_vse/eco.odb`.
 
-The ECO slice views and GDS then follow by `make abstract-eco-slice` and
-`make gds-eco`, and the hand-off by `make handoff-eco`. The ECO is signed
-off by `signoff run signoff/slice_eco.toml` and then `signoff run
+The ECO revision runs the same script in rounds at the revision's periods,
+each round on the previous one's database and sign-off's extraction of it,
+and its last round is written as `rev.odb` (flow/revision.mk). Its rounds
+may resize, swap threshold flavour, buffer and move cells, on at most 4% of
+each level's instances in all, with at most 32% SLVT cells afterwards. The
+netlist, floorplan, pins, macros and clock tree stay those of the base.
+
+The revision's slice views and GDS then follow by `make abstract-rev-slice`
+and `make gds-rev`, and the hand-off by `make handoff-eco`. The revision is
+signed off by `signoff run signoff/slice_eco.toml` and then `signoff run
 signoff/salerno_vse_eco.toml`, since the top takes the slice's drc, lvs
-and verdict from the slice's ECO run in build/signoff/slice_eco.
+and verdict from the slice's revision run in build/signoff/slice_eco.
 
 9. Known limits
 ===============

@@ -586,11 +586,15 @@ tree's third level, ahead of the flops.
 
 The top's tree is one tree built without insertion delay. Leaves whose
 flops arrive early against the 90th percentile of the core leaves get delay
-buffers in front of their flops, the line buffers hang on the nearest
-ungated leaf, and the link's port registers are clocked within 5 ps of the
-core flops' mean. Each slice clock pin has a buffer of its own, fed where
-the tree arrives at the mean of the top's core_clk flops less the slice's
-insertion delay taken from its timing view.
+buffers in front of their flops, one buffer chain for each part of a leaf
+that spans no more than 40 um. The line buffers hang on the nearest ungated
+leaf, and the link's port registers are clocked within 5 ps of the core
+flops' mean. Each slice clock pin has a buffer of its own on an early net of
+the tree, and delay buffers in front of it bring the pin to the mean of the
+top's core_clk flops less the slice's insertion delay, taken from its timing
+view, less 20 ps. The 20 ps allow for the routed tree, which came out about
+40 ps faster than its placement estimate at the top's flops and only 10 to
+30 ps faster at the slice pins.
 
 After the tree, each scan chain is put in the order of the tree's leaves,
 so that shift-mode links stay within one branch. Eight slice chains share
