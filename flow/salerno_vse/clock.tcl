@@ -135,15 +135,9 @@ proc leaf_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# A leaf of the output FIFO held flops over 147 um of the east strip, and its
-# delay buffer gave them 153.8 ps of clock pin slew at TT. A leaf wider than
-# 40 um is therefore split by place, and each part gets its own buffers.
-proc compact_groups {pins span_um} {
-  set items {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    lappend items [list $x $y $pin]
-  }
+# Items are {x y object}. A group whose box spans more than the given half
+# perimeter is split at its median until every group fits.
+proc compact_groups {items span_um} {
   set span [ord::microns_to_dbu $span_um]
   set groups {}
   set pending [list $items]
@@ -154,7 +148,7 @@ proc compact_groups {pins span_um} {
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {[llength $group] == 1 || $width + $height <= $span} {
-      lappend groups [lmap item $group {lindex $item 2}]
+      lappend groups $group
     } else {
       lappend pending {*}[split_by_place $group [expr {([llength $group] + 1) / 2}]]
     }
@@ -162,16 +156,113 @@ proc compact_groups {pins span_um} {
   return $groups
 }
 
+proc pin_items {pins} {
+  lmap pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    list $x $y $pin
+  }
+}
+
+# Far clock sinks
+# The tree builder left flops of the output FIFO over 100 um from their leaf
+# buffer, and clock gates up to 150 um from theirs, which gave them up to
+# 186.7 ps of clock pin slew at TT. The flops and gates of each tree net are
+# grouped by place, and every group whose middle lies over 30 um from the
+# net's driver gets a copy of the driver at its middle, on the same input
+# net, so that its depth in the tree stays the same.
+proc split_far_sinks {span_um reach_um} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    set items {}
+    foreach iterm [$output getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match SDFH* $master] || [string match ICG* $master])} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend items [list $x $y $iterm]
+      }
+    }
+    if {![llength $items]} {
+      continue
+    }
+    foreach group [compact_groups $items $span_um] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_far_[incr copies]]
+      set net  [odb::dbNet_create $block clknet_far_$copies]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "cts: $copies tree buffers copied to far sinks"
+}
+split_far_sinks 40.0 30.0
+estimate_parasitics -placement
+
+# Slow sinks
+# The 16 gates of an output FIFO cluster still saw 50 to 64 ps of clock pin
+# slew at TT on their BUFx8 leaf, and routing added about 7%. A tree buffer
+# whose flops or gates see more than 50 ps is made one size stronger, up to
+# BUFx24, and the estimate is taken again.
+set stronger [dict create BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+set upsized 0
+for {set round 0} {$round < 4} {incr round} {
+  set slow {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] <= 50.0} {
+      continue
+    }
+    set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    if {$driver ne "" && [string match clkbuf* [get_full_name $driver]]} {
+      lappend slow [get_full_name $driver]
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $slow] {
+    set master [get_property [get_cells $name] ref_name]
+    if {[dict exists $stronger $master]} {
+      replace_cell [get_cells $name] [dict get $stronger $master]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $upsized tree buffers made stronger for clock pin slew"
+
+# A leaf whose flops span over 40 um gets a delay chain for each part.
 set leaves {}
 set split_leaves 0
 foreach leaf [core_leaves] {
   lassign $leaf name pins
-  set groups [compact_groups $pins 40.0]
+  set groups [compact_groups [pin_items $pins] 40.0]
   if {[llength $groups] > 1} {
     incr split_leaves
   }
   foreach group $groups {
-    lappend leaves [list $name $group]
+    lappend leaves [list $name [lmap item $group {lindex $item 2}]]
   }
 }
 puts "cts: $split_leaves leaves split by place"
