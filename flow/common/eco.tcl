@@ -103,6 +103,42 @@ proc report_corners {mode} {
   }
 }
 
+# Hold at the endpoints
+# The resizer's hold repair estimates every net that it tries again, and so
+# lost sign-off's parasitics of a line buffer's write enable, which it then
+# took as met (-2.3 ps at FF in sign-off, +10.5 ps in the session, no cell
+# changed). Each endpoint under the margin therefore gets delay buffers in
+# front of it, as many as its shortfall needs at 6 ps each, found with
+# sign-off's parasitics ahead of any change in the mode. An endpoint whose
+# setup slack cannot pay 25 ps a buffer is reported and left.
+proc buffer_hold_endpoints {margin_ps setup_margin_ps} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+    set name  [get_full_name [$path_end pin]]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+      dict set ends $name $slack
+    }
+  }
+  set inserted 0
+  dict for {name slack} $ends {
+    set pin   [get_pins $name]
+    set count [expr {int(ceil(($margin_ps - $slack) / 6.0))}]
+    set setup [get_property $pin slack_max]
+    if {$setup - 25.0 * $count < $setup_margin_ps} {
+      puts [format "eco: hold %.1f ps at %s left, setup slack %.1f ps" $slack $name $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins [list $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_[incr inserted]
+    }
+  }
+  puts "eco: [dict size $ends] hold endpoints under $margin_ps ps, $inserted delay buffers"
+}
+
 read_eco_constraints $shift_sdc
 report_corners shift
 
@@ -137,9 +173,7 @@ foreach name $design_changed {
 }
 puts "eco: design repair changed [llength $design_changed] cells ahead of the incremental route"
 
-if {[worst_slack -min] < $hold_margin_ps} {
-  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
-}
+buffer_hold_endpoints $hold_margin_ps $setup_margin_ps
 
 # ----------------------------------------------------------------------------
 # Setup, slew and hold in mode func
@@ -151,9 +185,7 @@ report_tns -digits 1
 if {[worst_slack -max] < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}]
 }
-if {[worst_slack -min] < $hold_margin_ps} {
-  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
-}
+buffer_hold_endpoints $hold_margin_ps $setup_margin_ps
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
