@@ -171,11 +171,29 @@ foreach name $clock_nets {
 # in sign-off's frozen clock tree, whose timing is judged on the new wires.
 set faults   {}
 set rerouted {}
+# A delay buffer in front of a macro input moves that pin to the buffer's
+# net, which counts as a reconnection. The macro's master, place and clock
+# must stay as they were.
+proc clock_pins {pins clock_nets} {
+  set kept {}
+  foreach {pin net} $pins {
+    if {[dict exists $clock_nets $net]} {
+      lappend kept $pin $net
+    }
+  }
+  return $kept
+}
 foreach name $macros {
   if {![dict exists $after $name]} {
     lappend faults "macro $name removed"
-  } elseif {[dict get $after $name] ne [dict get $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location orient status pins
+  lassign [dict get $after $name] new_master new_location new_orient new_status new_pins
+  if {[list $master $location $orient $status] ne [list $new_master $new_location $new_orient $new_status]} {
     lappend faults "macro $name changed"
+  } elseif {[clock_pins $pins $before_clock] ne [clock_pins $new_pins $after_clock]} {
+    lappend faults "macro $name clock reconnected"
   }
 }
 foreach name $tree {
