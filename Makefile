@@ -291,6 +291,7 @@ include model/murphi/model.mk
 include ci.mk
 include checks/timing.mk
 include checks/netsim.mk
+include flow/revision.mk
 
 # ----------------------------------------------------------------------------
 # Layout pictures

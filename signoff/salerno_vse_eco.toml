@@ -9,12 +9,16 @@ design  = "design.json"
 # so every tool's time-out is tripled.
 patience = 3
 
+# Each ECO round's extraction run names its round (-D round=rev1).
+[vars]
+round = "rev"
+
 # equiv and rtl compare the ECO netlist with the frozen synthesis netlist
 # and the frozen RTL.
 [files]
 synth = "build/salerno_vse/synth.v"
-odb   = "build/salerno_vse/rev.odb"
-gds   = "build/salerno_vse/rev.gds"
+odb   = "build/salerno_vse/$round.odb"
+gds   = "build/salerno_vse/$round.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base

@@ -5,12 +5,16 @@
 include = "signoff/slice.limits.toml"
 design  = "designs/slice.json"
 
+# Each ECO round's extraction run names its round (-D round=rev1).
+[vars]
+round = "rev"
+
 # equiv and rtl compare the ECO netlist with the frozen synthesis netlist
 # and the frozen RTL.
 [files]
 synth = "build/slice/synth.v"
-odb   = "build/slice/rev.odb"
-gds   = "build/slice/rev.gds"
+odb   = "build/slice/$round.odb"
+gds   = "build/slice/$round.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base

@@ -148,8 +148,14 @@ read_eco_constraints $func_sdc
 report_corners func
 report_tns -digits 1
 
+# ECO_SETUP_MOVES, where set, gives the setup repair's moves in order
+# (repair_timing -sequence). Unset or empty, the tool's own sequence runs.
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
+  set setup_moves [list -sequence $::env(ECO_SETUP_MOVES)]
+}
 if {[worst_slack -max] < $setup_margin_ps} {
-  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}]
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] {*}$setup_moves
 }
 if {[worst_slack -min] < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]

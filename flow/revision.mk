@@ -1,0 +1,145 @@
+# ============================================================================
+# revision.mk : ECO rounds of the 1.188 GHz revision
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# Every level's rounds start from its signed-off eco stage. Round N reads
+# sign-off's parasitics of round N-1, and the last round stands as rev.*.
+REV_ROUNDS_slice       := rev1 rev2
+REV_ROUNDS_salerno_vse := rev1
+
+REV_CLOCK_SLEW    := 57.0
+REV_TOUCHED_LIMIT := 4.0
+REV_SLVT_LIMIT    := 32.0
+
+# Settings by round: margins in ps, and the setup repair's moves in order
+# (empty: the tool's own sequence)
+REV_SETUP_MARGIN_slice_rev1       := 10.0
+REV_HOLD_MARGIN_slice_rev1        := 5.0
+REV_SETUP_MOVES_slice_rev1        := vt_swap,sizeup,swap
+
+REV_SETUP_MARGIN_slice_rev2       := 10.0
+REV_HOLD_MARGIN_slice_rev2        := 5.0
+REV_SETUP_MOVES_slice_rev2        := vt_swap,sizeup,swap
+
+REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
+REV_HOLD_MARGIN_salerno_vse_rev1  := 5.0
+REV_SETUP_MOVES_salerno_vse_rev1  := vt_swap,sizeup,swap
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+# The base databases, their sign-off runs and the slice views that the top's
+# setup reads belong to the base flow. Make must never remake them here, so
+# the first round's stamp hashes them as plain files and names none of them
+# as a prerequisite. A missing one stops the stamp.
+rev_toml_slice       := slice_eco
+rev_toml_salerno_vse := salerno_vse_eco
+
+rev_extraction = $1/report.json $(foreach corner,SS TT FF,$1/parasitics/$(corner).spef)
+rev_views      = $(if $(filter salerno_vse,$1),$(addprefix $(BUILD)/slice/,slice.lef slice_slow.lib slice_typical.lib slice_fast.lib))
+rev_base       = $(BUILD)/$1/eco.odb $(call rev_extraction,$(BUILD)/signoff/$1)
+
+# $1 level, $2 round, $3 start stem, $4 sign-off run of the start
+rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
+               ECO_FUNC_SDC=constraints/$1/eco_func.sdc ECO_SHIFT_SDC=constraints/$1/eco_shift.sdc \
+               ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN_$1_$2) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN_$1_$2) \
+               ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS=
+
+# ----------------------------------------------------------------------------
+# One round and its extraction
+# ----------------------------------------------------------------------------
+# $1 level, $2 round, $3 start stem, $4 sign-off run of the start
+define rev_round
+$(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) \
+                      flow/common/setup.tcl flow/$1/setup.tcl flow/common/eco.tcl flow/common/checks.tcl \
+                      constraints/$1/eco_func.sdc constraints/$1/eco_shift.sdc \
+                      constraints/$1/func.sdc constraints/$1/shift.sdc FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@{ sha256sum $(if $(filter eco,$3),$(call rev_base,$1)) $(call rev_views,$1) $$(filter-out FORCE,$$^); \
+	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.stamp
+	start=$$$$(date +%s); \
+	$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log; \
+	echo "time: $1 $2 $$$$(($$$$(date +%s) - start)) s" | tee -a $(BUILD)/$1/logs/$2.log
+	@if grep -q -E "checkConnectivity break|pin not visited" $(BUILD)/$1/logs/$2.log; then \
+	  echo "$2: the router left open nets, see $(BUILD)/$1/logs/$2.log"; rm -f $$@; exit 1; fi
+
+$(BUILD)/$1/$2.def $(BUILD)/$1/$2.v $(BUILD)/$1/$2.spef: $(BUILD)/$1/$2.odb ;
+
+$(BUILD)/signoff/$1_$2/report.json: $(BUILD)/$1/$2.odb $(BUILD)/$1/$2.gds signoff/$(rev_toml_$1).toml
+	$(SIGNOFF) run signoff/$(rev_toml_$1).toml -D round=$2 --only parasitics -j $(THREADS) --out $(BUILD)/signoff/$1_$2
+
+$(foreach corner,SS TT FF,$(BUILD)/signoff/$1_$2/parasitics/$(corner).spef): $(BUILD)/signoff/$1_$2/report.json ;
+endef
+
+# $1 level, $2 rounds left, $3 start stem
+define rev_rounds
+$(if $2,$(call rev_round,$1,$(firstword $2),$3,$(if $(filter eco,$3),$(BUILD)/signoff/$1,$(BUILD)/signoff/$1_$3))
+$(call rev_rounds,$1,$(wordlist 2,$(words $2),$2),$(firstword $2)))
+endef
+
+$(foreach level,slice salerno_vse,$(eval $(call rev_rounds,$(level),$(REV_ROUNDS_$(level)),eco)))
+
+# Every round is streamed for its extraction run. The top merges the
+# revision's slice.
+$(foreach round,$(sort $(REV_ROUNDS_slice) $(REV_ROUNDS_salerno_vse)),\
+  $(eval $(call gds_rule,$(round),$(BUILD)/slice/rev.gds,$(BUILD)/slice/rev_slice.lef)))
+
+# ----------------------------------------------------------------------------
+# Last round
+# ----------------------------------------------------------------------------
+# The database is copied last, so that it stands for all four files.
+define rev_result
+$(BUILD)/$1/rev.odb: $(BUILD)/$1/$(lastword $(REV_ROUNDS_$1)).odb
+	for ext in def v spef odb; do cp $(BUILD)/$1/$(lastword $(REV_ROUNDS_$1)).$$$$ext $(BUILD)/$1/rev.$$$$ext; done
+
+$(BUILD)/$1/rev.def $(BUILD)/$1/rev.v $(BUILD)/$1/rev.spef: $(BUILD)/$1/rev.odb ;
+endef
+
+$(foreach level,slice salerno_vse,$(eval $(call rev_result,$(level))))
+
+.PHONY: rev rev-slice rev-top
+rev:       gds-rev
+rev-slice: $(BUILD)/slice/rev.gds
+rev-top:   $(BUILD)/salerno_vse/rev.gds
+
+# ----------------------------------------------------------------------------
+# Limits of the revision
+# ----------------------------------------------------------------------------
+# Cells that all rounds together touched, against the base eco stage, with
+# macros and clock tree unchanged and no leaf net named
+.PHONY: touched-rev-slice touched-rev-top vt-mix-rev-slice vt-mix-rev-top vt-mix-rev-bad
+
+touched-rev-slice touched-rev-top: touched-rev-%: $$(BUILD)/$$(subst top,salerno_vse,$$*)/rev.odb checks/eco/touched.tcl
+	@level=$(subst top,salerno_vse,$*); \
+	BEFORE=$(BUILD)/$$level/eco.odb AFTER=$< CLOCK_NETS='' LIMIT_PCT=$(REV_TOUCHED_LIMIT) \
+	  REPORT=$(BUILD)/$$level/reports/rev_touched.rpt $(OPENROAD) checks/eco/touched.tcl \
+	  > $(BUILD)/$$level/logs/rev_touched.log 2>&1 || { grep -E "^(FAIL|summary|Error)" $(BUILD)/$$level/logs/rev_touched.log; exit 1; }; \
+	sed -n '1,/^$$/d; /^$$/q; p' $(BUILD)/$$level/reports/rev_touched.rpt; grep "^summary" $(BUILD)/$$level/logs/rev_touched.log
+
+# SLVT share of the cells against its limit. $1 database, $2 limit in
+# percent, $3 log
+define rev_vt_check
+ODB=$1 $(OPENROAD) checks/timing/vt_mix.tcl > $3 2>&1 || { tail -3 $3; exit 1; }; \
+sed -n '/^Threshold flavours/,$$p' $3; \
+share=$$(sed -n 's/^summary: vt-mix .* SLVT \([0-9.]*\)% of .*/\1/p' $3); \
+if [ -z "$$share" ]; then echo "vt-mix: no summary in $3"; exit 1; fi; \
+if ! awk -v share=$$share -v limit=$2 'BEGIN { exit !(share <= limit) }'; then \
+  echo "FAIL vt-mix: SLVT $$share% of the cells, over $2%"; exit 1; fi; \
+echo "vt-mix: SLVT $$share% of the cells, limit $2%"
+endef
+
+vt-mix-rev-slice vt-mix-rev-top: vt-mix-rev-%: $$(BUILD)/$$(subst top,salerno_vse,$$*)/rev.odb checks/timing/vt_mix.tcl
+	@$(call rev_vt_check,$<,$(REV_SLVT_LIMIT),$(BUILD)/$(subst top,salerno_vse,$*)/logs/rev_vt_mix.log)
+
+# The base slice, whose SLVT share is over 10%, must be refused at 10%.
+vt-mix-rev-bad:
+	@mkdir -p $(BUILD)/eco/bad
+	@if ( $(call rev_vt_check,$(BUILD)/slice/eco.odb,10.0,$(BUILD)/eco/bad/vt_mix.log) ) > $(BUILD)/eco/bad/vt_mix.out; then \
+	  echo "vt-mix: accepted the base slice at 10%"; exit 1; fi
+	@grep -q "^FAIL vt-mix: SLVT" $(BUILD)/eco/bad/vt_mix.out && echo "vt-mix: refused as expected: $$(grep '^FAIL' $(BUILD)/eco/bad/vt_mix.out)"
