@@ -14,19 +14,23 @@ REV_CLOCK_SLEW    := 57.0
 REV_TOUCHED_LIMIT := 4.0
 REV_SLVT_LIMIT    := 32.0
 
-# Settings by round: margins in ps, and the setup repair's moves in order
-# (empty: the tool's own sequence)
+# Settings by round: margins in ps, the setup repair's moves in order
+# (empty: the tool's own sequence), and the most pins of a neighbour's net
+# that is rerouted (0: every one)
 REV_SETUP_MARGIN_slice_rev1       := 10.0
 REV_HOLD_MARGIN_slice_rev1        := 5.0
-REV_SETUP_MOVES_slice_rev1        := vt_swap,sizeup,swap
+REV_SETUP_MOVES_slice_rev1        := vt_swap
+REV_NEIGHBOUR_PINS_slice_rev1     := 16
 
 REV_SETUP_MARGIN_slice_rev2       := 10.0
 REV_HOLD_MARGIN_slice_rev2        := 5.0
-REV_SETUP_MOVES_slice_rev2        := vt_swap,sizeup,swap
+REV_SETUP_MOVES_slice_rev2        := vt_swap,sizeup,clone
+REV_NEIGHBOUR_PINS_slice_rev2     := 16
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
 REV_HOLD_MARGIN_salerno_vse_rev1  := 5.0
-REV_SETUP_MOVES_salerno_vse_rev1  := vt_swap,sizeup,swap
+REV_SETUP_MOVES_salerno_vse_rev1  := vt_swap
+REV_NEIGHBOUR_PINS_salerno_vse_rev1 := 16
 
 # ----------------------------------------------------------------------------
 # Frozen base
@@ -46,7 +50,8 @@ rev_base       = $(BUILD)/$1/eco.odb $(call rev_extraction,$(BUILD)/signoff/$1)
 rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_FUNC_SDC=constraints/$1/eco_func.sdc ECO_SHIFT_SDC=constraints/$1/eco_shift.sdc \
                ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN_$1_$2) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN_$1_$2) \
-               ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS=
+               ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_NEIGHBOUR_NET_PINS=$(REV_NEIGHBOUR_PINS_$1_$2) \
+               ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS=
 
 # ----------------------------------------------------------------------------
 # One round and its extraction
@@ -75,6 +80,12 @@ $(BUILD)/signoff/$1_$2/report.json: $(BUILD)/$1/$2.odb $(BUILD)/$1/$2.gds signof
 	$(SIGNOFF) run signoff/$(rev_toml_$1).toml -D round=$2 --only parasitics -j $(THREADS) --out $(BUILD)/signoff/$1_$2
 
 $(foreach corner,SS TT FF,$(BUILD)/signoff/$1_$2/parasitics/$(corner).spef): $(BUILD)/signoff/$1_$2/report.json ;
+
+$(BUILD)/$1/reports/$2_timing.txt: $(BUILD)/$1/$2.odb $(call rev_extraction,$(BUILD)/signoff/$1_$2) \
+                                   flow/common/eco_timing.tcl flow/common/report.tcl
+	LEVEL=$1 ODB=$(BUILD)/$1/$2.odb PARASITICS=$(BUILD)/signoff/$1_$2/parasitics \
+	  $(OPENROAD) flow/common/eco_timing.tcl > $(BUILD)/$1/logs/$2_timing.log 2>&1
+	grep "^timing:" $(BUILD)/$1/logs/$2_timing.log | tee $$@
 endef
 
 # $1 level, $2 rounds left, $3 start stem
@@ -102,6 +113,22 @@ $(BUILD)/$1/rev.def $(BUILD)/$1/rev.v $(BUILD)/$1/rev.spef: $(BUILD)/$1/rev.odb 
 endef
 
 $(foreach level,slice salerno_vse,$(eval $(call rev_result,$(level))))
+
+# ----------------------------------------------------------------------------
+# Slack by round
+# ----------------------------------------------------------------------------
+# Each database with sign-off's parasitics of it, the base included, at SS
+# for setup and at SS and FF for hold in both modes
+
+$(BUILD)/%/reports/rev0_timing.txt: flow/common/eco_timing.tcl flow/common/report.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	LEVEL=$* ODB=$(BUILD)/$*/eco.odb PARASITICS=$(BUILD)/signoff/$*/parasitics \
+	  $(OPENROAD) flow/common/eco_timing.tcl > $(BUILD)/$*/logs/rev0_timing.log 2>&1
+	grep "^timing:" $(BUILD)/$*/logs/rev0_timing.log | tee $@
+
+.PHONY: rev-timing-slice rev-timing-top
+rev-timing-slice: $(foreach stem,rev0 $(REV_ROUNDS_slice),$(BUILD)/slice/reports/$(stem)_timing.txt)
+rev-timing-top:   $(foreach stem,rev0 $(REV_ROUNDS_salerno_vse),$(BUILD)/salerno_vse/reports/$(stem)_timing.txt)
 
 .PHONY: rev rev-slice rev-top
 rev:       gds-rev

@@ -315,6 +315,15 @@ foreach inst [$block getInsts] {
   dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
 }
 set halo [expr {$row_height * 2}]
+
+# ECO_NEIGHBOUR_NET_PINS, where set above 0, keeps the wires of neighbours'
+# nets with more pins than that. A round with 437 changed cells rerouted the
+# 59- to 88-pin scan-enable nets of the clock gates beside them, and the
+# router then left 264 markers, many on those nets, through 60 passes.
+set neighbour_net_pins 0
+if {[info exists ::env(ECO_NEIGHBOUR_NET_PINS)] && $::env(ECO_NEIGHBOUR_NET_PINS) ne ""} {
+  set neighbour_net_pins $::env(ECO_NEIGHBOUR_NET_PINS)
+}
 set neighbours 0
 foreach inst $changed {
   set box [$inst getBBox]
@@ -331,7 +340,8 @@ foreach inst $changed {
       incr neighbours
       foreach iterm [$near getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+            && ($neighbour_net_pins <= 0 || [$net getITermCount] <= $neighbour_net_pins)} {
           dict set dirty [$net getName] 1
         }
       }
