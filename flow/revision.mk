@@ -15,22 +15,30 @@ REV_TOUCHED_LIMIT := 4.0
 REV_SLVT_LIMIT    := 32.0
 
 # Settings by round: margins in ps, the setup repair's moves in order
-# (empty: the tool's own sequence), and the most pins of a neighbour's net
-# that is rerouted (0: every one)
+# (empty: the tool's own sequence), the most pins of a neighbour's net that
+# is rerouted (0: every one), threshold swaps alone (1: no route), and nets
+# rerouted besides. A round of swaps alone cannot repair hold, so its hold
+# margin is 0 and a hold miss stops it.
 REV_SETUP_MARGIN_slice_rev1       := 10.0
-REV_HOLD_MARGIN_slice_rev1        := 5.0
+REV_HOLD_MARGIN_slice_rev1        := 0.0
 REV_SETUP_MOVES_slice_rev1        := vt_swap
 REV_NEIGHBOUR_PINS_slice_rev1     := 16
+REV_SWAP_ONLY_slice_rev1          := 1
+REV_REROUTE_NETS_slice_rev1       :=
 
 REV_SETUP_MARGIN_slice_rev2       := 10.0
 REV_HOLD_MARGIN_slice_rev2        := 5.0
 REV_SETUP_MOVES_slice_rev2        := vt_swap,sizeup,clone
 REV_NEIGHBOUR_PINS_slice_rev2     := 16
+REV_SWAP_ONLY_slice_rev2          := 0
+REV_REROUTE_NETS_slice_rev2       := net7231
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
-REV_HOLD_MARGIN_salerno_vse_rev1  := 5.0
+REV_HOLD_MARGIN_salerno_vse_rev1  := 0.0
 REV_SETUP_MOVES_salerno_vse_rev1  := vt_swap
 REV_NEIGHBOUR_PINS_salerno_vse_rev1 := 16
+REV_SWAP_ONLY_salerno_vse_rev1    := 1
+REV_REROUTE_NETS_salerno_vse_rev1 :=
 
 # ----------------------------------------------------------------------------
 # Frozen base
@@ -51,6 +59,7 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_FUNC_SDC=constraints/$1/eco_func.sdc ECO_SHIFT_SDC=constraints/$1/eco_shift.sdc \
                ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN_$1_$2) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN_$1_$2) \
                ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_NEIGHBOUR_NET_PINS=$(REV_NEIGHBOUR_PINS_$1_$2) \
+               ECO_SWAP_ONLY=$(REV_SWAP_ONLY_$1_$2) ECO_REROUTE_NETS="$(REV_REROUTE_NETS_$1_$2)" \
                ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS=
 
 # ----------------------------------------------------------------------------

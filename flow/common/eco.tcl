@@ -79,7 +79,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
+# ECO_SWAP_ONLY set to 1 keeps the fill and every wire (see below).
+set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) eq "1"}]
+if {!$swap_only} {
+  remove_fillers
+}
 
 # ----------------------------------------------------------------------------
 # Hold in mode shift
@@ -154,11 +158,63 @@ set setup_moves {}
 if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
   set setup_moves [list -sequence $::env(ECO_SETUP_MOVES)]
 }
+if {$swap_only} {
+  lappend setup_moves -skip_pin_swap -skip_last_gasp
+}
 if {[worst_slack -max] < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] {*}$setup_moves
 }
 if {[worst_slack -min] < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {100 * $max_utilization}]
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps alone
+# ----------------------------------------------------------------------------
+# The three flavours share footprint and pins, so a round of swaps alone
+# keeps the fill and every wire and is written without legalization or
+# routing. Two such rounds on the slice otherwise lost every result, since
+# the router kept 162 and 264 markers. A cell that the repair resized goes
+# back to its own size in its new flavour, and any other change stops the
+# stage.
+if {$swap_only} {
+  if {[llength $clock_nets]} {
+    error "eco: a round of swaps alone moves no clock driver"
+  }
+  set swaps 0
+  set sized_back 0
+  dict for {name state} [cell_state] {
+    if {![dict exists $before $name]} {
+      error "eco: a round of swaps alone added $name"
+    }
+    lassign $state master location orient status pins
+    lassign [dict get $before $name] old_master old_location old_orient old_status old_pins
+    if {$location ne $old_location || $orient ne $old_orient || $pins ne $old_pins} {
+      error "eco: a round of swaps alone moved or reconnected $name"
+    }
+    if {$master eq $old_master} {
+      continue
+    }
+    incr swaps
+    regexp {^(.*)(_ASAP7_75t_(L|R|SL))$} $master -> size flavour
+    regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $old_master -> old_size
+    if {$size ne $old_size} {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $old_size$flavour]
+      incr sized_back
+    }
+  }
+  if {[dict size [cell_state]] != [dict size $before]} {
+    error "eco: a round of swaps alone removed cells"
+  }
+  puts "eco: swapped $swaps cells, $sized_back of them back to their own size"
+
+  write_db $work/$to.odb
+  write_def $work/$to.def
+  write_verilog $work/$to.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/$to.spef
+  exit
 }
 
 # ----------------------------------------------------------------------------
@@ -366,6 +422,12 @@ proc destroy_wires {names} {
   return $count
 }
 puts "eco: [destroy_wires [dict keys $dirty]] nets to reroute"
+
+# ECO_REROUTE_NETS names further nets that lose their wires ahead of the
+# route, such as one on which the router stopped with DRT-1231 before.
+if {[info exists ::env(ECO_REROUTE_NETS)] && $::env(ECO_REROUTE_NETS) ne ""} {
+  puts "eco: [destroy_wires $::env(ECO_REROUTE_NETS)] named nets to reroute"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
