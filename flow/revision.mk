@@ -16,15 +16,16 @@ REV_SLVT_LIMIT    := 32.0
 
 # Settings by round: margins in ps, the setup repair's moves in order
 # (empty: the tool's own sequence), the most pins of a neighbour's net that
-# is rerouted (0: every one), threshold swaps alone (1: no route), and nets
-# rerouted besides. A round of swaps alone cannot repair hold, so its hold
-# margin is 0 and a hold miss stops it.
+# is rerouted (0: every one), threshold swaps alone (1: no route), nets
+# rerouted besides, and registers held as they are (1). A round of swaps
+# alone cannot repair hold, so its hold margin is 0 and a hold miss stops it.
 REV_SETUP_MARGIN_slice_rev1       := 10.0
 REV_HOLD_MARGIN_slice_rev1        := 0.0
 REV_SETUP_MOVES_slice_rev1        := vt_swap
 REV_NEIGHBOUR_PINS_slice_rev1     := 16
 REV_SWAP_ONLY_slice_rev1          := 1
 REV_REROUTE_NETS_slice_rev1       :=
+REV_KEEP_REGISTERS_slice_rev1     := 0
 
 REV_SETUP_MARGIN_slice_rev2       := 10.0
 REV_HOLD_MARGIN_slice_rev2        := 5.0
@@ -32,6 +33,7 @@ REV_SETUP_MOVES_slice_rev2        := vt_swap,sizeup,clone
 REV_NEIGHBOUR_PINS_slice_rev2     := 16
 REV_SWAP_ONLY_slice_rev2          := 0
 REV_REROUTE_NETS_slice_rev2       := net7231
+REV_KEEP_REGISTERS_slice_rev2     := 1
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
 REV_HOLD_MARGIN_salerno_vse_rev1  := 0.0
@@ -39,6 +41,7 @@ REV_SETUP_MOVES_salerno_vse_rev1  := vt_swap
 REV_NEIGHBOUR_PINS_salerno_vse_rev1 := 16
 REV_SWAP_ONLY_salerno_vse_rev1    := 1
 REV_REROUTE_NETS_salerno_vse_rev1 :=
+REV_KEEP_REGISTERS_salerno_vse_rev1 := 0
 
 # ----------------------------------------------------------------------------
 # Frozen base
@@ -60,6 +63,7 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_SETUP_MARGIN=$(REV_SETUP_MARGIN_$1_$2) ECO_HOLD_MARGIN=$(REV_HOLD_MARGIN_$1_$2) \
                ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_NEIGHBOUR_NET_PINS=$(REV_NEIGHBOUR_PINS_$1_$2) \
                ECO_SWAP_ONLY=$(REV_SWAP_ONLY_$1_$2) ECO_REROUTE_NETS="$(REV_REROUTE_NETS_$1_$2)" \
+               ECO_KEEP_REGISTERS=$(REV_KEEP_REGISTERS_$1_$2) \
                ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS=
 
 # ----------------------------------------------------------------------------
@@ -76,9 +80,13 @@ $(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extra
 	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# A round of swaps alone lists its swaps in one session and applies them to
+# the start database in a second.
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.stamp
 	start=$$$$(date +%s); \
 	$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log; \
+	$(if $(filter 1,$(REV_SWAP_ONLY_$1_$2)),$(call rev_settings,$1,$2,$3,$4) ECO_SWAP_LIST=$(BUILD)/$1/$2_swaps.txt \
+	  LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee -a $(BUILD)/$1/logs/$2.log;) \
 	echo "time: $1 $2 $$$$(($$$$(date +%s) - start)) s" | tee -a $(BUILD)/$1/logs/$2.log
 	@if grep -q -E "checkConnectivity break|pin not visited" $(BUILD)/$1/logs/$2.log; then \
 	  echo "$2: the router left open nets, see $(BUILD)/$1/logs/$2.log"; rm -f $$@; exit 1; fi

@@ -86,18 +86,18 @@ The margin of 10 ps covers the nets that the stage reroutes, whose wires
 are new after the round, and the neighbours' nets that the router rips up.
 It asks the repair to treat 354 endpoints, against 269 at 5 ps.
 
-3. First attempt at round 1
-===========================
+3. Attempts at round 1
+======================
 
 The first attempt at round 1 threshold-swapped, sized and cloned in one
 run (moves `vt_swap,sizeup,clone`, margin 10 ps). Its repair changed 944
 cells: 637 threshold swaps, 190 resizes, 7 clones, 107 moved and 133
 reconnected cells. The 437 cells that were not merely swapped had 3,707
-neighbours, whose signal nets lost their wires too, so that 3,203 nets
-were rerouted. The router stopped once on DRT-1231 (the scan input of
-`p3_old_argb[1]` in view 1, bank 1), started again with that net rerouted,
-and then kept 264 markers from its sixth pass to its 64th, so the stage
-failed and wrote no database (about 50 minutes).
+neighbours, and the stage took the wires of 3,203 nets of these. The
+router stopped once on DRT-1231 (the scan input of `p3_old_argb[1]` in
+view 1, bank 1), started again with that net rerouted, and then kept 264
+markers from its sixth pass to its 64th, so the stage failed and wrote no
+database (about 50 minutes).
 
 ::
 
@@ -108,16 +108,27 @@ failed and wrote no database (about 50 minutes).
 
 Of the 264 markers, 186 lie on a net of more than 16 pins and 60 touch a
 supply net. The most frequent nets are the scan-enable nets of the clock
-gates (`net6018` with 88 pins, `net6019` with 66, `net6036` with 69,
-`net5979` with 59), which the neighbour rule of the stage had rerouted
-across the whole slice because one of their clock gates stood beside a
-resized cell. Such a net cannot be threaded again through the kept wires
-of the others.
+gates and flops (`net6018` with 88 pins, `net6019` with 66, `net6036` with
+69, `net5979` with 59), which had lost their wires across the whole slice.
+The stage therefore took ECO_NEIGHBOUR_NET_PINS, and the second attempt
+kept the wires of neighbours' nets of more than 16 pins and only swapped
+thresholds (834 cells, with 6 resized, 5 moved and 19 reconnected by the
+repair's last pass). It rerouted 281 nets by the stage's count, stopped on
+the same DRT-1231, and kept 162 markers on the same scan-enable nets to the
+end.
 
-Two changes followed. The stage takes ECO_NEIGHBOUR_NET_PINS (default 0,
-every neighbour's net rerouted, as in the base), and the rounds keep the
-wires of neighbours' nets with more than 16 pins. The changes of a changed
-cell's own nets are unaffected. The work is split as well: round 1 only
-swaps thresholds, which keeps every wire, and sizing and cloning follow in
-round 2 on the few paths that are left, so that far fewer nets move at
-once.
+The cause is in the repair. A third attempt wrote its database without any
+route (ECO_SWAP_ONLY) and was found to hold 2,234 nets without wires, which
+are exactly the nets at the 834 swapped cells: every threshold swap of the
+repair takes the wires of the cell's nets while the incremental global
+route is open. The stage's own count of nets to reroute leaves these out,
+since it takes a swap to keep its wires. The swapped flops thus gave the
+router the whole scan-enable nets in both attempts. With the incremental
+route shut, the same repair crashed in the global router's callback
+(signal 11 in `grt::GlobalRouter::addDirtyNet` from `dbInst::swapMaster`).
+
+The round that stands therefore runs in two sessions. The first session
+repairs with threshold swaps alone (no pin swap, no last pass) and lists
+each swap with the cell in its own size. The second session applies the
+list to the start database with odb alone, which keeps every wire and the
+fill, and writes the round without legalization or routing.

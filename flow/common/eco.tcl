@@ -19,6 +19,34 @@ set to              $::env(ECO_TO)
 read_db $work/$from.odb
 set block [ord::get_db_block]
 
+# ECO_SWAP_LIST names the threshold swaps (instance and master a line) that
+# a round of swaps alone chose. odb applies them to the start database, so
+# that every wire is kept, and the round is written at once.
+if {[info exists ::env(ECO_SWAP_LIST)] && $::env(ECO_SWAP_LIST) ne ""} {
+  set swap_list [open $::env(ECO_SWAP_LIST)]
+  set swaps 0
+  while {[gets $swap_list line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      error "eco: the swap list names $name and $master, which the database does not hold"
+    }
+    $inst swapMaster $cell
+    incr swaps
+  }
+  close $swap_list
+  puts "eco: $swaps threshold swaps applied"
+
+  write_db $work/$to.odb
+  write_def $work/$to.def
+  write_verilog $work/$to.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/$to.spef
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -161,6 +189,13 @@ if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
 if {$swap_only} {
   lappend setup_moves -skip_pin_swap -skip_last_gasp
 }
+
+# ECO_KEEP_REGISTERS set to 1 holds every register as it is. A resized flop
+# moves, which reroutes its scan-enable net across the slice and moves a
+# sink of the frozen clock tree.
+if {[info exists ::env(ECO_KEEP_REGISTERS)] && $::env(ECO_KEEP_REGISTERS) eq "1"} {
+  set_dont_touch [all_registers]
+}
 if {[worst_slack -max] < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] {*}$setup_moves
 }
@@ -171,16 +206,17 @@ if {[worst_slack -min] < $hold_margin_ps} {
 # ----------------------------------------------------------------------------
 # Threshold swaps alone
 # ----------------------------------------------------------------------------
-# The three flavours share footprint and pins, so a round of swaps alone
-# keeps the fill and every wire and is written without legalization or
-# routing. Two such rounds on the slice otherwise lost every result, since
-# the router kept 162 and 264 markers. A cell that the repair resized goes
-# back to its own size in its new flavour, and any other change stops the
-# stage.
+# The repair's threshold swaps take the wires of the cell's nets while the
+# incremental route is open (all 2,234 nets at 834 swaps), and without it
+# the global router's callback crashes (signal 11 in addDirtyNet). A round
+# of swaps alone therefore only lists its swaps here, each cell in its own
+# size, and a second session with ECO_SWAP_LIST applies them to the start
+# database. Any other change stops the stage.
 if {$swap_only} {
   if {[llength $clock_nets]} {
     error "eco: a round of swaps alone moves no clock driver"
   }
+  set swap_list [open $work/${to}_swaps.txt w]
   set swaps 0
   set sized_back 0
   dict for {name state} [cell_state] {
@@ -195,25 +231,21 @@ if {$swap_only} {
     if {$master eq $old_master} {
       continue
     }
-    incr swaps
     regexp {^(.*)(_ASAP7_75t_(L|R|SL))$} $master -> size flavour
     regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $old_master -> old_size
     if {$size ne $old_size} {
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster $old_size$flavour]
       incr sized_back
     }
+    if {"$old_size$flavour" ne $old_master} {
+      puts $swap_list [list $name $old_size$flavour]
+      incr swaps
+    }
   }
+  close $swap_list
   if {[dict size [cell_state]] != [dict size $before]} {
     error "eco: a round of swaps alone removed cells"
   }
-  puts "eco: swapped $swaps cells, $sized_back of them back to their own size"
-
-  write_db $work/$to.odb
-  write_def $work/$to.def
-  write_verilog $work/$to.v
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $work/$to.spef
+  puts "eco: $swaps threshold swaps listed in $work/${to}_swaps.txt, $sized_back resized cells kept at their own size"
   exit
 }
 
