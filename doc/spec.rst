@@ -741,9 +741,30 @@ an input delay that carries a reference pin, so a new share needs the
 factor as a variable of the base constraints or ECO constraints that give
 the slice budgets in full.
 
-The ECO split has not been derived, because no ECO run exists yet. Its
-figures are entered in this section from the first ECO runs of both
-levels, and until then the starting split of 50% stands.
+The slice's side of the split is derived from the slice's ECO sign-off run
+on its last round (run record ECO revision of the slice at 1.188 GHz,
+section 7), timed at SS in mode `func` with that run's parasitics and the
+present outside budget of 420.9 ps. It is given in the following table. The
+slice's budget is its part *t*\ :sub:`s` with the setup uncertainty, and the
+outside budget is the rest of the period, so the two sum to 841.8 ps at
+every boundary. The outside budget is therefore the most that the top may
+take before the margin is shared.
+
+=============================== ========= ============ ============ ============ ============
+Ports                           Direction Slack at 50% *t*\ :sub:`s`  Slice budget Outside
+=============================== ========= ============ ============ ============ ============
+`bc_valid`, `bc_data`           input     +190.3 ps    204.4 ps     230.6 ps     611.2 ps
+`rst_n`                         input     +200.7 ps    194.0 ps     220.2 ps     621.6 ps
+`dr_credit`                     input     +233.7 ps    161.0 ps     187.2 ps     654.6 ps
+`bc_credit`                     output    +289.0 ps    105.7 ps     131.9 ps     709.9 ps
+`dr_valid`, `dr_data`, `dr_tag` output    +272.1 ps    122.6 ps     148.8 ps     693.0 ps
+=============================== ========= ============ ============ ============ ============
+
+Every group leaves the top more than the present 420.9 ps. `slice_id` is
+tied at the top and is not split, and its worst path into `dr_data` needs
+375.2 ps inside the slice. The top's part *t*\ :sub:`t`, the margins and the
+outside shares follow from the flat timing of both levels' ECO layouts, and
+until then the starting split of 50% stands in the constraints.
 
 16.3 Frozen items and limits
 ----------------------------

@@ -132,3 +132,210 @@ repairs with threshold swaps alone (no pin swap, no last pass) and lists
 each swap with the cell in its own size. The second session applies the
 list to the start database with odb alone, which keeps every wire and the
 fill, and writes the round without legalization or routing.
+
+4. Round 1
+==========
+
+Round 1 swapped thresholds alone at a setup margin of 10 ps, with hold left
+to the check (margin 0), on the base eco database and the base sign-off
+run. The repair treated the 354 endpoints under +10 ps and changed 834
+cells, all from RVT or LVT to SLVT, none in size. Both sessions took 247 s
+together (command of the rev1 rule of `flow/revision.mk`, run directly on
+3 threads). The log reads as follows.
+
+::
+
+   [INFO RSZ-0094] Found 354 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 834 instances: 0 up, 0 up match, 0 down, 834 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   eco: 834 threshold swaps listed in build/slice/rev1_swaps.txt, 0 resized cells kept at their own size
+   eco: 834 threshold swaps applied
+
+The database keeps every wire (55,642 routed nets and 5,523,649 wire
+codes, as in the base) and all 78,519 fill cells. Sign-off extracted it
+(`signoff run signoff/slice_eco.toml -D round=rev1 --only parasitics`,
+PASS, 166 s), and `make rev-timing-slice` timed it with that extraction.
+
+After round 1, 36 endpoints fail. The 350 cells on their worst paths are
+SLVT but for 30 LVT flops, so no threshold swap is left on them. The worst
+path is the tile write data path of section 1, unchanged at -17.1 ps, since
+it was SLVT already. It is set by an OAI22x1 with 8 loads, the largest size
+of that cell, and by the clock, which reaches the launching flop 39 ps
+after the capturing one (241.8 ps against 202.8 ps after pessimism
+removal). The failing endpoints are listed in the following table.
+
+=================================================== ========= ============
+Endpoints                                           Count     Worst
+=================================================== ========= ============
+`ram_wr_data[*]`                                    19        -17.1 ps
+Front end `f2_offset[*]`                            3         -15.7 ps
+`bank_pipe` `g_product[*].rows[*]`                  10        -14.4 ps
+`bank_pipe` `forward_cover[*]`                      4         -12.6 ps
+=================================================== ========= ============
+
+5. Round 2
+==========
+
+Round 2 sized and cloned on the paths that round 1 left, at a setup margin
+of 10 ps and a hold margin of 5 ps, with moves `vt_swap,sizeup,clone`,
+registers held as they are (ECO_KEEP_REGISTERS), the wires of neighbours'
+nets of more than 16 pins kept, and the scan-input net of DRT-1231
+(`net7231`) rerouted from the start (ECO_REROUTE_NETS). Registers are held
+because a resized flop moves, which reroutes its scan-enable net and moves
+a sink of the frozen clock tree. The stage took 1,306 s (command of the
+rev2 rule, run directly on 3 threads), of which the router took about
+20 minutes, and its log reads as follows.
+
+::
+
+   [INFO RSZ-0094] Found 63 endpoints with setup violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -17.068 |    -3576.9 |     -326.2 |     63 |
+    final |       0 |     143 |        0 |      4 |     2 |    +0.0% |  -21.881 |    -3355.3 |     -197.5 |     51 |
+   [INFO RSZ-0051] Resized 143 instances: 42 up, 0 up match, 0 down, 101 VT
+   [INFO RSZ-0049] Cloned 4 instances.
+   eco: 738 cells beside the changed ones
+   eco: 715 nets to reroute
+   [INFO DRT-0199]   Number of violations = 0.      (passes: 768, 28, 18, 0)
+   [INFO ANT-0002] Found 0 net violations.
+
+The router finished clean in four passes without a restart. The repair
+itself ended with the worst endpoint 4.8 ps worse than it started, in its
+own timing, while the total fell from -326 ps to -198 ps. Which of its
+moves slowed the tile write data path was not traced.
+
+6. Limits
+=========
+
+The project's own checks ran on the last round's database against the base
+eco database: `make touched-rev-slice` (`checks/eco/touched.tcl`, limit 4%)
+and `make vt-mix-rev-slice` (`checks/timing/vt_mix.tcl`, limit 32%). Both
+pass, as the following table shows.
+
+================================ ============== ============== ============
+Figure                           Round 1        Round 2 (rev)  Limit
+================================ ============== ============== ============
+Cells touched, of 58,866         834 (1.42%)    983 (1.67%)    4%
+Threshold swaps                  834            924            n/a
+Resized, moved, reconnected      0, 0, 0        39, 24, 24     n/a
+Added, removed                   0, 0           4, 0           n/a
+Macros, clock-tree cells changed 0, 0           0 of 8, 0 of   none
+                                                1,210
+Clock nets rerouted              0              0              listed
+SLVT share of the 55,119 cells   15.0%          15.2%          32%
+================================ ============== ============== ============
+
+The round-1 figures are from the same scripts run directly on round 1's
+database. Neither limit binds: the touched cells stand at 1.67% and SLVT
+at 15.2%. `make vt-mix-rev-bad` runs the same SLVT comparison on the base
+slice at a limit of 10% and must be refused.
+
+7. Sign-off
+===========
+
+The whole sign-off run judged the last round (`signoff run
+signoff/slice_eco.toml -j 3 --out build/signoff/slice_eco`, rev.odb as a
+copy of round 2's database, 34 minutes). Its verdict is SIGNOFF FAIL, with
+26 checks passed and slack, power, ir and record failed. The frozen,
+equiv, rtl, gatesim, lvs, drc, routing, clocks and electrical checks pass.
+
+::
+
+   FAIL  slack        35 of 36 items passed, 785 s
+           fail setup/func/SS: -0.017539 ns (at least 0), u_splat.g_view[1].g_bank[1].u_bank.g_scale[2].rows[30]$_DFF_P_/QN
+           to ram_wr_data[211]$_SDFF_PP1_/D; 31 of 9853 endpoints miss, by 0.2783 ns in all
+   FAIL  power        2 of 3 items passed, 892 s
+           fail period/core_clk: the workload test=workload runs core_clk at 0.874 ns, and the mode func signs it off at 0.8418 ns
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for slice_eco: run once with --record, and commit it
+
+The ECO configurations now pass the bench the ECO period
+(`+period_ns=0.8418` in [power]), and a run of power and ir alone was
+started on the same database (section 9). The record check needs a
+recorded run of the configuration. The slack figures of every database,
+each with sign-off's parasitics of it, are given in the following table,
+in ps.
+
+=============================== ============ ============ ============ ========
+Figure                          Base (eco)   Round 1      Round 2 (rev) Limit
+=============================== ============ ============ ============ ========
+WNS at 0.874 ns, func, SS       +9.5         +15.1        +14.7        >= 0
+WNS at 0.8418 ns, func, SS      -22.7        -17.1        -17.5        >= 0
+TNS at 0.8418 ns, func, SS      -1,506.5     -326.2       -278.3       0
+Endpoints failing at 0.8418 ns  197          36           31           0
+Hold, func, SS and FF           +36.3, +8.9  +36.3, +8.9  +36.3, +9.0  >= 0
+Hold, shift, SS and FF          +21.0, +7.7  +21.0, +7.7  +21.0, +7.7  >= 0
+Setup at TT (sign-off)          n/a          n/a          +120.2       >= 0
+Clock pin slew at TT (sign-off) 44.9         n/a          44.8         60
+Port register skew (sign-off)   32.1         n/a          32.0         n/a
+=============================== ============ ============ ============ ========
+
+The base and round 1 figures come from `make rev-timing-slice`
+(`flow/common/eco_timing.tcl`) with the base run's and round 1's
+extraction, and round 2's from the same script with the whole run's
+extraction, which equals sign-off's own slack. Round 2 gained 48 ps of
+total slack on five fewer endpoints, and lost 0.4 ps on the worst one.
+
+8. What limits the slack
+========================
+
+The best result is round 1's worst slack of -17.1 ps, and round 2's total
+of -278.3 ps on 31 endpoints. All 31 lie on paths that are SLVT over their
+whole length, so no threshold swap is left, and the touched cells (1.67%
+of the 4% cap) and the SLVT share (15.2% of 32%) bind nowhere. The misses
+are listed in the following table.
+
+=============================== ===== ======== ======================================================
+Endpoints                       Count Worst    What binds
+=============================== ===== ======== ======================================================
+`ram_wr_data[*]` (tile write)   19    -17.5 ps 25 SLVT levels from `g_scale[2].rows[30]`, an OAI22x1 at
+                                               its largest size with 8 loads (71 ps slew), and the
+                                               launch clock 39 ps after the capture clock; sizing and
+                                               cloning gained nothing on it
+Front end `f2_offset[*]`        2     -16.0 ps SLVT adder chain from `f1_gain[3]` through a BUFx12f
+`g_product[*].rows[*]`          8     -14.6 ps SLVT carry-save chain from `p2_old_cover`
+`forward_cover[*]`              2     -6.4 ps  SLVT chain, left by round 2 at -6.4 ps
+=============================== ===== ======== ======================================================
+
+The clock tree is frozen, so the 39 ps by which the launching flops of the
+tile write data are clocked late cannot be taken back, and flops are held
+in size. Buffering, which could split the 8 loads of the OAI22x1, stops the
+repair on the routed database (RSZ-0074). The revision therefore stops
+after two rounds that met the limits: a third round of sizing alone would
+work on the same all-SLVT paths that round 2 could not move.
+
+9. Run times, failures and what was not run
+===========================================
+
+The runs of the revision are listed in the following table.
+
+=================================== ============ ==================================================
+Run                                 Time         Result
+=================================== ============ ==================================================
+Round 1, first attempt              about 50 min Router left 264 markers, no database
+Round 1, second attempt             about 40 min Router left 162 markers, no database
+Round 1, third attempt              262 s        2,234 nets without wires, discarded
+Round 1, fourth attempt             a few min    Signal 11 in the global router's callback
+Round 1, fifth attempt              216 s        Tcl error in the new swap list, fixed
+Round 1                             247 s        834 swaps, every wire kept
+Extraction of round 1               166 s        PASS parasitics
+Round 2                             1,306 s      Routed clean, 983 cells touched in all
+Whole sign-off of round 2           34 min       SIGNOFF FAIL: slack, power, ir, record
+=================================== ============ ==================================================
+
+The following items failed or were not checked.
+
+* Setup at 0.8418 ns misses by 17.5 ps on 31 endpoints (section 8), so
+  1.188 GHz is not reached.
+* power and ir did not run in the whole sign-off run, since the
+  configuration gave the bench the base period. The run of power and ir
+  alone with the ECO period had not finished when this record was written.
+* record fails until the configuration is run once with `--record`.
+* The rounds were run directly with the environment of their make rules,
+  not by make, since the stamps changed with each new option of the stage.
+  `make rev` would run both rounds again from the base.
+* The top level's rounds were checked with `make -n` only, and they read
+  the base slice views, since the flow's setup reads those. The top side of
+  the boundary split waits for the flat timing of both ECO layouts.
+* Pin swaps were left out after a single trial whose slack moved from
+  -7.0 ps to -20.6 ps when the database was read again. Whether the pin
+  swaps or the sizing caused that difference was not settled.

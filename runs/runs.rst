@@ -113,6 +113,20 @@ Cells count placed cells without fill, taps and macros. Sign-off read
 +6.6 ps of setup and -8.2 ps of hold on the top's final database, and DRC 0
 beyond the stock classes.
 
+The ECO revision's rounds on the slice (run record ECO revision of the
+slice at 1.188 GHz) are given in the following table, each database timed
+with sign-off's parasitics of it at SS for setup. Hold is the worst of both
+modes at FF. The round 2 row is the database that sign-off judged, which
+failed on setup alone among the timing checks.
+
+============ ========= ============ =========== ============ ======== ========= ========
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
+============ ========= ============ =========== ============ ======== ========= ========
+slice        eco       +9.5 ps      -22.7 ps    -1,507 ps    +7.7 ps  n/a       55,115
+slice        rev1      +15.1 ps     -17.1 ps    -326 ps      +7.7 ps  n/a       55,115
+slice        rev2      +14.7 ps     -17.5 ps    -278 ps      +7.7 ps  n/a       55,119
+============ ========= ============ =========== ============ ======== ========= ========
+
 2. Run records
 ==============
 
@@ -147,6 +161,9 @@ closure_signoff.rst             Slice signed off on its ECO database; top misses
                                 slice inputs and clock slew in the output FIFO
 slice_closure.rst               Slice clock gates cloned to their loads, tree built on the port
                                 net alone, scan chains ordered by clock leaf
+eco.rst                         ECO revision of the slice: threshold swaps alone, then sizing
+                                and cloning; -17.5 ps at 0.8418 ns on all-SLVT paths, 1.67%
+                                of the cells touched
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main

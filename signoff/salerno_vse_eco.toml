@@ -48,6 +48,13 @@ lib    = { slow = "build/slice/rev_slice_slow.lib", typical = "build/slice/rev_s
 report = "build/signoff/slice_eco/report.json"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the ECO period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.8418"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -37,6 +37,13 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the ECO period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.8418"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
