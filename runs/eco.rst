@@ -249,8 +249,9 @@ equiv, rtl, gatesim, lvs, drc, routing, clocks and electrical checks pass.
            error run: runs/signoff.csv has no row for slice_eco: run once with --record, and commit it
 
 The ECO configurations now pass the bench the ECO period
-(`+period_ns=0.8418` in [power]), and a run of power and ir alone was
-started on the same database (section 9). The record check needs a
+(`+period_ns=0.8418` in [power]). With that, a run of power and ir alone on
+the same database (`--only power,ir --out build/signoff/slice_eco_power`,
+17 minutes) passed both, at 89.97 mW and a static drop of 0.48%. The record check needs a
 recorded run of the configuration. The slack figures of every database,
 each with sign-off's parasitics of it, are given in the following table,
 in ps.
@@ -320,15 +321,16 @@ Round 1                             247 s        834 swaps, every wire kept
 Extraction of round 1               166 s        PASS parasitics
 Round 2                             1,306 s      Routed clean, 983 cells touched in all
 Whole sign-off of round 2           34 min       SIGNOFF FAIL: slack, power, ir, record
+Power and ir alone, ECO period      17 min       PASS power (89.97 mW) and ir (0.48%)
 =================================== ============ ==================================================
 
 The following items failed or were not checked.
 
 * Setup at 0.8418 ns misses by 17.5 ps on 31 endpoints (section 8), so
   1.188 GHz is not reached.
-* power and ir did not run in the whole sign-off run, since the
-  configuration gave the bench the base period. The run of power and ir
-  alone with the ECO period had not finished when this record was written.
+* power and ir failed in the whole sign-off run, since the configuration
+  gave the bench the base period. They pass alone with the ECO period, but
+  the whole run has not been repeated with the corrected configuration.
 * record fails until the configuration is run once with `--record`.
 * The rounds were run directly with the environment of their make rules,
   not by make, since the stamps changed with each new option of the stage.
