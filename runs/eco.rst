@@ -73,11 +73,10 @@ The tool's own move sequence          RSZ-0074 at the first buffer     No buffer
                                       move (tree from global routes)
 Threshold swap, sizing, pin swap      -22.7 to -7.0 ps, 804 cells      Threshold swap and sizing kept
                                       touched
-Same database read again from disk    -7.0 reads -20.6 ps              Pin swap left out: sign-off's SPEF holds
-                                                                       each net's pins in their old order
-Capture flops of the 50 endpoints     -20.6 to -17.4 ps at the         No flop swaps for setup: the SLVT flop's
-under +10 ps swapped to SLVT          flops, clock pins of whole leaves clock pin loads its leaf, and the launch
-                                      later                            flops on it are clocked later
+Same database read again from disk    -7.0 reads -20.6 ps              Pin swap left out, since it reroutes both
+                                                                       nets; the cause of the gap was not settled
+Capture flops of the 50 endpoints     -20.6 to -17.4 ps in the copy    Not pursued: a swapped flop loads its
+under +10 ps swapped to SLVT          read again                       clock leaf, which was not measured
 Gate cloning or load splitting        -20.6 to -5.7 ps each, 5 clones  Cloning kept for the high-fanout gates
 added                                 or 4 buffers
 ===================================== ================================ ===========================================
