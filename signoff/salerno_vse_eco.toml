@@ -9,12 +9,16 @@ design  = "design.json"
 # so every tool's time-out is tripled.
 patience = 3
 
+# Each ECO round's extraction run names its round (-D round=rev1).
+[vars]
+round = "rev"
+
 # equiv and rtl compare the ECO netlist with the frozen synthesis netlist
 # and the frozen RTL.
 [files]
 synth = "build/salerno_vse/synth.v"
-odb   = "build/salerno_vse/rev.odb"
-gds   = "build/salerno_vse/rev.gds"
+odb   = "build/salerno_vse/$round.odb"
+gds   = "build/salerno_vse/$round.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
@@ -42,6 +46,13 @@ lef    = "build/slice/rev_slice.lef"
 gds    = "build/slice/rev.gds"
 lib    = { slow = "build/slice/rev_slice_slow.lib", typical = "build/slice/rev_slice_typical.lib", fast = "build/slice/rev_slice_fast.lib" }
 report = "build/signoff/slice_eco/report.json"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the ECO period, which the bench takes as a plusarg.
+[power]
+workload = "test=workload +period_ns=0.8418"
 
 # ----------------------------------------------------------------------------
 # Modes

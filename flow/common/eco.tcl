@@ -19,6 +19,34 @@ set to              $::env(ECO_TO)
 read_db $work/$from.odb
 set block [ord::get_db_block]
 
+# ECO_SWAP_LIST names the threshold swaps (instance and master a line) that
+# a round of swaps alone chose. odb applies them to the start database, so
+# that every wire is kept, and the round is written at once.
+if {[info exists ::env(ECO_SWAP_LIST)] && $::env(ECO_SWAP_LIST) ne ""} {
+  set swap_list [open $::env(ECO_SWAP_LIST)]
+  set swaps 0
+  while {[gets $swap_list line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      error "eco: the swap list names $name and $master, which the database does not hold"
+    }
+    $inst swapMaster $cell
+    incr swaps
+  }
+  close $swap_list
+  puts "eco: $swaps threshold swaps applied"
+
+  write_db $work/$to.odb
+  write_def $work/$to.def
+  write_verilog $work/$to.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/$to.spef
+  exit
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -79,7 +107,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-remove_fillers
+# ECO_SWAP_ONLY set to 1 keeps the fill and every wire (see below).
+set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY) eq "1"}]
+if {!$swap_only} {
+  remove_fillers
+}
 
 # ----------------------------------------------------------------------------
 # Hold in mode shift
@@ -182,10 +214,72 @@ read_eco_constraints $func_sdc
 report_corners func
 report_tns -digits 1
 
+# ECO_SETUP_MOVES, where set, gives the setup repair's moves in order
+# (repair_timing -sequence). Unset or empty, the tool's own sequence runs.
+set setup_moves {}
+if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
+  set setup_moves [list -sequence $::env(ECO_SETUP_MOVES)]
+}
+if {$swap_only} {
+  lappend setup_moves -skip_pin_swap -skip_last_gasp
+}
+
+# ECO_KEEP_REGISTERS set to 1 holds every register as it is. A resized flop
+# moves, which reroutes its scan-enable net across the slice and moves a
+# sink of the frozen clock tree.
+if {[info exists ::env(ECO_KEEP_REGISTERS)] && $::env(ECO_KEEP_REGISTERS) eq "1"} {
+  set_dont_touch [all_registers]
+}
 if {[worst_slack -max] < $setup_margin_ps} {
-  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}]
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] {*}$setup_moves
 }
 buffer_hold_endpoints $hold_margin_ps $setup_margin_ps
+
+# ----------------------------------------------------------------------------
+# Threshold swaps alone
+# ----------------------------------------------------------------------------
+# The repair's threshold swaps take the wires of the cell's nets while the
+# incremental route is open (all 2,234 nets at 834 swaps), and without it
+# the global router's callback crashes (signal 11 in addDirtyNet). A round
+# of swaps alone therefore only lists its swaps here, each cell in its own
+# size, and a second session with ECO_SWAP_LIST applies them to the start
+# database. Any other change stops the stage.
+if {$swap_only} {
+  if {[llength $clock_nets]} {
+    error "eco: a round of swaps alone moves no clock driver"
+  }
+  set swap_list [open $work/${to}_swaps.txt w]
+  set swaps 0
+  set sized_back 0
+  dict for {name state} [cell_state] {
+    if {![dict exists $before $name]} {
+      error "eco: a round of swaps alone added $name"
+    }
+    lassign $state master location orient status pins
+    lassign [dict get $before $name] old_master old_location old_orient old_status old_pins
+    if {$location ne $old_location || $orient ne $old_orient || $pins ne $old_pins} {
+      error "eco: a round of swaps alone moved or reconnected $name"
+    }
+    if {$master eq $old_master} {
+      continue
+    }
+    regexp {^(.*)(_ASAP7_75t_(L|R|SL))$} $master -> size flavour
+    regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $old_master -> old_size
+    if {$size ne $old_size} {
+      incr sized_back
+    }
+    if {"$old_size$flavour" ne $old_master} {
+      puts $swap_list [list $name $old_size$flavour]
+      incr swaps
+    }
+  }
+  close $swap_list
+  if {[dict size [cell_state]] != [dict size $before]} {
+    error "eco: a round of swaps alone removed cells"
+  }
+  puts "eco: $swaps threshold swaps listed in $work/${to}_swaps.txt, $sized_back resized cells kept at their own size"
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
@@ -341,6 +435,15 @@ foreach inst [$block getInsts] {
   dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
 }
 set halo [expr {$row_height * 2}]
+
+# ECO_NEIGHBOUR_NET_PINS, where set above 0, keeps the wires of neighbours'
+# nets with more pins than that. A round with 437 changed cells rerouted the
+# 59- to 88-pin scan-enable nets of the clock gates beside them, and the
+# router then left 264 markers, many on those nets, through 60 passes.
+set neighbour_net_pins 0
+if {[info exists ::env(ECO_NEIGHBOUR_NET_PINS)] && $::env(ECO_NEIGHBOUR_NET_PINS) ne ""} {
+  set neighbour_net_pins $::env(ECO_NEIGHBOUR_NET_PINS)
+}
 set neighbours 0
 foreach inst $changed {
   set box [$inst getBBox]
@@ -357,7 +460,8 @@ foreach inst $changed {
       incr neighbours
       foreach iterm [$near getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+            && ($neighbour_net_pins <= 0 || [$net getITermCount] <= $neighbour_net_pins)} {
           dict set dirty [$net getName] 1
         }
       }
@@ -382,6 +486,12 @@ proc destroy_wires {names} {
   return $count
 }
 puts "eco: [destroy_wires [dict keys $dirty]] nets to reroute"
+
+# ECO_REROUTE_NETS names further nets that lose their wires ahead of the
+# route, such as one on which the router stopped with DRT-1231 before.
+if {[info exists ::env(ECO_REROUTE_NETS)] && $::env(ECO_REROUTE_NETS) ne ""} {
+  puts "eco: [destroy_wires $::env(ECO_REROUTE_NETS)] named nets to reroute"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
