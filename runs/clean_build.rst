@@ -134,11 +134,13 @@ DRC beyond stock classes            0                0
 Placed cells                        55,115           30,849
 Utilization                         56.3%            80.5%
 SLVT share of cells                 13.5%            10.3%
-WNS and TNS at 0.8418 ns (flow)     -33.4 ps         -6.8 ps, -44.2 ps
+WNS at 0.8418 ns, func SS           -22.7 ps         -6.8 ps
+TNS at 0.8418 ns, func SS           -1,507 ps        -42.4 ps
 =================================== ================ ==================
 
-The WNS at 0.8418 ns is the flow's own timing of each level's final
-database with its own extraction. The top added 4,869 hold buffers in all
+The WNS at 0.8418 ns is each level's eco database timed at SS in mode func
+with sign-off's extraction of it (the slice's from the record ECO revision
+of the slice at 1.188 GHz). The top added 4,869 hold buffers in all
 (4,011 at the clock tree, 847 at global route, 11 in the eco stage), 16%
 of its placed cells, and its tree holds 3,460 cells, of which 1,935 are
 leaf delay buffers. The slice's 2,185 hold buffers are 4% of its cells.

@@ -113,6 +113,22 @@ Cells count placed cells without fill, taps and macros. Sign-off read
 +6.6 ps of setup and -8.2 ps of hold on the top's final database, and DRC 0
 beyond the stock classes.
 
+The clean build (runs/clean_build.rst) built both levels by make from an
+empty build folder. Its slice stages are those of slice B above, and its
+top stages, with the flow of commit 808f3b6 and the eco stage of commit
+3e27ae0, are given in the following table, timed as above. The eco row
+gives sign-off's figures of the eco database.
+
+============ ========= ============ =========== ============ ======== ========= ========
+Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
+============ ========= ============ =========== ============ ======== ========= ========
+top (5)      detail    +77.6 ps     +66.3 ps    0            +11.4 ps n/a       22,602
+top (5)      cts       +10.9 ps     -21.3 ps    -431 ps      +15.0 ps n/a       29,969
+top (5)      groute    0.0 ps       -32.2 ps    -648 ps      +16.1 ps 0         30,838
+top (5)      final     +10.4 ps     -6.8 ps     -44 ps       -3.0 ps  n/a       30,838
+top (5)      eco       +12.9 ps     -6.8 ps     -42 ps       +6.1 ps  n/a       30,849
+============ ========= ============ =========== ============ ======== ========= ========
+
 The ECO revision's rounds on the slice (run record ECO revision of the
 slice at 1.188 GHz) are given in the following table, each database timed
 with sign-off's parasitics of it at SS for setup. Hold is the worst of both
@@ -161,6 +177,9 @@ closure_signoff.rst             Slice signed off on its ECO database; top misses
                                 slice inputs and clock slew in the output FIFO
 slice_closure.rst               Slice clock gates cloned to their loads, tree built on the port
                                 net alone, scan chains ordered by clock leaf
+clean_build.rst                 Both levels by make from an empty build folder; top tree copies
+                                far sinks' buffers, eco stage buffers hold endpoints; top
+                                signed off, flat setup -1.0 ps
 eco.rst                         ECO revision of the slice: threshold swaps alone, then sizing
                                 and cloning; -17.5 ps at 0.8418 ns on all-SLVT paths, 1.67%
                                 of the cells touched

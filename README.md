@@ -28,7 +28,7 @@ results.
 |---|---|---|---|
 | Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.5 ps | +12.9 ps |
 | Hold at SS, TT and FF, modes func and shift | >= 0 | +7.7 ps (shift, FF) | +6.1 ps (shift, FF) |
-| Setup at 0.8418 ns on the base layout (1.188 GHz) | WNS >= 0 after the ECO revision | -33.4 ps (flow) | -6.8 ps (flow) |
+| Setup at 0.8418 ns on the base layout (1.188 GHz) | WNS >= 0 after the ECO revision | -22.7 ps (-17.5 ps after two ECO rounds) | -6.8 ps (no ECO round run) |
 | Clock pin slew at TT | <= 60 ps | 44.9 ps | 51.0 ps |
 | Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 203 ps, 50.0 ps | 444 ps, 120.5 ps |
 | Port register skew at SS | <= 43.7 ps | 32.1 ps | 34.3 ps |
@@ -54,6 +54,13 @@ slices are clocked 15 to 35 ps after the top's mean, and the port-register
 skew across the slice boundary exceeds its aim. The run records of the base
 are runs/slice_closure.rst, runs/top_closure.rst, runs/eco_stage.rst,
 runs/closure_signoff.rst and runs/clean_build.rst.
+
+The 1.188 GHz revision has run on the slice only. Two ECO rounds (threshold
+swaps, then sizing and cloning) took its setup at 0.8418 ns from -22.7 ps
+to -17.5 ps with 1.67% of its cells touched and 15.2% SLVT, and its whole
+sign-off run failed on setup, since every failing path is SLVT over its
+whole length (runs/eco.rst). No round has run on the top, whose signed-off
+base reads -6.8 ps at 0.8418 ns, and release 1.0 is not made.
 
 ## Documents
 
