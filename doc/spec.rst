@@ -773,8 +773,9 @@ until then the starting split of 50% stands in the constraints.
 16.3 Frozen items and limits
 ----------------------------
 
-After base sign-off the netlist, floorplan, pins, macros and clock tree are
-frozen. ECO rounds may resize cells, swap their threshold flavour, insert
+The base was signed off at commit 3e27ae0, whose flow rebuilds both
+levels' eco databases, and that commit is the frozen design. After base
+sign-off the netlist, floorplan, pins, macros and clock tree are frozen. ECO rounds may resize cells, swap their threshold flavour, insert
 buffers and move cells. The limits of the revision are given in the
 following table.
 
@@ -786,7 +787,7 @@ SLVT cells after the ECO                    At most 32% of each level's cells
 SLVT cells at base                          At most 28% of each level's cells
 =========================================== ======================================
 
-Sign-off compares each ECO database with the base's final database and
+Sign-off compares each ECO database with the base's eco database and
 keeps its ports, logic, clock tree, pins, pin order and outline. Only
 sizes, buffers, inverter pairs, cloned gates and swaps of like pins may
 differ in the logic, and equivalence and RTL checks compare the ECO netlist

@@ -256,7 +256,7 @@ each with sign-off's parasitics of it, are given in the following table,
 in ps.
 
 =============================== ============ ============ ============ ========
-Figure                          Base (eco)   Round 1      Round 2 (rev) Limit
+Figure                          Base (eco)   Round 1      Round 2      Limit
 =============================== ============ ============ ============ ========
 WNS at 0.874 ns, func, SS       +9.5         +15.1        +14.7        >= 0
 WNS at 0.8418 ns, func, SS      -22.7        -17.1        -17.5        >= 0
@@ -334,9 +334,38 @@ The following items failed or were not checked.
 * The rounds were run directly with the environment of their make rules,
   not by make, since the stamps changed with each new option of the stage.
   `make rev` would run both rounds again from the base.
-* The top level's rounds were checked with `make -n` only, and they read
-  the base slice views, since the flow's setup reads those. The top side of
-  the boundary split waits for the flat timing of both ECO layouts.
+* The top level's round 1 ran once as a trial (section 10), not by a
+  clean make, and it reads the base slice views, since the flow's setup
+  reads those. The top side of the boundary split waits for the flat
+  timing of both ECO layouts.
 * Pin swaps were left out after a single trial whose slack moved from
   -7.0 ps to -20.6 ps when the database was read again. Whether the pin
   swaps or the sizing caused that difference was not settled.
+
+10. Top, round 1 trial
+======================
+
+Round 1 of the top ran by its make rule (`make build/salerno_vse/rev1.odb
+THREADS=4`, 169 s) on the top's signed-off eco database of the clean build
+(record Clean build), with sign-off's parasitics of it and the base slice
+views. As on the slice, it swaps threshold flavours alone and keeps every
+wire and fill cell. It swapped 62 cells. Since no wire changed, the round
+was timed with sign-off's parasitics of the start database, with the
+results of the following table.
+
+=================================== ============ ============
+Figure                              eco          rev1
+=================================== ============ ============
+WNS at 0.8418 ns, func SS           -6.8 ps      +10.7 ps
+TNS at 0.8418 ns, func SS           -42.4 ps     0
+Hold, func FF                       +6.9 ps      +6.9 ps
+Hold, shift FF                      +6.1 ps      +6.1 ps
+Cells touched (own check, 4% limit) n/a          62 of 41,052 (0.15%), 0 faults
+SLVT share of cells                 10.3%        10.5%
+=================================== ============ ============
+
+The worst path at 0.8418 ns after the round is the input link into
+`u_fmt.capture_data[27]`, which no swap can shorten, since its budget is a
+share of the period. No sign-off run was made on the round: the top's
+revision configuration needs the revision's slice views, and the slice
+revision misses setup.
