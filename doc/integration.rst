@@ -228,29 +228,21 @@ and verdict from the slice's revision run in build/signoff/slice_eco.
 9. Known limits
 ===============
 
-Neither level is signed off in the base revision, and the ECO revision has
-not been run. The misses of the base runs are given in the following
-table. The slice rows come from the slice's second run and the top rows
-from the top's first run (First whole sign-off runs, sections 3 and 4),
-and the flat row from the own checks (Own checks on the final netlists,
-section 1).
+Both levels are signed off in the base revision (record Clean build). The
+misses that remain are given in the following table.
 
 ============ ==========================================================================
-Level        Miss
+Item         Miss
 ============ ==========================================================================
-slice        Hold in mode shift -1.1 ps at FF on 2 scan inputs, and clock-pin slew
-             62.2 ps at TT on one leaf net against 60 ps
-salerno_vse  Setup -42.3 ps at `scan_out[5]` from `u_slice2` (func, SS), and hold in
-             mode shift -19.9 ps at SS on the output FIFO's scan links
-salerno_vse  Port register skew 48.6 ps against 43.7 ps (SS), clock-pin slew 66.8 ps at
-             TT on 11 output FIFO flops, and a slew of 517 ps at SS on the line
-             buffers' clock buffers
-salerno_vse  Static drop 2.30% on VSS against 2%, and 1,744 DRC markers of M6.W.2 and
-             M7.W.2 in the east region
-salerno_vse  The final netlist of the first run predates the start-hold change of the
-             RTL, so equiv and rtl do not pass on it
-flat         Setup -75.5 ps (func SS, `scan_out[5]`), hold -1.9 ps (func FF) and
-             -19.9 ps (shift SS) with both levels' netlists and parasitics
+flat         Setup -1.0 ps at func SS on the input link into `u_fmt.capture_data`,
+             since the flat port budget counts from the mean of every core_clk
+             register and the slices' flops arrive 15 to 35 ps after the top's
+boundary     The slices' registers arrive on average 4.7 to 32.9 ps after the top's
+             at SS, single pairs from -67.1 to +51.2 ps, against an aim of 45 ps
+slice ECO    Setup -17.5 ps at 0.8418 ns after two rounds, on paths that are SLVT
+             over their whole length
+top ECO      One trial round only (+10.7 ps at 0.8418 ns with the base slice views),
+             not signed off
 ============ ==========================================================================
 
 The top is timed at sign-off by the slice's Liberty view, so its slack
