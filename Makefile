@@ -254,13 +254,18 @@ early-top: $(BUILD)/salerno_vse/synth.v
 # follow. make -k signoff runs every step and lists each failure at the end.
 .PHONY: signoff signoff-slice signoff-top own-checks
 
-signoff: signoff-slice signoff-top own-checks
+# The ECO revision (flow/revision.mk) follows from the signed-off base:
+# its rounds, its two sign-off runs and its own checks. SIGNOFF_FLAGS passes
+# options to every sign-off run, --record for a recorded release run.
+SIGNOFF_FLAGS ?=
+
+signoff: signoff-slice signoff-top own-checks signoff-eco own-checks-eco
 
 signoff-slice: slice
-	$(SIGNOFF) run signoff/slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: top signoff-slice
-	$(SIGNOFF) run signoff/salerno_vse.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/salerno_vse.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: signoff-top
 	$(MAKE) -k -j 3 scan-flush-slice scan-flush-top four-state-slice four-state-top \
@@ -433,8 +438,6 @@ handoff_roles    := slow typical fast
 $(BUILD)/slice/rev_abstract.stamp: $(BUILD)/slice/rev.odb $(BUILD)/slice/rev.spef flow/common/setup.tcl \
                                    flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
 	$(write_stamp)
-
-rev_slice_views := $(addprefix $(BUILD)/slice/,rev_slice.lef rev_slice_slow.lib rev_slice_typical.lib rev_slice_fast.lib)
 
 $(BUILD)/slice/rev_slice.lef: $(BUILD)/slice/rev_abstract.stamp
 	for corner in $(handoff_corners); do \

@@ -18,6 +18,8 @@ TIMING_SKEW_MODE       ?= func
 TIMING_PATHS           ?= 10
 TIMING_UNANNOTATED     ?= 20
 TIMING_SKEW_EXCLUDE    ?= core_clk olink_clk *rst_n scan_en scan_in*
+# The ECO revision's flat timing reads the ECO SDCs (eco_func.sdc, eco_shift.sdc).
+TIMING_SDC_PREFIX      ?=
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -70,7 +72,7 @@ timing_session = rm -rf $1 && mkdir -p $1 && start=$$(date +%s) && \
 # Flat: $1 mode, $2 corner, $3 folder, $4 top netlist, $5 slice netlist,
 # $6 top SPEF, $7 slice SPEF
 timing_flat = MODE=$1 CORNER=$2 OUT=$3 TOP_NETLIST=$4 SLICE_NETLIST=$5 TOP_SPEF=$6 SLICE_SPEF=$7 \
-              SDC=constraints/salerno_vse/$1.sdc FLAT_SDC="$(wildcard checks/timing/flat_$1.sdc)" \
+              SDC=constraints/salerno_vse/$(TIMING_SDC_PREFIX)$1.sdc FLAT_SDC="$(wildcard checks/timing/flat_$1.sdc)" \
               UNANNOTATED_MAX=$(TIMING_UNANNOTATED) PATHS=$(TIMING_PATHS) \
               ARRIVALS=$(if $(filter $1,$(TIMING_SKEW_MODE)),1,0) SKEW_EXCLUDE="$(TIMING_SKEW_EXCLUDE)" \
               $(TIMING_STA) checks/timing/flat_timing.tcl
@@ -85,7 +87,7 @@ timing_level = LEVEL=$1 CORNER=$2 OUT=$3 NETLIST=$4 SPEF=$5 VIEWS="$6" \
 # ----------------------------------------------------------------------------
 define timing_flat_rule
 $(TIMING)/flat/$1/$2/figures.tsv: $(TIMING_TOP_NETLIST) $(TIMING_SLICE_NETLIST) $(TIMING_TOP_SPEF)/$2.spef \
-                                  $(TIMING_SLICE_SPEF)/$2.spef constraints/salerno_vse/$1.sdc \
+                                  $(TIMING_SLICE_SPEF)/$2.spef constraints/salerno_vse/$(TIMING_SDC_PREFIX)$1.sdc \
                                   checks/timing/flat_timing.tcl $(wildcard checks/timing/flat_$1.sdc) $(timing_session_scripts)
 	@$$(call timing_session,$$(@D),$$(call timing_flat,$1,$2,$$(@D),$(TIMING_TOP_NETLIST),$(TIMING_SLICE_NETLIST),$(TIMING_TOP_SPEF)/$2.spef,$(TIMING_SLICE_SPEF)/$2.spef))
 endef

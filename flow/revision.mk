@@ -10,6 +10,10 @@
 REV_ROUNDS_slice       := rev1 rev2
 REV_ROUNDS_salerno_vse := rev1
 
+# The revision's slice views (rule in the Makefile's hand-off part), read by
+# the top's rounds
+rev_slice_views := $(addprefix $(BUILD)/slice/,rev_slice.lef rev_slice_slow.lib rev_slice_typical.lib rev_slice_fast.lib)
+
 REV_CLOCK_SLEW    := 57.0
 REV_TOUCHED_LIMIT := 4.0
 REV_SLVT_LIMIT    := 32.0
@@ -54,7 +58,8 @@ rev_toml_slice       := slice_eco
 rev_toml_salerno_vse := salerno_vse_eco
 
 rev_extraction = $1/report.json $(foreach corner,SS TT FF,$1/parasitics/$(corner).spef)
-rev_views      = $(if $(filter salerno_vse,$1),$(addprefix $(BUILD)/slice/,slice.lef slice_slow.lib slice_typical.lib slice_fast.lib))
+rev_views      = $(if $(filter salerno_vse,$1),$(rev_slice_views))
+rev_view_prefix = $(if $(filter salerno_vse,$1),BLOCK_VIEW_PREFIX=rev_)
 rev_base       = $(BUILD)/$1/eco.odb $(call rev_extraction,$(BUILD)/signoff/$1)
 
 # $1 level, $2 round, $3 start stem, $4 sign-off run of the start
@@ -64,19 +69,25 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_NEIGHBOUR_NET_PINS=$(REV_NEIGHBOUR_PINS_$1_$2) \
                ECO_SWAP_ONLY=$(REV_SWAP_ONLY_$1_$2) ECO_REROUTE_NETS="$(REV_REROUTE_NETS_$1_$2)" \
                ECO_KEEP_REGISTERS=$(REV_KEEP_REGISTERS_$1_$2) \
-               ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS=
+               ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS= $(call rev_view_prefix,$1)
 
 # ----------------------------------------------------------------------------
 # One round and its extraction
 # ----------------------------------------------------------------------------
+# Under make signoff, the first round waits for the base's sign-off run of
+# its level, whose extraction it reads. Alone (make rev), the rounds take
+# the base's run as it stands in build/signoff.
+rev_after_base = $(if $(filter signoff,$(MAKECMDGOALS)),$(if $(filter slice,$1),signoff-slice,signoff-top))
+
 # $1 level, $2 round, $3 start stem, $4 sign-off run of the start
 define rev_round
-$(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) \
+$(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) $(call rev_views,$1) \
                       flow/common/setup.tcl flow/$1/setup.tcl flow/common/eco.tcl flow/common/checks.tcl \
                       constraints/$1/eco_func.sdc constraints/$1/eco_shift.sdc \
-                      constraints/$1/func.sdc constraints/$1/shift.sdc FORCE
+                      constraints/$1/func.sdc constraints/$1/shift.sdc FORCE \
+                      $(if $(filter eco,$3),$(if $(call rev_after_base,$1),| $(call rev_after_base,$1)))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(if $(filter eco,$3),$(call rev_base,$1)) $(call rev_views,$1) $$(filter-out FORCE,$$^); \
+	@{ sha256sum $(if $(filter eco,$3),$(call rev_base,$1)) $$(filter-out FORCE,$$^); \
 	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -100,7 +111,7 @@ $(foreach corner,SS TT FF,$(BUILD)/signoff/$1_$2/parasitics/$(corner).spef): $(B
 
 $(BUILD)/$1/reports/$2_timing.txt: $(BUILD)/$1/$2.odb $(call rev_extraction,$(BUILD)/signoff/$1_$2) \
                                    flow/common/eco_timing.tcl flow/common/report.tcl
-	LEVEL=$1 ODB=$(BUILD)/$1/$2.odb PARASITICS=$(BUILD)/signoff/$1_$2/parasitics \
+	LEVEL=$1 ODB=$(BUILD)/$1/$2.odb PARASITICS=$(BUILD)/signoff/$1_$2/parasitics $(call rev_view_prefix,$1) \
 	  $(OPENROAD) flow/common/eco_timing.tcl > $(BUILD)/$1/logs/$2_timing.log 2>&1
 	grep "^timing:" $(BUILD)/$1/logs/$2_timing.log | tee $$@
 endef
@@ -187,3 +198,39 @@ vt-mix-rev-bad:
 	@if ( $(call rev_vt_check,$(BUILD)/slice/eco.odb,10.0,$(BUILD)/eco/bad/vt_mix.log) ) > $(BUILD)/eco/bad/vt_mix.out; then \
 	  echo "vt-mix: accepted the base slice at 10%"; exit 1; fi
 	@grep -q "^FAIL vt-mix: SLVT" $(BUILD)/eco/bad/vt_mix.out && echo "vt-mix: refused as expected: $$(grep '^FAIL' $(BUILD)/eco/bad/vt_mix.out)"
+
+# ----------------------------------------------------------------------------
+# Sign-off of the revision
+# ----------------------------------------------------------------------------
+# Each level's whole run keeps its exit status in a file, so that under
+# make -k the top's run, whose levels check reads the slice's report, also
+# follows a failed slice verdict. The phony targets fail on that status.
+$(BUILD)/signoff/slice_eco.status: $(BUILD)/slice/rev.gds $(BUILD)/slice/rev.odb signoff/slice_eco.toml \
+                                   signoff/slice.limits.toml
+	@mkdir -p $(@D)
+	if $(SIGNOFF) run signoff/slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/slice_eco.log 2>&1; \
+	  then echo 0 > $@; else echo $$? > $@; fi
+	@grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)" $(BUILD)/signoff/slice_eco.log || true
+
+$(BUILD)/signoff/salerno_vse_eco.status: $(BUILD)/salerno_vse/rev.gds $(BUILD)/salerno_vse/rev.odb $(rev_slice_views) \
+                                         $(BUILD)/signoff/slice_eco.status signoff/salerno_vse_eco.toml \
+                                         signoff/salerno_vse.limits.toml
+	@mkdir -p $(@D)
+	if $(SIGNOFF) run signoff/salerno_vse_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/salerno_vse_eco.log 2>&1; \
+	  then echo 0 > $@; else echo $$? > $@; fi
+	@grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error)" $(BUILD)/signoff/salerno_vse_eco.log || true
+
+.PHONY: signoff-eco signoff-eco-slice signoff-eco-top own-checks-eco flat-timing-rev
+signoff-eco: signoff-eco-slice signoff-eco-top
+
+signoff-eco-slice signoff-eco-top: signoff-eco-%: $$(BUILD)/signoff/$$(subst top,salerno_vse,$$*)_eco.status
+	@status=$$(cat $<); tail -1 $(<:.status=.log); \
+	if [ "$$status" != 0 ]; then echo "signoff-eco-$*: sign-off run exit status $$status"; exit 1; fi
+
+# Flat timing of the revision: both levels' revision runs, the ECO SDCs
+flat-timing-rev: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
+	$(MAKE) --no-print-directory flat-timing TIMING=$(BUILD)/timing_rev TIMING_SDC_PREFIX=eco_ \
+	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco
+
+own-checks-eco: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
+	$(MAKE) -k -j 3 touched-rev-slice touched-rev-top vt-mix-rev-slice vt-mix-rev-top flat-timing-rev

@@ -39,8 +39,11 @@ foreach flavour $flavours {
 foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
+# The ECO revision's top rounds read the revision's slice views, whose
+# files carry the prefix rev_ (BLOCK_VIEW_PREFIX).
+set block_view_prefix [expr {[info exists ::env(BLOCK_VIEW_PREFIX)] ? $::env(BLOCK_VIEW_PREFIX) : ""}]
 foreach block $hard_blocks {
-  read_lef build/$block/$block.lef
+  read_lef build/$block/${block_view_prefix}$block.lef
 }
 
 # ----------------------------------------------------------------------------
@@ -62,7 +65,7 @@ foreach corner $corners {
     read_liberty {*}$corner_args $platform/lib/NLDM/$master.lib
   }
   foreach block $hard_blocks {
-    read_liberty {*}$corner_args build/$block/${block}_[dict get $corner_role $corner].lib
+    read_liberty {*}$corner_args build/$block/${block_view_prefix}${block}_[dict get $corner_role $corner].lib
   }
 }
 

@@ -445,38 +445,88 @@ puts "cts: $port_buffers port register clock buffers"
 # ----------------------------------------------------------------------------
 # Each slice hangs on a tree net that is surely early, and delay buffers in
 # front of its clock buffer then bring its pin to the top flops' mean less
-# the slice's insertion delay. The routed tree of the previous build came
-# out 40 ps faster at the top flops than its placement estimate and only 10
-# to 30 ps faster at the slice pins, which were then 19 to 40 ps late, so
-# the pins aim 20 ps ahead of the estimated target.
+# the slice's insertion delay less a lead. A delay buffer adds about 25 ps
+# at the estimate, and the loop of the clean build added one while a pin
+# was more than 4 ps early, so its pins ended about 16 ps after their
+# target (320.5 ps against 303.9 ps). Its flat timing at SS with sign-off's
+# extraction then put the slices' flops after the top's mean of 444.0 ps,
+# u_slice0 and u_slice1 by 21.7 ps and u_slice2 and u_slice3 by 14.8 ps.
+# Zero lateness at that build lies at an estimated pin arrival of 298.8 ps
+# and 305.7 ps, which are the leads below (mean less insertion less 25.1 ps
+# and 18.2 ps). The pair lead differs since the two pairs' flops differ by
+# 7 ps at the same estimated pin arrival. The loop now adds a buffer only
+# while a pin lies more than half a buffer's delay early, and then tries
+# the sizes of the last buffer in front of each pin for the arrival that
+# lies nearest its target.
+set slice_lead {u_slice0 25.1 u_slice1 25.1 u_slice2 18.2 u_slice3 18.2}
+set feed_step 25.0
+set feed_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 attach_block_clocks $block_clocks core_clk [expr {$slice_insertion + 100.0}]
 
 set slice_pins [lmap pin $block_clocks {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
+proc slice_target {mean index} {
+  set lead [dict get $::slice_lead [[[lindex $::block_clocks $index] getInst] getName]]
+  return [expr {$mean - $::slice_insertion - $lead}]
+}
+
 set slice_delays 0
+set last_feed {}
 for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
-  set target [expr {[core_flop_mean] - $slice_insertion - 20.0}]
+  set mean [core_flop_mean]
   set inserted 0
   set index -1
   foreach pin $slice_pins {
     incr index
+    set target [slice_target $mean $index]
     set arrival [get_property $pin arrival_max_rise]
-    if {$round == 0 || $arrival < $target - 4.0} {
-      puts [format "cts: round %d, %s at %.1f ps, target %.1f ps" $round [get_full_name $pin] $arrival $target]
-    }
-    if {$arrival >= $target - 4.0} {
+    puts [format "cts: round %d, %s at %.1f ps, target %.1f ps" $round [get_full_name $pin] $arrival $target]
+    if {$arrival >= $target - $feed_step / 2.0} {
       continue
     }
     set feed [[ord::get_db_block] findInst block_clkbuf_$index]
     lassign [$feed getLocation] x y
+    set name slice_clkdelay_[incr slice_delays]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins block_clkbuf_$index/A]]] \
       -load_pins [list block_clkbuf_$index/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name slice_clkdelay_[incr slice_delays]
+      -buffer_name $name
+    dict set last_feed $index $name
     incr inserted
   }
   if {!$inserted} {
     break
   }
+}
+
+# Trim: the last delay buffer in front of each pin takes the size whose
+# arrival lies nearest the target.
+set index -1
+foreach pin $slice_pins {
+  incr index
+  if {![dict exists $last_feed $index]} {
+    continue
+  }
+  set cell [dict get $last_feed $index]
+  set best {}
+  foreach size $feed_sizes {
+    replace_cell [get_cells $cell] $size
+    estimate_parasitics -placement
+    set target [slice_target [core_flop_mean] $index]
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $size $error]
+    }
+  }
+  replace_cell [get_cells $cell] [lindex $best 0]
+}
+estimate_parasitics -placement
+set mean [core_flop_mean]
+set index -1
+foreach pin $slice_pins {
+  incr index
+  puts [format "cts: %s at %.1f ps, target %.1f ps, flop mean %.1f ps" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [slice_target $mean $index] $mean]
 }
 puts "cts: $slice_delays slice feed delay buffers"
 
