@@ -455,13 +455,14 @@ puts "cts: $port_buffers port register clock buffers"
 # and 305.7 ps, which are the leads below (mean less insertion less 25.1 ps
 # and 18.2 ps). The pair lead differs since the two pairs' flops differ by
 # 7 ps at the same estimated pin arrival. The loop now adds a buffer only
-# while a pin lies more than half a buffer's delay early, and then tries
-# the sizes of the last buffer in front of each pin for the arrival that
-# lies nearest its target.
+# while a pin lies more than half a buffer's delay early. The last buffer
+# in front of each pin then takes the size or hold buffer whose arrival
+# lies nearest its target: against a BUFx4 the other sizes come 3 to 10 ps
+# earlier, and HB1xp67 and HB2xp67 14 and 26 ps later.
 set slice_lead {u_slice0 25.1 u_slice1 25.1 u_slice2 18.2 u_slice3 18.2}
 set feed_step 25.0
 set feed_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 attach_block_clocks $block_clocks core_clk [expr {$slice_insertion + 100.0}]
 
 set slice_pins [lmap pin $block_clocks {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
@@ -487,11 +488,10 @@ for {set round 0} {$round < 16} {incr round} {
     }
     set feed [[ord::get_db_block] findInst block_clkbuf_$index]
     lassign [$feed getLocation] x y
-    set name slice_clkdelay_[incr slice_delays]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_pins block_clkbuf_$index/A]]] \
       -load_pins [list block_clkbuf_$index/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name
-    dict set last_feed $index $name
+      -buffer_name slice_clkdelay_[incr slice_delays]
+    dict set last_feed $index 1
     incr inserted
   }
   if {!$inserted} {
@@ -499,26 +499,26 @@ for {set round 0} {$round < 16} {incr round} {
   }
 }
 
-# Trim: the last delay buffer in front of each pin takes the size whose
-# arrival lies nearest the target.
+# Trim of the last delay buffer
+set mean [core_flop_mean]
 set index -1
 foreach pin $slice_pins {
   incr index
   if {![dict exists $last_feed $index]} {
     continue
   }
-  set cell [dict get $last_feed $index]
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins block_clkbuf_$index/A]] -filter "direction == output"]]
   set best {}
   foreach size $feed_sizes {
-    replace_cell [get_cells $cell] $size
+    replace_cell $cell $size
     estimate_parasitics -placement
-    set target [slice_target [core_flop_mean] $index]
+    set target [slice_target $mean $index]
     set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
     if {$best eq "" || $error < [lindex $best 1]} {
       set best [list $size $error]
     }
   }
-  replace_cell [get_cells $cell] [lindex $best 0]
+  replace_cell $cell [lindex $best 0]
 }
 estimate_parasitics -placement
 set mean [core_flop_mean]
