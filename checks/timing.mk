@@ -111,7 +111,7 @@ timing_level_results := $(foreach level,slice salerno_vse,$(foreach corner,$(TIM
 # Reports
 # ----------------------------------------------------------------------------
 .PHONY: flat-timing port-skew vt-mix utilization timing-dev
-.PHONY: flat-timing-bad port-skew-bad vt-mix-bad utilization-bad timing-bad
+.PHONY: flat-timing-bad port-skew-bad vt-mix-bad utilization-bad boundary-split-bad timing-bad
 
 # $1 report file, $2 command
 timing_report = if $2 > $1; then status=0; else status=1; fi; cat $1; exit $$status
@@ -144,6 +144,26 @@ utilization:
 	    { tail -3 $(TIMING)/layout/utilization.log; exit 1; }; \
 	  sed -n '/utilization of/,$$p' $(TIMING)/layout/utilization.log; echo; \
 	done
+
+# ----------------------------------------------------------------------------
+# Slice boundary split
+# ----------------------------------------------------------------------------
+# The top's part of each slice port group, mode func at SS, flat, for the
+# split of the slice's port budgets (TIMING_SETUP_UNCERTAINTY as in the SDC)
+TIMING_SETUP_UNCERTAINTY ?= 26.2
+
+.PHONY: boundary-split
+$(TIMING)/split/top_part.tsv: $(TIMING_TOP_NETLIST) $(TIMING_SLICE_NETLIST) $(TIMING_TOP_SPEF)/SS.spef \
+                              $(TIMING_SLICE_SPEF)/SS.spef constraints/salerno_vse/$(TIMING_SDC_PREFIX)func.sdc \
+                              checks/timing/boundary_split.tcl checks/timing/flat_func.sdc $(timing_session_scripts)
+	@$(call timing_session,$(@D),CORNER=SS OUT=$(@D) TOP_NETLIST=$(TIMING_TOP_NETLIST) SLICE_NETLIST=$(TIMING_SLICE_NETLIST) \
+	  TOP_SPEF=$(TIMING_TOP_SPEF)/SS.spef SLICE_SPEF=$(TIMING_SLICE_SPEF)/SS.spef \
+	  SDC=constraints/salerno_vse/$(TIMING_SDC_PREFIX)func.sdc FLAT_SDC=checks/timing/flat_func.sdc \
+	  UNANNOTATED_MAX=$(TIMING_UNANNOTATED) SETUP_UNCERTAINTY=$(TIMING_SETUP_UNCERTAINTY) \
+	  $(TIMING_STA) checks/timing/boundary_split.tcl)
+
+boundary-split: $(TIMING)/split/top_part.tsv
+	@cat $<
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -189,7 +209,15 @@ utilization-bad:
 	@rm -rf $(TIMING)/bad/utilization
 	@$(call timing_refuses,$(TIMING)/bad/utilization,STAGE=final ODB=$(TIMING_SLICE_FLOORPLAN) $(TIMING_OPENROAD) checks/timing/utilization.tcl,instances are not placed)
 
-timing-bad: flat-timing-bad port-skew-bad vt-mix-bad utilization-bad
+# The top part of the boundary split with no slice SPEF
+boundary-split-bad:
+	@rm -rf $(TIMING)/bad/split
+	@$(call timing_refuses,$(TIMING)/bad/split,CORNER=SS OUT=$(TIMING)/bad/split TOP_NETLIST=$(TIMING_TOP_NETLIST) \
+	  SLICE_NETLIST=$(TIMING_SLICE_NETLIST) TOP_SPEF=$(TIMING_TOP_SPEF)/SS.spef SLICE_SPEF=$(TIMING)/bad/missing.spef \
+	  SDC=constraints/salerno_vse/func.sdc FLAT_SDC=checks/timing/flat_func.sdc UNANNOTATED_MAX=$(TIMING_UNANNOTATED) \
+	  SETUP_UNCERTAINTY=$(TIMING_SETUP_UNCERTAINTY) $(TIMING_STA) checks/timing/boundary_split.tcl,no SPEF (SLICE_SPEF))
+
+timing-bad: flat-timing-bad port-skew-bad vt-mix-bad utilization-bad boundary-split-bad
 
 # ----------------------------------------------------------------------------
 # Development inputs

@@ -177,6 +177,18 @@ touched-rev-slice touched-rev-top: touched-rev-%: $$(BUILD)/$$(subst top,salerno
 	  > $(BUILD)/$$level/logs/rev_touched.log 2>&1 || { grep -E "^(FAIL|summary|Error)" $(BUILD)/$$level/logs/rev_touched.log; exit 1; }; \
 	sed -n '1,/^$$/d; /^$$/q; p' $(BUILD)/$$level/reports/rev_touched.rpt; grep "^summary" $(BUILD)/$$level/logs/rev_touched.log
 
+# The slice's revision, which touches over 0.5% of its cells, must be
+# refused at a limit of 0.5%.
+.PHONY: touched-rev-bad
+touched-rev-bad: $(BUILD)/slice/rev.odb checks/eco/touched.tcl
+	@mkdir -p $(BUILD)/eco/bad
+	@if BEFORE=$(BUILD)/slice/eco.odb AFTER=$< CLOCK_NETS='' LIMIT_PCT=0.5 REPORT=$(BUILD)/eco/bad/rev_touched.rpt \
+	  $(OPENROAD) checks/eco/touched.tcl > $(BUILD)/eco/bad/rev_touched.log 2>&1; then \
+	  echo "touched-rev: accepted the slice's revision at 0.5%"; exit 1; fi
+	@if grep -q "^FAIL .*% of the cells touched, over 0.50%" $(BUILD)/eco/bad/rev_touched.log; then \
+	  echo "touched-rev: refused as expected: $$(grep -m1 '^FAIL' $(BUILD)/eco/bad/rev_touched.log)"; \
+	else echo "touched-rev: refused for another reason"; tail -3 $(BUILD)/eco/bad/rev_touched.log; exit 1; fi
+
 # SLVT share of the cells against its limit. $1 database, $2 limit in
 # percent, $3 log
 define rev_vt_check
@@ -230,6 +242,12 @@ signoff-eco-slice signoff-eco-top: signoff-eco-%: $$(BUILD)/signoff/$$(subst top
 # Flat timing of the revision: both levels' revision runs, the ECO SDCs
 flat-timing-rev: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
 	$(MAKE) --no-print-directory flat-timing TIMING=$(BUILD)/timing_rev TIMING_SDC_PREFIX=eco_ \
+	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco
+
+# The top's part of the slice boundary split at the ECO period
+.PHONY: boundary-split-rev
+boundary-split-rev: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
+	$(MAKE) --no-print-directory boundary-split TIMING=$(BUILD)/timing_rev TIMING_SDC_PREFIX=eco_ \
 	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco
 
 own-checks-eco: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
