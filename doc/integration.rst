@@ -219,11 +219,21 @@ may resize, swap threshold flavour, buffer and move cells, on at most 4% of
 each level's instances in all, with at most 32% SLVT cells afterwards. The
 netlist, floorplan, pins, macros and clock tree stay those of the base.
 
-The revision's slice views and GDS then follow by `make abstract-rev-slice`
-and `make gds-rev`, and the hand-off by `make handoff-eco`. The revision is
-signed off by `signoff run signoff/slice_eco.toml` and then `signoff run
-signoff/salerno_vse_eco.toml`, since the top takes the slice's drc, lvs
-and verdict from the slice's revision run in build/signoff/slice_eco.
+The revision's slice views are written from the slice's last round, and
+the top's rounds are timed with them (the flow's setup reads the slice
+views with the prefix `rev_` when BLOCK_VIEW_PREFIX is set). The GDS of
+both levels follows by `make gds-rev`, and the hand-off by `make
+handoff-eco`. The revision is signed off by `signoff run
+signoff/slice_eco.toml` and then `signoff run signoff/salerno_vse_eco.toml`,
+since the top takes the slice's drc, lvs and verdict from the slice's
+revision run in build/signoff/slice_eco. `make signoff` runs all of this
+after the base's sign-off, and `make signoff-eco` and `make own-checks-eco`
+run the revision's part alone.
+
+The rounds are rerun from the base by deleting `build/<level>/rev*` and
+running `make rev`. Each round is a stamped stage, so a round runs again
+only when its script, its settings or the database it starts from
+changes.
 
 9. Known limits
 ===============

@@ -95,6 +95,7 @@ failing once on a bad input by its `-bad` target.
 | `make port-skew` | Clock insertion delay and skew at port registers, per level and across the slice boundary |
 | `make vt-mix`, `make utilization` | Threshold mix and utilization of each level |
 | `make touched-slice`, `touched-top` | Cells that the ECO stage added, removed, resized, swapped or moved, against the routed database, with macros' places and the clock tree's cells and sinks unchanged |
+| `make touched-rev-slice`, `touched-rev-top`, `vt-mix-rev-slice`, `vt-mix-rev-top` | Cells touched by all ECO rounds against the base eco database (4% limit), and the SLVT share after them (32% limit); `touched-rev-bad` and `vt-mix-rev-bad` are their bad inputs |
 
 ## Tools
 
@@ -110,7 +111,9 @@ The protocol models need Rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | The test command: model and cases check, bench, coverage and mutants through `signoff`, slice flow through global placement, floorplan check, early sign-off of both levels |
 | `make slice`, `make top` | Each level to its eco stage's database and GDS, the slice with its LEF and Liberty views |
-| `make signoff` | Both levels from the committed files to GDS, `signoff run` at each level, then the own checks (outside CI; `make -k` runs every step) |
+| `make signoff` | Both levels from the committed files to GDS, `signoff run` at each level and the own checks, then the ECO revision's rounds, its two sign-off runs and its own checks (outside CI; `make -k` runs every step, `SIGNOFF_FLAGS=--record` records the runs) |
+| `make rev`, `make signoff-eco`, `make own-checks-eco` | ECO revision alone: rounds and GDS of both levels, the revision's sign-off runs, touched cells, Vt mix and flat timing at the ECO periods |
+| `make boundary-split`, `make boundary-split-rev` | Top's part of each slice port group in flat timing, for the slice boundary split |
 | `make eco-slice`, `make eco-top` | Eco stage on the routed database of a level (`flow/common/eco.tcl`), with sign-off's extraction of it |
 | `make handoff` | Views of both revisions for chip integration, in build/handoff/base and build/handoff/eco (`handoff-base`, `handoff-eco`) |
 | `make model` | Protocol models (outside CI) |
