@@ -230,10 +230,9 @@ revision run in build/signoff/slice_eco. `make signoff` runs all of this
 after the base's sign-off, and `make signoff-eco` and `make own-checks-eco`
 run the revision's part alone.
 
-The rounds are rerun from the base by deleting `build/<level>/rev*` and
-running `make rev`. Each round is a stamped stage, so a round runs again
-only when its script, its settings or the database it starts from
-changes.
+The rounds are made by `make rev`. Each round is a stamped stage, so a
+round runs again only when its script, its settings or the database it
+starts from changes.
 
 9. Known limits
 ===============
