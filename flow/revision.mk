@@ -19,10 +19,13 @@ REV_TOUCHED_LIMIT := 4.0
 REV_SLVT_LIMIT    := 32.0
 
 # Settings by round: margins in ps, the setup repair's moves in order
-# (empty: the tool's own sequence), the most pins of a neighbour's net that
-# is rerouted (0: every one), threshold swaps alone (1: no route), nets
-# rerouted besides, and registers held as they are (1). A round of swaps
-# alone cannot repair hold, so its hold margin is 0 and a hold miss stops it.
+# (empty: the tool's own sequence, none: no repair), the most pins of a
+# neighbour's net that is rerouted (0: every one), threshold swaps alone
+# (1: no route), nets rerouted besides, and registers held as they are (1).
+# A round of swaps alone cannot repair hold, so its hold margin is 0 and a
+# hold miss stops it. Two settings are optional: flops on paths under the
+# setup margin swapped to SLVT ahead of the repair (1), and nets whose
+# loads are isolated behind a buffer.
 REV_SETUP_MARGIN_slice_rev1       := 10.0
 REV_HOLD_MARGIN_slice_rev1        := 0.0
 REV_SETUP_MOVES_slice_rev1        := vt_swap
@@ -38,6 +41,18 @@ REV_NEIGHBOUR_PINS_slice_rev2     := 16
 REV_SWAP_ONLY_slice_rev2          := 0
 REV_REROUTE_NETS_slice_rev2       := net7231
 REV_KEEP_REGISTERS_slice_rev2     := 1
+
+# Round 3 is not among the rounds. It starts from round 2 and its
+# sign-off extraction (build/signoff/slice_rev2).
+REV_SETUP_MARGIN_slice_rev3       := 10.0
+REV_HOLD_MARGIN_slice_rev3        := 5.0
+REV_SETUP_MOVES_slice_rev3        := none
+REV_NEIGHBOUR_PINS_slice_rev3     := 16
+REV_SWAP_ONLY_slice_rev3          := 0
+REV_REROUTE_NETS_slice_rev3       :=
+REV_KEEP_REGISTERS_slice_rev3     := 1
+REV_REGISTER_SWAPS_slice_rev3     := 1
+REV_ISOLATE_NETS_slice_rev3       := _25522_ _16932_ _07882_
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
 REV_HOLD_MARGIN_salerno_vse_rev1  := 0.0
@@ -69,7 +84,9 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_SETUP_MOVES=$(REV_SETUP_MOVES_$1_$2) ECO_NEIGHBOUR_NET_PINS=$(REV_NEIGHBOUR_PINS_$1_$2) \
                ECO_SWAP_ONLY=$(REV_SWAP_ONLY_$1_$2) ECO_REROUTE_NETS="$(REV_REROUTE_NETS_$1_$2)" \
                ECO_KEEP_REGISTERS=$(REV_KEEP_REGISTERS_$1_$2) \
-               ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS= $(call rev_view_prefix,$1)
+               ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS= $(call rev_view_prefix,$1) \
+               $(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),ECO_REGISTER_LIST=$(BUILD)/$1/$2_registers.txt) \
+               $(if $(REV_ISOLATE_NETS_$1_$2),ECO_ISOLATE_NETS="$(REV_ISOLATE_NETS_$1_$2)")
 
 # ----------------------------------------------------------------------------
 # One round and its extraction
@@ -83,6 +100,7 @@ rev_after_base = $(if $(filter signoff,$(MAKECMDGOALS)),$(if $(filter slice,$1),
 define rev_round
 $(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) $(call rev_views,$1) \
                       flow/common/setup.tcl flow/$1/setup.tcl flow/common/eco.tcl flow/common/checks.tcl \
+                      $(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),flow/common/eco_registers.tcl) \
                       constraints/$1/eco_func.sdc constraints/$1/eco_shift.sdc \
                       constraints/$1/func.sdc constraints/$1/shift.sdc FORCE \
                       $(if $(filter eco,$3),$(if $(call rev_after_base,$1),| $(call rev_after_base,$1)))
@@ -92,9 +110,13 @@ $(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extra
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # A round of swaps alone lists its swaps in one session and applies them to
-# the start database in a second.
+# the start database in a second. A round with register swaps lists its
+# flops in a session of their own, since the func SDC read there would stay
+# in force in the stage's shift mode.
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.stamp
 	start=$$$$(date +%s); \
+	$(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) \
+	  flow/common/eco_registers.tcl 2>&1 | tee $(BUILD)/$1/logs/$2_registers.log;) \
 	$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log; \
 	$(if $(filter 1,$(REV_SWAP_ONLY_$1_$2)),$(call rev_settings,$1,$2,$3,$4) ECO_SWAP_LIST=$(BUILD)/$1/$2_swaps.txt \
 	  LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee -a $(BUILD)/$1/logs/$2.log;) \

@@ -77,6 +77,35 @@ set_flow_dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 # ----------------------------------------------------------------------------
+# Register threshold swaps
+# ----------------------------------------------------------------------------
+# ECO_REGISTER_LIST names flops (instance and SLVT master a line) that
+# eco_registers.tcl found on paths under the setup margin. They are swapped
+# by odb before the incremental route opens, because a swap inside it takes
+# the wires of the flop's nets, the scan enable among them. The footprint
+# and pins stay, so the flop keeps its place as a sink of the frozen tree.
+# A dont_touch on the flop is lifted for the swap alone.
+if {[info exists ::env(ECO_REGISTER_LIST)] && $::env(ECO_REGISTER_LIST) ne ""} {
+  set register_list [open $::env(ECO_REGISTER_LIST)]
+  set register_swaps 0
+  while {[gets $register_list line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      error "eco: the register list names $name and $master, which the database does not hold"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $cell
+    $inst setDoNotTouch $held
+    incr register_swaps
+  }
+  close $register_list
+  puts "eco: $register_swaps registers swapped to SLVT ahead of the repair"
+}
+
+# ----------------------------------------------------------------------------
 # Starting state
 # ----------------------------------------------------------------------------
 # Every cell's master, place and connections, fill aside, so that the
@@ -215,9 +244,13 @@ report_corners func
 report_tns -digits 1
 
 # ECO_SETUP_MOVES, where set, gives the setup repair's moves in order
-# (repair_timing -sequence). Unset or empty, the tool's own sequence runs.
+# (repair_timing -sequence). Unset or empty, the tool's own sequence runs,
+# and none skips the repair.
 set setup_moves {}
-if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
+set repair_setup 1
+if {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "none"} {
+  set repair_setup 0
+} elseif {[info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) ne ""} {
   set setup_moves [list -sequence $::env(ECO_SETUP_MOVES)]
 }
 if {$swap_only} {
@@ -230,8 +263,74 @@ if {$swap_only} {
 if {[info exists ::env(ECO_KEEP_REGISTERS)] && $::env(ECO_KEEP_REGISTERS) eq "1"} {
   set_dont_touch [all_registers]
 }
-if {[worst_slack -max] < $setup_margin_ps} {
+if {$repair_setup && [worst_slack -max] < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_utilization [expr {100 * $max_utilization}] {*}$setup_moves
+}
+
+# Load isolation
+# ECO_ISOLATE_NETS names nets whose driver is too weak for its loads. A
+# BUFx2 at the driver takes the loads with at least ECO_ISOLATE_SLACK ps of
+# setup slack, so that the critical loads see less capacitance. Where every
+# load is critical, a BUFx6f takes them all, and the driver then sees a
+# single pin. Register pins stay on the driver, because a reconnected
+# register has all its nets rerouted, its clock net among them. The
+# resizer's own buffer moves stop on the routed database (RSZ-0074).
+if {[info exists ::env(ECO_ISOLATE_NETS)] && $::env(ECO_ISOLATE_NETS) ne ""} {
+  set isolate_slack_ps 15.0
+  if {[info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_ISOLATE_SLACK) ne ""} {
+    set isolate_slack_ps $::env(ECO_ISOLATE_SLACK)
+  }
+  set registers [dict create]
+  foreach cell [all_registers] {
+    dict set registers [get_full_name $cell] 1
+  }
+
+  set isolated 0
+  foreach name $::env(ECO_ISOLATE_NETS) {
+    set net [get_nets -quiet $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $net] != 1 || [llength $driver] != 1} {
+      error "eco: $name is no net with a single driver"
+    }
+    set off_path {}
+    set critical {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[dict exists $registers [get_full_name [get_cells -of_objects $load]]]} {
+        continue
+      }
+      if {[get_property $load slack_max] >= $isolate_slack_ps} {
+        lappend off_path [get_full_name $load]
+      } else {
+        lappend critical [get_full_name $load]
+      }
+    }
+    set loads [expr {[llength $off_path] ? $off_path : $critical}]
+    set isolate_buffer [expr {[llength $off_path] ? "BUFx2_ASAP7_75t_SL" : "BUFx6f_ASAP7_75t_SL"}]
+    if {![llength $loads]} {
+      error "eco: $name has no load that a buffer can take"
+    }
+
+    set cells [list [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
+    foreach load $loads {
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]
+    }
+    set held {}
+    foreach inst $cells {
+      if {[$inst isDoNotTouch]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+      }
+    }
+    lassign [[lindex $cells 0] getLocation] x y
+    insert_buffer -buffer_cell $isolate_buffer -net $name -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_isolate_[incr isolated]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    puts [format "eco: net %s, %d of %d loads behind %s (%s), driver slack %.1f ps" $name [llength $loads] \
+      [expr {[llength $off_path] + [llength $critical]}] $isolate_buffer [expr {[llength $off_path] ? "off-path" : "all critical"}] \
+      [get_property $driver slack_max]]
+  }
 }
 buffer_hold_endpoints $hold_margin_ps $setup_margin_ps
 
