@@ -52,7 +52,7 @@ REV_SWAP_ONLY_slice_rev3          := 0
 REV_REROUTE_NETS_slice_rev3       :=
 REV_KEEP_REGISTERS_slice_rev3     := 1
 REV_REGISTER_SWAPS_slice_rev3     := 1
-REV_ISOLATE_NETS_slice_rev3       := _25522_ _16932_ _07882_
+REV_ISOLATE_NETS_slice_rev3       := _25522_ _16932_ _07882_ _41769_
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
 REV_HOLD_MARGIN_salerno_vse_rev1  := 0.0

@@ -369,3 +369,218 @@ The worst path at 0.8418 ns after the round is the input link into
 share of the period. No sign-off run was made on the round: the top's
 revision configuration needs the revision's slice views, and the slice
 revision misses setup.
+
+11. Round 3
+===========
+
+Round 3 starts from round 2 (rev2) and a parasitics run of it
+(`signoff run signoff/slice_eco.toml -D round=rev2 --only parasitics`, 154 s),
+whose SPEF files equal those of the whole sign-off run but for the date
+line. A copy of the whole run could not serve, since its report judged
+`build/slice/rev.odb` and the stage checks the name and hash of its start
+database. The round is not among the rounds of `flow/revision.mk` and ran
+directly with the environment of its rule, on 4 threads.
+
+11.1 Paths read
+---------------
+
+The 31 failing endpoints of round 2 were read in sign-off's setup report
+and in a session on round 2 with that extraction, which gave the same
+-17.5 ps and -278.3 ps. They fall into the groups of the following table.
+
+=============================== ===== ======== ======================================================
+Endpoints                       Count Worst    What binds
+=============================== ===== ======== ======================================================
+`ram_wr_data[208]` to `[215]`   8     -17.5 ps OAI22x1 `_66386_` drives all 8 NAND2x1 (9.1 fF, 71.5 ps
+                                               slew, 36.2 ps), LVT capture flops (28 to 30.5 ps setup)
+`g_product[3].rows[*]`          8     -14.6 ps AOI221x1 `_54521_` drives 2 loads 10 um away (3.8 fF,
+                                               72.2 ps slew), LVT capture flops (up to 24 ps setup)
+`f2_offset[48]`, `[49]`         2     -16.0 ps XNOR2x2 `_83552_` with 6 loads, LVT capture flops
+`ram_wr_data[80]` to `[87]`     8     -11.5 ps SDFHx1 launch flop `g_view[0].g_bank[1]` `rows[7]` with
+                                               6 loads on QN (4.6 fF, 68.1 ps clock to output)
+`forward_cover[5]`, `[6]`       2     -6.4 ps  SLVT chain, LVT capture flops
+`ram_wr_data[219]` to `[221]`   3     -0.7 ps  LVT capture flops
+=============================== ===== ======== ======================================================
+
+Of the 31 capture flops, 27 are LVT SDFHx1, while all but one launch flop
+are SLVT. Wire delay is at most 1.9 ps a stage on these paths, apart from
+4.8 ps and 10.2 ps behind two BUFx12f drivers, so no path is dominated by
+wire and cell moves were not tried.
+
+11.2 Trials
+-----------
+
+ASAP7's LVT and SLVT scan flops share their LEF abstract but for the
+implant layers (LVTN and LVTP against SLVTN and SLVTP), so a swap keeps the
+size, the pins and the place. At SS the CLK pin of an SDFHx1 rises from
+0.462 fF to 0.476 fF and that of an SDFHx4 from 0.604 fF to 0.623 fF. Every
+LVT or RVT flop that launches or captures a path under +10 ps was swapped
+in a session on round 2 with its extraction. These were 54 SDFHx1 capture
+flops and the SDFHx4 launch flop `p2_cover[4]` of view 1, bank 0. The
+result is given in the following table.
+
+=============================== ============== ==============
+Figure                          Round 2        55 flops SLVT
+=============================== ============== ==============
+WNS, func, SS                   -17.5 ps       -13.0 ps
+TNS, func, SS                   -278.3 ps      -183.4 ps
+Endpoints failing               31             27
+Hold, func, SS and FF           +36.3, +9.0    +36.3, +9.0
+Hold, shift, SS and FF          +21.0, +7.7    +21.0, +7.7
+Clock arrival at the 142 sinks  n/a            at most 0.16 ps
+of the 17 leaf nets                            later
+=============================== ============== ==============
+
+Buffers could not be timed the same way, because the nets that a buffer
+changes lose sign-off's parasitics in the session (the timer then read a
+worst slack of -318 ps). With placement estimates on every net, a BUFx6f
+at the OAI22x1 moved `ram_wr_data[211]` from -4.6 ps to +7.8 ps (BUFx3
++1.2 ps, BUFx4f +3.8 ps), and a BUFx2 that took the off-path loads of the
+flop's QN raised the direct loads by 7 to 8 ps. A buffer at the AOI221x1
+lost 1.8 to 4.8 ps in the estimate, which however put that path at -6.7 ps
+against -13.0 ps with sign-off's parasitics, so it was left to the round to
+decide.
+
+11.3 Changes to the stage
+-------------------------
+
+Three options of the eco stage, all off by default, carry the round. Their
+settings are `REV_*_slice_rev3` in `flow/revision.mk`.
+
+======================== ================================ ==========================================
+Setting                  Round 3                          Effect
+======================== ================================ ==========================================
+REV_REGISTER_SWAPS       1                                `flow/common/eco_registers.tcl` lists the
+                                                          LVT and RVT flops of paths under the setup
+                                                          margin in a session of its own, and the
+                                                          stage swaps them by odb ahead of the
+                                                          incremental route (ECO_REGISTER_LIST)
+REV_SETUP_MOVES          none                             No setup repair
+REV_ISOLATE_NETS         `_25522_ _16932_ _07882_         A buffer at the driver takes the off-path
+                         _41769_`                         loads (BUFx2), or all loads where every
+                                                          one is critical (BUFx6f)
+REV_KEEP_REGISTERS       1                                As in round 2
+REV_SETUP_MARGIN         10.0 ps                          As in round 2
+REV_HOLD_MARGIN          5.0 ps                           As in round 2
+======================== ================================ ==========================================
+
+The flops are listed in their own session because the func SDC, once read,
+would stay in force in the stage's shift mode. They are swapped before the
+incremental route opens, because a swap inside it takes the wires of the
+flop's nets (section 3), and before the stage records its starting state,
+so that they stay locked in place. Register pins are never moved behind a
+buffer, since a reconnected register has every net rerouted, its clock net
+among them. The nets are named by their driver's output: `_25522_` is the
+OAI22x1 of the tile write data, `_16932_` the AOI221x1 of `g_product`,
+`_07882_` the QN of `g_view[0].g_bank[1]` `g_scale[2].rows[7]`, and
+`_41769_` the XNOR2x2 of `f2_offset`.
+
+11.4 Attempts
+-------------
+
+The first attempt isolated `_25522_`, `_16932_` and `_07882_`, with loads
+of at least 15 ps of setup slack taken as off-path. It ran in 1,074 s and
+closed the tile write data of `_66386_`, but the off-path load `_64404_/A2`
+of the flop's QN fell from +14.0 ps in round 2 to -1.9 ps, since the BUFx2
+and its new wire cost it 16 ps. Its endpoints had worse paths elsewhere,
+so the figures did not show it. The second attempt raised the off-path
+limit to 25 ps, which left `place4524/A` alone behind the BUFx2 of
+`_07882_`, and added `_41769_` for `f2_offset`. Its log reads as follows.
+
+::
+
+   eco_registers: 60 endpoints under 10.0 ps, 55 LVT or RVT flops listed in build/slice/rev3_registers.txt
+   eco: 55 registers swapped to SLVT ahead of the repair
+   eco: net _25522_, 8 of 8 loads behind BUFx6f_ASAP7_75t_SL (all critical), driver slack 6.0 ps
+   eco: net _16932_, 2 of 2 loads behind BUFx6f_ASAP7_75t_SL (all critical), driver slack -17.2 ps
+   eco: net _07882_, 1 of 5 loads behind BUFx2_ASAP7_75t_SL (off-path), driver slack -4.7 ps
+   eco: net _41769_, 1 of 6 loads behind BUFx2_ASAP7_75t_SL (off-path), driver slack -10.8 ps
+   eco: 151 nets to reroute
+   [INFO DRT-0199]   Number of violations = 0.      (passes: 124, 1, 0)
+   [INFO ANT-0002] Found 0 net violations.
+
+The slack printed after each buffer is the session's, in which the
+changed nets have no extracted parasitics. After extraction, the off-path
+loads keep +25.2 ps (`place4524/A`) and +32.5 ps (`_83640_/B`), and
+`_64404_/A2` is back at +16.8 ps. The second attempt stands as round 3.
+
+11.5 Results
+------------
+
+Each database was extracted by sign-off (`--only parasitics`) and timed by
+`flow/common/eco_timing.tcl` with that extraction. The cells touched and
+the SLVT share come from `checks/eco/touched.tcl` against the base eco
+database and from `checks/timing/vt_mix.tcl`, run directly as the
+touched-rev and vt-mix-rev rules run them. The figures are given in the
+following table.
+
+================================ ============== ============== ==============
+Figure                           Round 2        Round 3, first Round 3
+================================ ============== ============== ==============
+WNS at 0.8418 ns, func, SS       -17.5 ps       -12.7 ps       -12.9 ps
+TNS at 0.8418 ns, func, SS       -278.3 ps      -117.8 ps      -140.7 ps
+Endpoints failing at 0.8418 ns   31             19             19
+WNS at 0.874 ns, func, SS        +14.7 ps       +19.5 ps       +19.3 ps
+Hold, func, SS and FF            +36.3, +9.0    +36.3, +9.0    +36.3, +9.0
+Hold, shift, SS and FF           +21.0, +7.7    +21.0, +7.7    +21.0, +7.7
+Cells touched, of 58,866         983 (1.67%)    1,050 (1.784%) 1,052 (1.787%)
+Threshold swaps                  924            979            979
+Added, resized                   4, 39          7, 39          8, 39
+Moved, reconnected               24, 24         24, 35         24, 35
+Clock nets rerouted              0              0              0
+SLVT share of the cells          15.2%          15.3%          15.3%
+================================ ============== ============== ==============
+
+With sign-off's extraction of round 2 and of round 3, the clock arrival at
+the 142 sinks of the 17 leaf nets of the swapped flops is at most 0.22 ps
+later, and no other register clock pin moves by more. The 19 endpoints
+that still fail are listed in the following table.
+
+=============================== ===== ======== ======================================================
+Endpoints                       Count Worst    Round 3 on them
+=============================== ===== ======== ======================================================
+`f2_offset[48]`, `[49]`         2     -12.9 ps Capture flops swapped (+3.3 ps), the isolation of
+                                               `_41769_` gained nothing
+`g_product[3].rows[*]`          8     -12.6 ps Capture flops swapped, the buffer of `_16932_` gained
+                                               0.4 ps on `rows[5]` and 3 to 5 ps on `rows[4]`, `[7]`
+`ram_wr_data[80]` to `[87]`     8     -8.5 ps  Capture flops swapped (+3.5 ps), isolation of the QN
+                                               gained 2.4 ps more in the first attempt only
+`forward_cover[5]`              1     -3.7 ps  Capture flop swapped (+2.7 ps)
+=============================== ===== ======== ======================================================
+
+The eight `ram_wr_data[208]` to `[215]` endpoints, the worst of round 2,
+pass at +4.0 ps behind the BUFx6f, and `ram_wr_data[219]` to `[221]` and
+`forward_cover[6]` pass as well. Every one of the 19 remaining paths is
+SLVT from the launch flop to the capture flop, both included.
+
+11.6 Run times, failures and what was not run
+---------------------------------------------
+
+The runs of round 3 are listed in the following table.
+
+=================================== ============ ==================================================
+Run                                 Time         Result
+=================================== ============ ==================================================
+Extraction of round 2               154 s        PASS parasitics
+Round 3, first attempt              1,074 s      Routed clean (94, 1, 0), off-path load at -1.9 ps
+Extraction of the first attempt     155 s        PASS parasitics
+Round 3, second attempt             1,012 s      Routed clean (124, 1, 0), 1,052 cells touched
+Extraction of round 3               187 s        PASS parasitics
+=================================== ============ ==================================================
+
+The following items failed or were not checked.
+
+* Setup at 0.8418 ns misses by 12.9 ps on 19 endpoints, so 1.188 GHz is
+  still not reached. The first attempt was better by 0.2 ps and 22.9 ps of
+  total slack, at the price of an off-path load below zero.
+* No whole sign-off run was made on round 3. Only its extraction ran, so
+  equiv, frozen, lvs, drc, routing, clocks, electrical, power and ir are
+  unchecked on it. The router left no marker and the stage found no
+  antenna violation.
+* Round 3 was run directly with the environment of its rule. Its stamp and
+  those of rounds 1 and 2 no longer match, since the stage changed.
+* Round 2 wrote the dont_touch of ECO_KEEP_REGISTERS into its database, so
+  every register of rev2 and rev3 carries it. The stage lifts it for the
+  swaps and buffers it makes.
+* The buffers were judged on the routed, extracted round only, because the
+  session's timer loses the parasitics of the nets that a buffer changes.

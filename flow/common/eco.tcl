@@ -269,17 +269,16 @@ if {$repair_setup && [worst_slack -max] < $setup_margin_ps} {
 
 # Load isolation
 # ECO_ISOLATE_NETS names nets whose driver is too weak for its loads. A
-# BUFx2 at the driver takes the loads with at least ECO_ISOLATE_SLACK ps of
-# setup slack, so that the critical loads see less capacitance. Where every
-# load is critical, a BUFx6f takes them all, and the driver then sees a
-# single pin. Register pins stay on the driver, because a reconnected
-# register has all its nets rerouted, its clock net among them. The
-# resizer's own buffer moves stop on the routed database (RSZ-0074).
+# BUFx2 at the driver takes the loads with at least 25 ps of setup slack,
+# so that the critical loads see less capacitance. The buffer and its
+# rerouted wire cost an off-path load 14 to 16 ps after extraction, and a
+# load at 17.5 ps went below zero. Where every load is critical, a BUFx6f
+# takes them all, and the driver then sees a single pin. Register pins stay
+# on the driver, because a reconnected register has all its nets rerouted,
+# its clock net among them. The resizer's own buffer moves stop on the
+# routed database (RSZ-0074).
 if {[info exists ::env(ECO_ISOLATE_NETS)] && $::env(ECO_ISOLATE_NETS) ne ""} {
-  set isolate_slack_ps 15.0
-  if {[info exists ::env(ECO_ISOLATE_SLACK)] && $::env(ECO_ISOLATE_SLACK) ne ""} {
-    set isolate_slack_ps $::env(ECO_ISOLATE_SLACK)
-  }
+  set isolate_slack_ps 25.0
   set registers [dict create]
   foreach cell [all_registers] {
     dict set registers [get_full_name $cell] 1
