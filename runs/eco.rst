@@ -403,7 +403,7 @@ Endpoints                       Count Worst    What binds
 =============================== ===== ======== ======================================================
 
 Of the 31 capture flops, 27 are LVT SDFHx1, while all but one launch flop
-are SLVT. Wire delay is at most 1.9 ps a stage on these paths, apart from
+are SLVT. Section 8 counted the data paths alone. Wire delay is at most 1.9 ps a stage on these paths, apart from
 4.8 ps and 10.2 ps behind two BUFx12f drivers, so no path is dominated by
 wire and cell moves were not tried.
 
