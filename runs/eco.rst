@@ -553,6 +553,27 @@ pass at +4.0 ps behind the BUFx6f, and `ram_wr_data[219]` to `[221]` and
 `forward_cover[6]` pass as well. Every one of the 19 remaining paths is
 SLVT from the launch flop to the capture flop, both included.
 
+The whole sign-off run judged round 3 as well (`signoff run
+signoff/slice_eco.toml -D round=rev3 -j 4`). It passed 26 checks, among
+them frozen, equiv, lvs, drc, routing, clocks, electrical, gatesim and
+mutants, and its figures are given in the following table.
+
+=============================== ============ ============ ========
+Figure                          Round 2      Round 3      Limit
+=============================== ============ ============ ========
+Setup at 0.8418 ns, func, SS    -17.5 ps     -12.9 ps     >= 0
+Endpoints failing, TNS (ps)     31, -278.3   19, -140.7   0
+Setup at TT                     +120.2 ps    +120.2 ps    >= 0
+Hold, func and shift, FF        +9.0, +7.7   +9.0, +7.7   >= 0
+Clock pin slew at TT            44.8 ps      44.8 ps      60 ps
+Port register skew              32.0 ps      32.0 ps      n/a
+Power at 0.8418 ns              89.97 mW     89.97 mW     n/a
+Static IR drop                  0.48%        0.48%        n/a
+=============================== ============ ============ ========
+
+Round 2's power and drop come from its run of power and ir alone
+(section 7).
+
 11.6 Run times, failures and what was not run
 ---------------------------------------------
 
@@ -566,6 +587,8 @@ Round 3, first attempt              1,074 s      Routed clean (94, 1, 0), off-pa
 Extraction of the first attempt     155 s        PASS parasitics
 Round 3, second attempt             1,012 s      Routed clean (124, 1, 0), 1,052 cells touched
 Extraction of round 3               187 s        PASS parasitics
+Whole sign-off run of round 3       about 24 min SIGNOFF FAIL: slack and record open, power and ir
+                                                 failed on their stale pending rows
 =================================== ============ ==================================================
 
 The following items failed or were not checked.
@@ -573,10 +596,10 @@ The following items failed or were not checked.
 * Setup at 0.8418 ns misses by 12.9 ps on 19 endpoints, so 1.188 GHz is
   still not reached. The first attempt was better by 0.2 ps and 22.9 ps of
   total slack, at the price of an off-path load below zero.
-* No whole sign-off run was made on round 3. Only its extraction ran, so
-  equiv, frozen, lvs, drc, routing, clocks, electrical, power and ir are
-  unchecked on it. The router left no marker and the stage found no
-  antenna violation.
+* The whole sign-off run on round 3 gave SIGNOFF FAIL. Slack stays open
+  at -12.9 ps, and record fails as before. Power and ir failed only
+  because their pending rows no longer match a failure, so both rows were
+  removed.
 * Round 3 was run directly with the environment of its rule. Its stamp and
   those of rounds 1 and 2 no longer match, since the stage changed.
 * Round 2 wrote the dont_touch of ECO_KEEP_REGISTERS into its database, so
