@@ -403,9 +403,10 @@ Endpoints                       Count Worst    What binds
 =============================== ===== ======== ======================================================
 
 Of the 31 capture flops, 27 are LVT SDFHx1, while all but one launch flop
-are SLVT. Section 8 counted the data paths alone. Wire delay is at most 1.9 ps a stage on these paths, apart from
-4.8 ps and 10.2 ps behind two BUFx12f drivers, so no path is dominated by
-wire and cell moves were not tried.
+are SLVT. Section 8 counted the data paths alone. Wire delay is at most
+1.9 ps a stage on these paths, apart from 4.8 ps and 10.2 ps on the nets of
+two BUFx12f drivers with 7 and 8 loads. Cell moves were therefore not
+tried, and those two nets were not pursued.
 
 11.2 Trials
 -----------
@@ -427,8 +428,7 @@ TNS, func, SS                   -278.3 ps      -183.4 ps
 Endpoints failing               31             27
 Hold, func, SS and FF           +36.3, +9.0    +36.3, +9.0
 Hold, shift, SS and FF          +21.0, +7.7    +21.0, +7.7
-Clock arrival at the 142 sinks  n/a            at most 0.16 ps
-of the 17 leaf nets                            later
+Clock arrival change, 142 sinks n/a            +0.16 ps at most
 =============================== ============== ==============
 
 Buffers could not be timed the same way, because the nets that a buffer
@@ -456,8 +456,8 @@ REV_REGISTER_SWAPS       1                                `flow/common/eco_regis
                                                           stage swaps them by odb ahead of the
                                                           incremental route (ECO_REGISTER_LIST)
 REV_SETUP_MOVES          none                             No setup repair
-REV_ISOLATE_NETS         `_25522_ _16932_ _07882_         A buffer at the driver takes the off-path
-                         _41769_`                         loads (BUFx2), or all loads where every
+REV_ISOLATE_NETS         `_25522_`, `_16932_`,            A buffer at the driver takes the off-path
+                         `_07882_`, `_41769_`             loads (BUFx2), or all loads where every
                                                           one is critical (BUFx6f)
 REV_KEEP_REGISTERS       1                                As in round 2
 REV_SETUP_MARGIN         10.0 ps                          As in round 2
