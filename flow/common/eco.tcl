@@ -653,6 +653,45 @@ if {$markers} {
   error "eco: the router left $markers violations"
 }
 
+# Unrouted nets
+# The nets of the design repair's buffers come into being ahead of the
+# incremental route, and the global route took up neither of the two that
+# the release run's top made, so the detailed route passed them by without
+# a message. Nets left without wires go through a second incremental route.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  puts "eco: [llength $unrouted] nets without wires after the route, routed again: [lrange $unrouted 0 9]"
+  global_route -start_incremental
+  foreach name $unrouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $work/reports/${to}_drc_unrouted.rpt -droute_end_iter 64 -verbose 1
+  set markers [regexp -all {violation type} [read [set drc [open $work/reports/${to}_drc_unrouted.rpt]]]]
+  close $drc
+  set unrouted [unrouted_nets]
+  if {$markers || [llength $unrouted]} {
+    error "eco: the second route left $markers violations and [llength $unrouted] nets without wires"
+  }
+}
+
 # ASAP7 has no antenna rules and no diode, so this must find nothing.
 tee -variable antenna_log [list check_antennas -report_file $work/reports/${to}_antenna.rpt]
 if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets] || $antenna_nets} {
