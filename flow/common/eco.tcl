@@ -222,9 +222,50 @@ dict for {name state} [cell_state] {
 }
 read_eco_constraints $shift_sdc
 
+# A net made ahead of the incremental route is never taken up by it, and
+# the release run's top was left with the two output nets of the repair's
+# buffers unrouted. Each added buffer is therefore taken out and inserted
+# again, in the same place and size, once the incremental route is open.
+set design_added {}
+foreach name $design_changed {
+  if {![dict exists $design_before $name]} {
+    set inst [$block findInst $name]
+    set output [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0]
+    set input [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set out_net [$output getNet]
+    set in_net [$input getNet]
+    if {[llength [$out_net getBTerms]]} {
+      error "eco: the design repair's buffer $name drives a port"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    lappend design_added [list $name [[$inst getMaster] getName] [$inst getLocation] $in_net $loads]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+}
+
 global_route -start_incremental
 foreach name $design_changed {
-  foreach iterm [[$block findInst $name] getITerms] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       $iterm disconnect
@@ -232,7 +273,16 @@ foreach name $design_changed {
     }
   }
 }
-puts "eco: design repair changed [llength $design_changed] cells ahead of the incremental route"
+foreach added $design_added {
+  lassign $added name master location in_net loads
+  lassign $location x y
+  set pins [lmap iterm $loads {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  insert_buffer -buffer_cell $master -net [$in_net getName] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
+}
+puts "eco: design repair changed [llength $design_changed] cells ahead of the incremental route, [llength $design_added] buffers inserted again"
 
 buffer_hold_endpoints $hold_margin_ps $setup_margin_ps
 
@@ -654,42 +704,19 @@ if {$markers} {
 }
 
 # Unrouted nets
-# The nets of the design repair's buffers come into being ahead of the
-# incremental route, and the global route took up neither of the two that
-# the release run's top made, so the detailed route passed them by without
-# a message. Nets left without wires go through a second incremental route.
-proc unrouted_nets {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend names [$net getName]
-    }
+# A net that the incremental route never took up has no wire, and the
+# detailed route passes it by without a message.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  return $names
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
 }
-
-set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
-  puts "eco: [llength $unrouted] nets without wires after the route, routed again: [lrange $unrouted 0 9]"
-  global_route -start_incremental
-  foreach name $unrouted {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set net [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $work/reports/${to}_drc_unrouted.rpt -droute_end_iter 64 -verbose 1
-  set markers [regexp -all {violation type} [read [set drc [open $work/reports/${to}_drc_unrouted.rpt]]]]
-  close $drc
-  set unrouted [unrouted_nets]
-  if {$markers || [llength $unrouted]} {
-    error "eco: the second route left $markers violations and [llength $unrouted] nets without wires"
-  }
+  error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
 }
 
 # ASAP7 has no antenna rules and no diode, so this must find nothing.
