@@ -773,10 +773,13 @@ until then the starting split of 50% stands in the constraints.
 16.3 Frozen items and limits
 ----------------------------
 
-The base was signed off at commit ce7850c, the commit of release 1.0,
+The base was signed off at commit e6da050, the commit of release 1.0,
 whose flow rebuilds both levels' eco databases, and that commit is the
-frozen design. Its clock tree differs from that of the earlier base
-(commit 3e27ae0) only in the feed of the slice clock pins. After base
+frozen design. Its RTL and its flow up to the eco stage are those of commit
+ce7850c, whose clock tree differs from that of the earlier base (commit
+3e27ae0) only in the feed of the slice clock pins; commit e6da050 changes
+only the eco stage, which now routes the nets of the design repair's
+buffers. After base
 sign-off the netlist, floorplan, pins, macros and clock tree are frozen. ECO rounds may resize cells, swap their threshold flavour, insert
 buffers and move cells. The limits of the revision are given in the
 following table.

@@ -56,14 +56,31 @@ skew across the slice boundary exceeds its aim. The run records of the base
 are runs/slice_closure.rst, runs/top_closure.rst, runs/eco_stage.rst,
 runs/closure_signoff.rst and runs/clean_build.rst.
 
-The 1.188 GHz revision has run on the slice only. Two ECO rounds (threshold
-swaps, then sizing and cloning) took its setup at 0.8418 ns from -22.7 ps
-to -17.5 ps with 1.67% of its cells touched and 15.2% SLVT, and its whole
-sign-off run failed on setup, since every failing path is SLVT over its
-whole length (runs/eco.rst). On the top, whose signed-off base reads
--6.8 ps at 0.8418 ns, a trial of round 1 swapped the threshold flavour of
-62 cells and read +10.7 ps with the base slice views, without a sign-off
-run. The hand-off of the revision and release 1.0 are not made.
+The release run (runs/release.rst) rebuilt both levels from an empty build
+folder: the slice at commit ce7850c, whose eco database is byte for byte the
+clean build's, and the top at commit e6da050, whose eco stage routes the
+nets of the design repair's buffers. Both levels gave SIGNOFF PASS there.
+The top read setup +11.1 ps at 0.874 ns, hold +7.3 ps, clock latency 452 ps
+and skew 122.0 ps, clock pin slew 47.7 ps at TT, 1.80% IR drop and 30,926
+cells at 80.6% utilization. The run was not one call of make: that call was
+stopped at the top's sign-off, and the rest was run with the rules'
+commands. Its folder was lost with its machine before its runs/signoff.csv
+rows were committed, and flat timing, port skew, scan flush, the four-state
+check and the hand-off were not run on its databases.
+
+The 1.188 GHz revision: two slice rounds (threshold swaps, then sizing and
+cloning) took the slice's setup at 0.8418 ns from -22.7 ps to -17.5 ps with
+1.67% of its cells touched and 15.2% SLVT, and its sign-off run fails on
+setup, since every failing path is SLVT over its whole length
+(runs/eco.rst). A third round, kept outside the rounds that make runs,
+reaches -12.9 ps. The top's round swapped 57 cells (0.139%) and its ECO
+sign-off run passed every check but `levels`, which fails with the slice
+revision; setup read +11.1 ps at 0.8418 ns.
+
+Release 1.0 is commit e6da050: the base revision signed off at 1.144 GHz at
+both levels, and the 1.188 GHz revision with the slice's setup miss listed
+in signoff/pending. Its hand-off views (`make handoff`) were not built in
+the release run.
 
 ## Documents
 
