@@ -754,15 +754,15 @@ outside budget is the rest of the period, so the two sum to 841.8 ps at
 every boundary. The outside budget is therefore the most that the top may
 take before the margin is shared.
 
-=============================== ========= ============ ============ ============ ============
-Ports                           Direction Slack at 50% *t*\ :sub:`s`  Slice budget Outside
-=============================== ========= ============ ============ ============ ============
-`bc_valid`, `bc_data`           input     +190.3 ps    204.4 ps     230.6 ps     611.2 ps
-`rst_n`                         input     +200.7 ps    194.0 ps     220.2 ps     621.6 ps
-`dr_credit`                     input     +233.7 ps    161.0 ps     187.2 ps     654.6 ps
-`bc_credit`                     output    +289.0 ps    105.7 ps     131.9 ps     709.9 ps
-`dr_valid`, `dr_data`, `dr_tag` output    +272.1 ps    122.6 ps     148.8 ps     693.0 ps
-=============================== ========= ============ ============ ============ ============
+=============================== ========= ============ ============= ============ ============
+Ports                           Direction Slack at 50% *t*\ :sub:`s` Slice budget Outside
+=============================== ========= ============ ============= ============ ============
+`bc_valid`, `bc_data`           input     +190.3 ps    204.4 ps      230.6 ps     611.2 ps
+`rst_n`                         input     +200.7 ps    194.0 ps      220.2 ps     621.6 ps
+`dr_credit`                     input     +233.7 ps    161.0 ps      187.2 ps     654.6 ps
+`bc_credit`                     output    +289.0 ps    105.7 ps      131.9 ps     709.9 ps
+`dr_valid`, `dr_data`, `dr_tag` output    +272.1 ps    122.6 ps      148.8 ps     693.0 ps
+=============================== ========= ============ ============= ============ ============
 
 Every group leaves the top more than the present 420.9 ps. `slice_id` is
 tied at the top and is not split, and its worst path into `dr_data` needs

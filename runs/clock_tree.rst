@@ -79,18 +79,18 @@ Each trial of the following table built the tree on the same placed top
 (with the slice views of the first slice run) and was read before repair,
 at SS for arrivals and setup and FF for hold.
 
-=========================================== ============== ========= ==========
-Tree                                        Flop arrivals  Hold FF   Hold shift
-=========================================== ============== ========= ==========
-Slices as sinks, stock clustering           240 to 710 ps  n/a       -145.8 ps
-Slices as sinks, macro clusters 8 / 40 um   275 to 785 ps  n/a       n/a
+=========================================== =============== ========= ==========
+Tree                                        Flop arrivals   Hold FF   Hold shift
+=========================================== =============== ========= ==========
+Slices as sinks, stock clustering           240 to 710 ps   n/a       -145.8 ps
+Slices as sinks, macro clusters 8 / 40 um   275 to 785 ps   n/a       n/a
 Slices as sinks, no insertion delay         600 to 1,125 ps -374.9 ps -374.9 ps
-Slices on the clock port                    550 to 850 ps  n/a       -261.6 ps
-Slices on a shared root, macro 24 / 120 um  450 to 650 ps  -123.3 ps -136.4 ps
-Slices on a shared root, macro 4 / 30 um    450 to 675 ps  -96.4 ps  -163.1 ps
-Slices on a shared root, macro 8 / 60 um    400 to 675 ps  -82.5 ps  -144.6 ps
-Slices by arrival target, macro 8 / 60 um   400 to 675 ps  -82.5 ps  -135.1 ps
-=========================================== ============== ========= ==========
+Slices on the clock port                    550 to 850 ps   n/a       -261.6 ps
+Slices on a shared root, macro 24 / 120 um  450 to 650 ps   -123.3 ps -136.4 ps
+Slices on a shared root, macro 4 / 30 um    450 to 675 ps   -96.4 ps  -163.1 ps
+Slices on a shared root, macro 8 / 60 um    400 to 675 ps   -82.5 ps  -144.6 ps
+Slices by arrival target, macro 8 / 60 um   400 to 675 ps   -82.5 ps  -135.1 ps
+=========================================== =============== ========= ==========
 
 The flow keeps the last row. Each slice has a buffer of its own beside its
 clock pin, fed from the tree buffer whose output arrives nearest the flops'

@@ -21,20 +21,20 @@ eco.gds from the DEF.
 The settings that change with the revision are make variables, listed in
 the following table with the values of the run below.
 
-==================== =============================== ================================================
-Variable             Run value                       Meaning
-==================== =============================== ================================================
-ECO_SIGNOFF          build/signoff_base/slice        Sign-off run on the final database (empty: the
-                                                     final stage's own extraction at every corner)
-ECO_FUNC_SDC         constraints/slice/func.sdc      SDC of mode func, which sets the period
-ECO_SHIFT_SDC        constraints/slice/shift.sdc     SDC of mode shift
-ECO_SETUP_MARGIN     5.0                             Setup margin in ps
-ECO_HOLD_MARGIN      5.0                             Hold margin in ps, both modes
+==================== ================================ ================================================
+Variable             Run value                        Meaning
+==================== ================================ ================================================
+ECO_SIGNOFF          build/signoff_base/slice         Sign-off run on the final database (empty: the
+                                                      final stage's own extraction at every corner)
+ECO_FUNC_SDC         constraints/slice/func.sdc       SDC of mode func, which sets the period
+ECO_SHIFT_SDC        constraints/slice/shift.sdc      SDC of mode shift
+ECO_SETUP_MARGIN     5.0                              Setup margin in ps
+ECO_HOLD_MARGIN      5.0                              Hold margin in ps, both modes
 ECO_CLOCK_NETS_slice the p6_clk leaf of view 0 bank 0 Leaf clock nets whose drivers may move
-ECO_CLOCK_SLEW       57.0                            Clock pin slew in ps over which the stage lists
-                                                     pins on other nets
-ECO_TOUCHED_LIMIT    1.0                             Cells the ECO may touch, in percent
-==================== =============================== ================================================
+ECO_CLOCK_SLEW       57.0                             Clock pin slew in ps over which the stage lists
+                                                      pins on other nets
+ECO_TOUCHED_LIMIT    1.0                              Cells the ECO may touch, in percent
+==================== ================================ ================================================
 
 The stage refuses a sign-off run whose report.json does not name the hash
 of the final database as it stands, since its parasitics would then belong
