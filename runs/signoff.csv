@@ -30,3 +30,18 @@ slice,setup_slack_ns,0.009518
 slice,synth_cells,50882
 slice,timed_endpoints,37458
 slice,wire_length_um,284537
+slice_eco,bench_cycles_per_pixel,1.99
+slice_eco,bench_frames_checked,1
+slice_eco,bench_pixels_checked,15360
+slice_eco,cell_area_um2,8046.37
+slice_eco,core_area_um2,18477.4
+slice_eco,die_area_um2,19081.1
+slice_eco,excepted_endpoints,8351
+slice_eco,exceptions,2
+slice_eco,hold_slack_ns,0.007708
+slice_eco,period_ns,0.8418
+slice_eco,power_mw,89.969
+slice_eco,setup_slack_ns,-0.017539
+slice_eco,synth_cells,50882
+slice_eco,timed_endpoints,37458
+slice_eco,wire_length_um,284550
