@@ -2,19 +2,19 @@ name,figure,value
 salerno_vse,bench_cycles_per_pixel,1.99
 salerno_vse,bench_frames_checked,1
 salerno_vse,bench_pixels_checked,15360
-salerno_vse,cell_area_um2,5162.11
+salerno_vse,cell_area_um2,5167.85
 salerno_vse,core_area_um2,115486
 salerno_vse,die_area_um2,118623
 salerno_vse,excepted_endpoints,8227
 salerno_vse,exceptions,14
-salerno_vse,hold_slack_ns,0.006087
+salerno_vse,hold_slack_ns,0.00731
 salerno_vse,max_delays_ns,0.874
 salerno_vse,period_ns,0.874
-salerno_vse,power_mw,422.571
-salerno_vse,setup_slack_ns,0.012863
+salerno_vse,power_mw,422.584
+salerno_vse,setup_slack_ns,0.01112
 salerno_vse,synth_cells,22587
 salerno_vse,timed_endpoints,33477
-salerno_vse,wire_length_um,364894
+salerno_vse,wire_length_um,365359
 slice,bench_cycles_per_pixel,1.99
 slice,bench_frames_checked,1
 slice,bench_pixels_checked,15360
