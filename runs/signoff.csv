@@ -15,6 +15,22 @@ salerno_vse,setup_slack_ns,0.01112
 salerno_vse,synth_cells,22587
 salerno_vse,timed_endpoints,33477
 salerno_vse,wire_length_um,365359
+salerno_vse_eco,bench_cycles_per_pixel,1.99
+salerno_vse_eco,bench_frames_checked,1
+salerno_vse_eco,bench_pixels_checked,15360
+salerno_vse_eco,cell_area_um2,5167.85
+salerno_vse_eco,core_area_um2,115486
+salerno_vse_eco,die_area_um2,118623
+salerno_vse_eco,excepted_endpoints,8227
+salerno_vse_eco,exceptions,14
+salerno_vse_eco,hold_slack_ns,0.00731
+salerno_vse_eco,max_delays_ns,0.874
+salerno_vse_eco,period_ns,0.8418
+salerno_vse_eco,power_mw,433.424
+salerno_vse_eco,setup_slack_ns,0.01111
+salerno_vse_eco,synth_cells,22587
+salerno_vse_eco,timed_endpoints,33477
+salerno_vse_eco,wire_length_um,365359
 slice,bench_cycles_per_pixel,1.99
 slice,bench_frames_checked,1
 slice,bench_pixels_checked,15360
