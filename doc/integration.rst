@@ -237,21 +237,21 @@ starts from changes.
 9. Known limits
 ===============
 
-Both levels are signed off in the base revision (record Clean build). The
+Both levels are signed off in the base revision (record Release run). The
 misses that remain are given in the following table.
 
 ============ ==========================================================================
 Item         Miss
 ============ ==========================================================================
-flat         Setup -1.0 ps at func SS on the input link into `u_fmt.capture_data`,
-             since the flat port budget counts from the mean of every core_clk
-             register and the slices' flops arrive 15 to 35 ps after the top's
-boundary     The slices' registers arrive on average 4.7 to 32.9 ps after the top's
-             at SS, single pairs from -67.1 to +51.2 ps, against an aim of 45 ps
+boundary     Across the slice boundary the capture side's clock arrives on average
+             5.2 to 23.5 ps after the launch side's at SS, within the aim of 45 ps,
+             but single pairs from the slices reach +70.8 ps at FF (`u_slice2`
+             into `u_ilv`), which costs hold margin on those links
 slice ECO    Setup -17.5 ps at 0.8418 ns after two rounds, on paths that are SLVT
-             over their whole length
-top ECO      One trial round only (+10.7 ps at 0.8418 ns with the base slice views),
-             not signed off
+             over their whole length; the flat timing of the revision misses by the
+             same paths
+top ECO      Passes every sign-off check at 0.8418 ns but `levels`, which fails
+             with the slice revision
 ============ ==========================================================================
 
 The top is timed at sign-off by the slice's Liberty view, so its slack

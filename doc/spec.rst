@@ -766,9 +766,26 @@ Ports                           Direction Slack at 50% *t*\ :sub:`s` Slice budge
 
 Every group leaves the top more than the present 420.9 ps. `slice_id` is
 tied at the top and is not split, and its worst path into `dr_data` needs
-375.2 ps inside the slice. The top's part *t*\ :sub:`t`, the margins and the
-outside shares follow from the flat timing of both levels' ECO layouts, and
-until then the starting split of 50% stands in the constraints.
+375.2 ps inside the slice. The top's part *t*\ :sub:`t` comes from the flat
+timing of both levels' layouts at SS in mode `func` (release run, commit
+8bded43, `make boundary-split` at both periods, which gave the same parts),
+and is given in the following table with the margin that the outside
+budget leaves over it.
+
+=============================== ========= ============= ============ ============
+Ports                           Direction *t*\ :sub:`t` Outside      Margin
+=============================== ========= ============= ============ ============
+`bc_valid`, `bc_data`           input     343.7 ps      611.2 ps     267.5 ps
+`rst_n`                         input     157.4 ps      621.6 ps     464.2 ps
+`dr_credit`                     input     314.0 ps      654.6 ps     340.6 ps
+`bc_credit`                     output    345.7 ps      709.9 ps     364.2 ps
+`dr_valid`, `dr_data`, `dr_tag` output    582.0 ps      693.0 ps     111.0 ps
+=============================== ========= ============= ============ ============
+
+Every group fits with margin, the drain group with the least. The
+constraints keep the starting split of 50%, since the top meets its side
+of it in both revisions and only the slice revision misses, on paths
+inside the slice that no port budget reaches.
 
 16.3 Frozen items and limits
 ----------------------------

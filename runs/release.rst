@@ -5,50 +5,54 @@ Release run: both revisions from an empty build folder
 1. Run
 ======
 
-The release run built both revisions in a fresh clone of commit ce7850c
+The release run built both revisions in a fresh clone of commit 8bded43
 whose build folder was an empty folder, with one call of make:
 
 ::
 
    make -k -j2 signoff handoff THREADS=6 SIGNOFF_FLAGS=--record
 
-The call built the slice and the top from synthesis to their eco stages
-and GDS and ran `signoff run` on signoff/slice.toml, then the slice's ECO
-rounds (rev1 and rev2) and `signoff run` on signoff/slice_eco.toml. The
-top's sign-off run then found two nets of the top's eco database without
-any wire (section 3), and the call was stopped at 07:12, 3 h 18 min
-after its start, during that run. The top's ECO round, the revision's top
-sign-off run, the own checks and the hand-off had not started.
+Commit 8bded43 differs from commit e6da050, release 1.0, in documents and
+signoff/pending alone: its RTL, constraints, flow and configurations are
+those of e6da050. The call started at 16:40:43 and ended at 20:30:52 UTC on
+2026-12-22, after 3 h 50 min (13,809 s). It built the slice and the top
+from synthesis to their eco stages and GDS, ran `signoff run` on
+signoff/slice.toml and signoff/salerno_vse.toml, the own checks of the
+base, the ECO revision's rounds of both levels and its GDS, `signoff run`
+on signoff/slice_eco.toml and signoff/salerno_vse_eco.toml, the own checks
+of the revision, and the hand-off of both revisions. Make ended with one
+error: the slice revision's sign-off run (section 6). The stage times are
+given in the following table.
 
-The eco stage was corrected (commits b8dd367 and e6da050, section 3), and
-the rest was run in the same folder at commit e6da050 with the commands of
-the make rules, run directly, at 6 threads: the top's eco stage on the
-release run's top final database, its GDS, the top's whole sign-off run,
-the top's ECO round (rev1) and the revision's top sign-off run, and part of
-the own checks (section 5). The stage times are given in the following table.
-
-=================== ============ ============ =====================================
+=================== ============ ============ ===================================
 Stage               Slice        Top          Note
-=================== ============ ============ =====================================
-synth               181 s        49 s
-floorplan           50 s         71 s
-gplace              323 s        189 s
-repair              105 s        27 s
-detail              73 s         85 s
-cts                 267 s        648 s        Top: slice feed trim included
-groute              356 s        3,206 s      Top: most of it routed hold repair
-route               1,364 s      1,320 s
-final               97 s         77 s
-eco                 772 s        934 s,       Top: first at ce7850c (two nets left
-                                 889 s        unrouted), then at e6da050
-rev1                230 s        139 s
-rev2                814 s        n/a
-=================== ============ ============ =====================================
+=================== ============ ============ ===================================
+synth               119 s        42 s
+floorplan           43 s         57 s
+gplace              254 s        94 s
+repair              92 s         22 s
+detail              56 s         78 s
+cts                 211 s        462 s        Top: slice feed trim included
+groute              299 s        2,684 s      Top: most of it routed hold repair
+route               1,293 s      1,094 s
+final               82 s         68 s
+eco                 634 s        778 s
+rev1                193 s        118 s
+rev2                682 s        n/a
+Sign-off, base      885 s        2,304 s
+Sign-off, revision  915 s        2,119 s
+=================== ============ ============ ===================================
 
-The slice's eco database came out byte for byte equal to that of the clean
-build and of build B, at 6 threads against 5 and 3, so the slice signed off
-here is the one signed off before. Its rounds gave the figures of the ECO
-revision record (ECO revision of the slice at 1.188 GHz, sections 4 and 5).
+The slice's sign-off row in runs/signoff.csv came out equal, figure for
+figure, to the row that the clean build recorded (setup +9.518 ps, hold
++7.708 ps, 8,044.22 um2, 284,537 um of wire), and its stage logs read the
+clean build's figures, so the slice of this run is the one signed off
+before. After the call, the boundary split of both revisions and the layout
+pictures were made in the same folder by `make boundary-split`, the same
+target at the ECO period (the command of `boundary-split-rev` without its
+sign-off prerequisites, which had run) and `make pictures`, and each level's
+base configuration was run again with --release in an output folder of its
+own (section 4).
 
 2. Slice clock feed
 ===================
@@ -85,15 +89,17 @@ stage's log reads as follows.
    cts: u_slice0/core_clk at 295.3 ps, target 298.8 ps, flop mean 513.0 ps
    cts: 12 slice feed delay buffers
 
-The feed's effect on flat timing was not measured in this run, since the
-flat-timing check was not reached (section 7). The top's own port-register
-skew in sign-off read 69.7 ps over both clocks (section 4).
+The release run's flat timing, with the four slices' netlists and
+parasitics, meets setup at func SS by +9.5 ps, 1.6 ps below the top's own
+slack of +11.1 ps, where the clean build's missed by 1.0 ps (section 5).
+The top's own port-register skew in sign-off read 69.7 ps over both
+clocks (section 4).
 
 3. Unrouted nets of the top's eco stage
 =======================================
 
-The top's sign-off run at ce7850c failed routing, lvs and parasitics on
-two nets:
+In the first release run (section 8), the top's sign-off run at ce7850c
+failed routing, lvs and parasitics on two nets:
 
 ::
 
@@ -116,7 +122,8 @@ their pins connected again left them without wires as well, so the stage
 now takes each of the repair's buffers out once the incremental route is
 open and inserts it again in the same place and size (commit e6da050).
 The stage then routed both nets, and the check stops the stage where a
-net is left without wires.
+net is left without wires. The release run's top eco stage logged the
+same repair and routed every net:
 
 ::
 
@@ -125,89 +132,167 @@ net is left without wires.
 4. Sign-off
 ===========
 
-Each level's run was `signoff run` on its configuration, with --record.
-The verdicts and main figures are given in the following table, at the
-slow corner unless another is named.
+Each of the four runs was `signoff run` on its configuration with
+--record, made by the call. The verdicts and main figures are given in the
+following table, at the slow corner unless another is named.
 
-=========================== ====================== ======================
-Figure                      slice (ce7850c)        salerno_vse (e6da050)
-=========================== ====================== ======================
-Verdict                     SIGNOFF PASS, 27       SIGNOFF PASS, 28
-                            checks passed          checks passed, 2,404 s
-Setup at 0.874 ns           +9.5 ps                +11.1 ps
-Hold                        +7.7 ps                +7.3 ps
-Clock latency, skew         203 ps, 50.0 ps        452 ps, 122.0 ps
-Port-register skew          32.1 ps                69.7 ps, both clocks
-Clock pin slew at TT        44.9 ps                47.7 ps
-Static IR drop              0.46%                  1.80%
-DRC beyond stock classes    0                      0
-Cells, utilization          55,115, 56.3%          30,926, 80.6%
-Power at TT                 n/a                    422.6 mW
-SLVT share                  13.5%                  10.3%
-=========================== ====================== ======================
+========================= ================= ================= ================= =================
+Figure                    slice             salerno_vse       slice_eco         salerno_vse_eco
+========================= ================= ================= ================= =================
+Verdict                   SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF FAIL,     SIGNOFF OPEN,
+                          27 checks passed  28 checks passed  27 passed;        28 passed;
+                                                              slack open,       levels open
+                                                              record failed
+Period                    0.874 ns          0.874 ns          0.8418 ns         0.8418 ns
+Setup                     +9.5 ps           +11.1 ps          -17.5 ps          +11.1 ps
+Hold                      +7.7 ps           +7.3 ps           +7.7 ps           +7.3 ps
+Clock latency, skew       203 ps, 50.0 ps   452 ps, 122.0 ps  203 ps, 49.7 ps   452 ps, 122.0 ps
+Port-register skew        32.1 ps           69.7 ps           32.0 ps           69.7 ps
+Clock pin slew at TT      44.9 ps           47.7 ps           44.8 ps           47.7 ps
+Static IR drop            0.46%             1.80%             0.48%             1.85%
+DRC beyond stock classes  0                 0                 0                 0
+Cells, utilization        55,115, 56.3%     30,926, 80.6%     55,119, 56.3%     30,926, 80.6%
+Power at TT               87.6 mW           422.6 mW          90.0 mW           433.4 mW
+SLVT share (own check)    13.5%             10.3%             15.2%             10.5%
+========================= ================= ================= ================= =================
 
-The slice's eco database was byte for byte that of the clean build, so its
-figures are those of that build (run record Clean build, section 3). The
-slice's run with --release (its own output folder) also gave SIGNOFF PASS
-with 28 checks passed, the lock check not applicable.
+The slice revision's record check failed because
+the pending row for its lost record (section 8) no longer named a miss, and
+the run asked for the row to be removed. The row was removed and this
+run's row committed (commit cc0442a), and the slice revision's
+configuration was run again in the same folder, at that commit's
+signoff/pending and runs/signoff.csv, into an output folder of its own:
+SIGNOFF OPEN with 28 checks passed, the record check among them, and only
+slack open (setup -17.5 ps, row slice_eco:slack). The top revision's run is OPEN
+rather than FAIL, because its only failing check, `levels`, has its
+pending row (salerno_vse_eco:levels).
+
+After the call, the two base configurations were run again with
+--release, at 6 threads each and side by side, in the same folder at
+commit cc0442a (this run's rows in runs/signoff.csv, its flow and design
+those of the call), each into an output folder of its own. Both gave
+SIGNOFF PASS with the release flag set in the report: the slice with 28
+checks passed in 984 s, the record check now comparing its figures with
+runs/signoff.csv, and the top with 29 checks passed (record and levels
+among them) in 2,351 s. The revision's configurations were not run with
+--release, since each has an open item.
 
 5. Own checks
 =============
 
-The own checks that ran on the release run's databases gave the following
-figures.
+The own checks ran in the call on the release databases and gave the
+following figures.
 
-================================== =============================================
+================================== ================================================
 Check                              Result
-================================== =============================================
+================================== ================================================
+scan-flush-slice                   PASS: 2 chains of 4,176 and 4,175 links, no
+                                   mismatch
+scan-flush-top                     PASS: 8 chains, 426 to 9,354 links, no mismatch
+four-state-slice, four-state-top   PASS: no control output unknown after the
+                                   power-on reset
+flat-timing (0.874 ns)             Met in every mode and corner: setup +9.5 ps
+                                   (func SS), hold +7.3 ps (func FF); across the
+                                   slice edges hold from the slices +13.3 ps and
+                                   into them +23.6 ps
+flat-timing-rev (0.8418 ns)        Setup -17.5 ps at func SS (TNS -1,113.2 ps,
+                                   four times the slice revision's -278.3 ps),
+                                   the slice revision's own miss; every other
+                                   mode and corner met, hold +7.3 ps
+port-skew                          Spread at SS: slice 24.8 ps; top 36.3 ps
+                                   (core_clk) and 61.1 ps (olink_clk); across
+                                   the boundary -43.5 to +70.8 ps per pair
 vt-mix                             slice 13.5%, top 10.3% SLVT
 utilization                        slice 52.2% at start, 56.3% final; top 80.6%
-touched-slice                      34 cells (0.058%)
-touched-top                        26 of 41,115 instances: 14 added, 12
+touched-slice                      34 of 58,866 cells (0.058%)
+touched-top                        26 of 41,115 instances (0.063%): 14 added, 12
                                    reconnected, 4 clock nets rerouted
 touched-rev-slice, vt-mix-rev      983 cells (1.670%), SLVT 15.2%
 touched-rev-top, vt-mix-rev        57 cells (0.139%), SLVT 10.5%
-touched-rev-bad                    refused as required: 1.67% over a bar of 0.50%
-================================== =============================================
+================================== ================================================
 
-Flat timing (base and revision), port-skew, boundary-split-rev, scan flush
-and the four-state reset check were not run on the release run's databases
-(section 7).
+Flat timing at the base period agrees with the top's own slack within
+1.6 ps (+9.5 ps against +11.1 ps). The flat-timing script reports slack and
+fails only where it cannot run, so its summary is read for the verdict:
+the base meets, and the revision misses on the slice's paths alone.
+
+Across the slice boundary the capture side's clock arrives on average
+after the launch side's, flat in mode func, as given in the following
+table (ps, SS).
+
+========== ============ ============ ===================
+Slice      Into, mean   From, mean   Pairs, range
+========== ============ ============ ===================
+u_slice0   8.8          18.2         -43.2 to +60.2
+u_slice1   8.9          18.4         -43.5 to +33.8
+u_slice2   5.2          23.5         -38.6 to +65.2
+u_slice3   5.3          22.3         -38.9 to +39.7
+========== ============ ============ ===================
+
+The means lie within the aim of 45 ps, and single pairs from the slices do
+not: the widest is +70.8 ps at FF, from `u_slice2`'s output registers into
+`u_ilv`. The row port_register_skew of signoff/pending carries this.
+
+The boundary split at SS gave the top's part of each slice port group, the
+same at both periods, in ps: `bc_valid` and `bc_data` 343.7, `rst_n` 157.4,
+`dr_credit` 314.0, `bc_credit` 345.7, and `dr_valid`, `dr_data` and `dr_tag`
+582.0. Each lies within the outside budget of the specification (section
+16.2), the drain group with the least room, 111.0 ps.
 
 6. ECO revision
 ===============
 
 The slice's rounds rev1 and rev2 gave the figures of the ECO revision
-record: setup -17.5 ps at 0.8418 ns on 31 endpoints (TNS -278.3 ps), and
-the slice's ECO sign-off run (signoff/slice_eco.toml) gave SIGNOFF FAIL on
-slack. Its power, ir and record checks failed there only on pending rows
-that named misses since closed, and those rows are removed.
+record (ECO revision of the slice at 1.188 GHz, sections 4 and 5): setup
+-17.5 ps at 0.8418 ns on 31 endpoints (TNS -278.3 ps), with 983 cells
+touched (4 added, 39 resized, 924 swapped, 24 moved) and 15.2% SLVT. The
+slice's ECO sign-off run failed on slack, listed as open, and on the record
+row given in section 4.
 
-The top's round rev1 swapped the threshold flavour of 57 cells in 139 s,
+The top's round rev1 started at -18.4 ps at func SS with the slice
+revision's views and swapped the threshold flavour of 57 cells in 118 s,
 with the parasitics of the top's sign-off run. The top's ECO sign-off run
-(signoff/salerno_vse_eco.toml) gave SIGNOFF FAIL with 28 checks passed:
-only `levels` failed, because the slice revision fails. Setup read +11.1 ps
-at 0.8418 ns and hold +7.3 ps, with 1.85% IR drop and 433.4 mW at TT. The
-round rev3 of the slice, kept outside the rounds, reaches -12.9 ps (ECO
-revision record, section 11).
+passed 28 checks, setup +11.1 ps at 0.8418 ns and hold +7.3 ps, with 1.85%
+IR drop and 433.4 mW at TT; `levels` stays open because the slice revision
+misses. The round rev3 of the slice, kept outside the rounds, reaches
+-12.9 ps (ECO revision record, section 11); it was not run here.
 
-7. Not done
+7. Hand-off
 ===========
 
-The release run was not made in one call of make, as the one call was
-stopped at the top's sign-off (section 1). After the top's two sign-off
-runs, the machine that held the run's folder was replaced, and the folder,
-its logs and the rows that --record wrote to its runs/signoff.csv were lost
-before they were copied into the repository. The figures above were read
-from that folder's reports while it stood. runs/signoff.csv therefore holds
-no row of this run, and the pending row for the slice revision's record
-stands.
+`make handoff` in the call wrote 18 files for each revision, into
+build/handoff/base and build/handoff/eco, each with its SHA256SUMS list:
+the GDS of both levels, the slice LEF, the slice Liberty at SS, TT and FF,
+both netlists, the SPEF of both levels at SS, TT and FF (one extraction,
+since the kit has one rule set), and the SDC of both modes of both levels.
+None of them is committed.
 
-A second release run from a fresh clone of commit e6da050, with the same
-call of make, was started on the new machine. It reached the slice's
-detailed route, and it was stopped, since it could not end within the
-working time. The following were not run on the release databases: flat
-timing at 0.874 ns and at the ECO periods, port-skew, boundary-split-rev,
-scan-flush, four-state and `make handoff`. The figures of those checks in
-the other records come from the clean build (commit 3e27ae0), whose top
-clock feed differs from this one.
+8. Earlier release runs
+=======================
+
+The first release run, from a clone of commit ce7850c with the same call,
+built the slice and its revision and was stopped at 3 h 18 min in the
+top's sign-off run, which found the two unrouted nets of section 3. The
+rest was run at commit e6da050 with the rules' commands, and its figures
+equal those of sections 4 and 6. The machine that held that run's folder
+was replaced before its runs/signoff.csv rows were copied, so its rows
+were lost. A second release run from a clone of commit e6da050 was
+stopped during the slice's detailed route, since it could not end within
+the working time. Neither gave results that this record uses.
+
+9. Open items
+=============
+
+The run leaves the following open, each in signoff/pending with its
+figure.
+
+- slice_eco:slack: the slice revision misses setup by 17.5 ps at
+  0.8418 ns on 31 endpoints after two rounds; the third round, kept
+  outside the rounds, reaches -12.9 ps (ECO revision record).
+- salerno_vse_eco:levels: the top revision's `levels` check fails with the
+  slice revision.
+- port_register_skew: single pairs across the slice boundary reach
+  +70.8 ps against the aim of 45 ps (section 5).
+
+The slice revision's sign-off verdict with the record row removed is
+SIGNOFF OPEN, slack alone open (section 4).

@@ -183,9 +183,9 @@ clean_build.rst                 Both levels by make from an empty build folder; 
 eco.rst                         ECO revision of the slice: threshold swaps alone, then sizing
                                 and cloning; -17.5 ps at 0.8418 ns on all-SLVT paths, 1.67%
                                 of the cells touched
-release.rst                     Release run: both levels rebuilt from an empty build folder and
-                                signed off (top at e6da050); ECO revision fails on the slice
-                                only; own checks in part
+release.rst                     Release run at 8bded43: both revisions by one call of make from
+                                an empty build folder; base signed off at both levels, flat
+                                timing met; ECO revision fails on the slice only; hand-off
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main

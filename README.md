@@ -19,68 +19,66 @@ The RTL is frozen at the commit that carries section 15 of the
 specification, which lists the changes since the first freeze (review item
 C1). Each level runs through the flow to an eco stage that repairs the last
 violations of the routed database with sign-off's extraction, and is signed
-off on that stage's database. Both levels are signed off at 1.144 GHz
-(SIGNOFF PASS). They were built by make in a checkout
-whose build folder began empty (runs/clean_build.rst, commits e4acb3b to
-3e27ae0), and the following table gives the targets against that build's
-results. Commit 3e27ae0 is the frozen base of the ECO revision.
+off on that stage's database. The release run (runs/release.rst) built both
+revisions from a fresh clone of commit 8bded43, whose design, constraints
+and flow are those of commit e6da050, in a build folder that began empty,
+with one call of make (`make -k -j2 signoff handoff THREADS=6
+SIGNOFF_FLAGS=--record`, 3 h 50 min). Both levels gave SIGNOFF PASS at
+1.144 GHz there. The following table gives the targets against that run's
+results; the rows marked (c) come from the clean build (runs/clean_build.rst,
+commit 3e27ae0), whose slice is the same to the last figure.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.5 ps | +12.9 ps |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | +7.7 ps (shift, FF) | +6.1 ps (shift, FF) |
-| Setup at 0.8418 ns on the base layout (1.188 GHz) | WNS >= 0 after the ECO revision | -22.7 ps (-17.5 ps after two ECO rounds) | -6.8 ps (+10.7 ps after a trial round) |
-| Clock pin slew at TT | <= 60 ps | 44.9 ps | 51.0 ps |
-| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 203 ps, 50.0 ps | 444 ps, 120.5 ps |
-| Port register skew at SS | <= 43.7 ps | 32.1 ps | 34.3 ps |
-| Hold cells | well under 5% of cells | 2,185 of 55,115 | 4,869 of 30,849 |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.5 ps | +11.1 ps |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | +7.7 ps (shift, FF) | +7.3 ps (FF) |
+| Setup at 0.8418 ns (1.188 GHz), ECO revision | WNS >= 0 | -17.5 ps after two rounds | +11.1 ps after one round |
+| Clock pin slew at TT | <= 60 ps | 44.9 ps | 47.7 ps |
+| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 203 ps, 50.0 ps | 452 ps, 122.0 ps |
+| Port register skew at SS | <= 43.7 ps (core_clk) | 32.1 ps (sign-off); own check 24.8 ps | 69.7 ps over both clocks (sign-off); own check 36.3 ps (core_clk), 61.1 ps (olink_clk) |
+| Port register skew across the slice boundary | own aim 45 ps | n/a | means 5.2 to 23.5 ps at SS; pairs -43.5 to +70.8 ps, SS to FF |
+| Hold cells (c) | well under 5% of cells | 2,185 of 55,115 | 4,869 of 30,849 |
 | DRC, LVS, routing | clean | DRC 0 beyond stock classes, LVS clean, 0 router violations | DRC 0 beyond stock classes, LVS clean, 0 router violations |
-| Static IR drop | 1% (slice) and 2% (top) | 0.46% | 1.80% |
-| SLVT share of cells | <= 28% (20% planned) | 13.5% | 10.3% |
+| Static IR drop | 1% (slice) and 2% (top) | 0.46% (0.48% revision) | 1.80% (1.85% revision) |
+| SLVT share of cells | <= 28% (20% planned); 32% in the revision | 13.5% (15.2% revision) | 10.3% (10.5% revision) |
+| Instances touched by the ECO rounds | <= 4% | 1.670% | 0.139% |
 | Starting utilization | 52% | 52.2% | n/a |
 | Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,882 | 22,587 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
 | Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
-| Bench runs | all pass | 12 of 12 (in place), and on the final netlist | 12 of 12, and on the final netlist |
+| Bench runs, in place and on the final netlist | all pass | pass | pass |
 | Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
 | Mutants caught | 85% and 70% | 93.3%, 100% | 100%, 100% |
-| Flat timing with the slices' netlists | every mode and corner met | n/a | setup -1.0 ps at func SS on the input link, the rest met |
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| Flat timing with the slices' netlists | every mode and corner met | n/a | met, +9.5 ps at func SS; -17.5 ps at 0.8418 ns (the slice revision's miss) |
+| Scan flush, four-state reset check | pass | pass | pass |
+| Verdict, base | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| Verdict, ECO revision | SIGNOFF PASS | SIGNOFF FAIL (slack open) | SIGNOFF OPEN (levels open) |
 
-The top's synthesis count rose from 19,963 to 22,587 with the start-hold
-change, since ABC maps the output FIFO's read multiplexer differently
-(specification, section 15). What is open stands in signoff/pending, with
-its figure: flat timing misses by 1.0 ps on the input link, because the
-slices are clocked 15 to 35 ps after the top's mean, and the port-register
-skew across the slice boundary exceeds its aim. The run records of the base
-are runs/slice_closure.rst, runs/top_closure.rst, runs/eco_stage.rst,
-runs/closure_signoff.rst and runs/clean_build.rst.
+What is open stands in signoff/pending, with its figure. The 1.188 GHz
+revision's slice misses setup: two rounds (threshold swaps, then sizing
+and cloning) took it from -22.7 ps to -17.5 ps with 1.67% of its cells
+touched and 15.2% SLVT, and every failing path is SLVT over its whole
+length (runs/eco.rst). A third round, kept outside the rounds that make
+runs, reaches -12.9 ps. The top's round swapped 57 cells and its revision
+run passed every check but `levels`, which fails with the slice revision.
+Across the slice boundary, single register pairs from the slices reach
++70.8 ps against the aim of 45 ps, while the means stay within it. The run
+records of the base are runs/slice_closure.rst, runs/top_closure.rst,
+runs/eco_stage.rst, runs/closure_signoff.rst, runs/clean_build.rst and
+runs/release.rst.
 
-The release run (runs/release.rst) rebuilt both levels from an empty build
-folder: the slice at commit ce7850c, whose eco database is byte for byte the
-clean build's, and the top at commit e6da050, whose eco stage routes the
-nets of the design repair's buffers. Both levels gave SIGNOFF PASS there.
-The top read setup +11.1 ps at 0.874 ns, hold +7.3 ps, clock latency 452 ps
-and skew 122.0 ps, clock pin slew 47.7 ps at TT, 1.80% IR drop and 30,926
-cells at 80.6% utilization. The run was not one call of make: that call was
-stopped at the top's sign-off, and the rest was run with the rules'
-commands. Its folder was lost with its machine before its runs/signoff.csv
-rows were committed, and flat timing, port skew, scan flush, the four-state
-check and the hand-off were not run on its databases.
+## Release 1.0
 
-The 1.188 GHz revision: two slice rounds (threshold swaps, then sizing and
-cloning) took the slice's setup at 0.8418 ns from -22.7 ps to -17.5 ps with
-1.67% of its cells touched and 15.2% SLVT, and its sign-off run fails on
-setup, since every failing path is SLVT over its whole length
-(runs/eco.rst). A third round, kept outside the rounds that make runs,
-reaches -12.9 ps. The top's round swapped 57 cells (0.139%) and its ECO
-sign-off run passed every check but `levels`, which fails with the slice
-revision; setup read +11.1 ps at 0.8418 ns.
-
-Release 1.0 is commit e6da050: the base revision signed off at 1.144 GHz at
-both levels, and the 1.188 GHz revision with the slice's setup miss listed
-in signoff/pending. Its hand-off views (`make handoff`) were not built in
-the release run.
+Release 1.0 is commit e6da050: the base revision signed off at 1.144 GHz
+at both levels, and the 1.188 GHz revision with the slice's setup miss
+listed in signoff/pending. The release run was made at commit 8bded43,
+which differs from it in documents and signoff/pending alone. `make
+handoff` built the views of both revisions in that run (runs/release.rst,
+section 7; doc/integration.rst).
+`signoff run --release` gave SIGNOFF PASS on signoff/slice.toml (28 checks)
+and signoff/salerno_vse.toml (29 checks) on the release run's databases;
+the revision's two configurations, each with an open item, were not run
+with it.
 
 ## Documents
 
