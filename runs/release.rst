@@ -154,7 +154,15 @@ DRC beyond stock classes  0                 0                 0                 
 Cells, utilization        55,115, 56.3%     30,926, 80.6%     55,119, 56.3%     30,926, 80.6%
 Power at TT               87.6 mW           422.6 mW          90.0 mW           433.4 mW
 SLVT share (own check)    13.5%             10.3%             15.2%             10.5%
+Hold repair buffers       2,185 (4.0%)      4,949 (16.0%)     n/a               n/a
 ========================= ================= ================= ================= =================
+
+The hold repair buffers are counted from the flow's logs: the slice's
+1,601 at the clock tree stage and 584 at global route, the top's 4,026,
+911 and 12 in its eco stage. The top's exceed the aim of well under 5%
+of its cells, and its clock skew of 122.0 ps exceeds the aim of 60 ps, as
+the slice's 50.0 ps exceeds 45 ps (signoff/pending, rows hold_cells_aim and
+clock_skew_aim).
 
 The slice revision's record check failed because
 the pending row for its lost record (section 8) no longer named a miss, and
@@ -293,6 +301,9 @@ figure.
   slice revision.
 - port_register_skew: single pairs across the slice boundary reach
   +70.8 ps against the aim of 45 ps (section 5).
+- clock_skew_aim and hold_cells_aim: clock skew of 50.0 ps (slice) and
+  122.0 ps (top) against aims of 45 and 60 ps, and 16.0% of the top's
+  cells in hold repair buffers (section 4).
 
 The slice revision's sign-off verdict with the record row removed is
 SIGNOFF OPEN, slack alone open (section 4).

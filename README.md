@@ -25,8 +25,7 @@ and flow are those of commit e6da050, in a build folder that began empty,
 with one call of make (`make -k -j2 signoff handoff THREADS=6
 SIGNOFF_FLAGS=--record`, 3 h 50 min). Both levels gave SIGNOFF PASS at
 1.144 GHz there. The following table gives the targets against that run's
-results; the rows marked (c) come from the clean build (runs/clean_build.rst,
-commit 3e27ae0), whose slice is the same to the last figure.
+results.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
@@ -37,7 +36,7 @@ commit 3e27ae0), whose slice is the same to the last figure.
 | Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 203 ps, 50.0 ps | 452 ps, 122.0 ps |
 | Port register skew at SS | <= 43.7 ps (core_clk) | 32.1 ps (sign-off); own check 24.8 ps | 69.7 ps over both clocks (sign-off); own check 36.3 ps (core_clk), 61.1 ps (olink_clk) |
 | Port register skew across the slice boundary | own aim 45 ps | n/a | means 5.2 to 23.5 ps at SS; pairs -43.5 to +70.8 ps, SS to FF |
-| Hold cells (c) | well under 5% of cells | 2,185 of 55,115 | 4,869 of 30,849 |
+| Hold and delay buffers of hold repair | well under 5% of cells | 2,185 of 55,115 (4.0%) | 4,949 of 30,926 (16.0%) |
 | DRC, LVS, routing | clean | DRC 0 beyond stock classes, LVS clean, 0 router violations | DRC 0 beyond stock classes, LVS clean, 0 router violations |
 | Static IR drop | 1% (slice) and 2% (top) | 0.46% (0.48% revision) | 1.80% (1.85% revision) |
 | SLVT share of cells | <= 28% (20% planned); 32% in the revision | 13.5% (15.2% revision) | 10.3% (10.5% revision) |
@@ -62,7 +61,10 @@ length (runs/eco.rst). A third round, kept outside the rounds that make
 runs, reaches -12.9 ps. The top's round swapped 57 cells and its revision
 run passed every check but `levels`, which fails with the slice revision.
 Across the slice boundary, single register pairs from the slices reach
-+70.8 ps against the aim of 45 ps, while the means stay within it. The run
++70.8 ps against the aim of 45 ps, while the means stay within it. The
+clock skew aims (45 ps in the slice, 60 ps at the top) and the aim for
+hold repair (well under 5% of cells) are missed, the top's by most: 122.0
+ps of skew and 16.0% of its cells in hold buffers. The run
 records of the base are runs/slice_closure.rst, runs/top_closure.rst,
 runs/eco_stage.rst, runs/closure_signoff.rst, runs/clean_build.rst and
 runs/release.rst.
