@@ -158,8 +158,8 @@ Hold repair buffers       2,185 (4.0%)      4,949 (16.0%)     n/a               
 ========================= ================= ================= ================= =================
 
 The hold repair buffers are counted from the flow's logs: the slice's
-1,601 at the clock tree stage and 584 at global route, the top's 4,026,
-911 and 12 in its eco stage. The top's exceed the aim of well under 5%
+1,601 at the clock tree stage and 584 at global route, the top's 4,026
+at the clock tree stage, 911 at global route and 12 in its eco stage. The top's exceed the aim of well under 5%
 of its cells, and its clock skew of 122.0 ps exceeds the aim of 60 ps, as
 the slice's 50.0 ps exceeds 45 ps (signoff/pending, rows hold_cells_aim and
 clock_skew_aim).
@@ -170,9 +170,9 @@ the run asked for the row to be removed. The row was removed and this
 run's row committed (commit cc0442a), and the slice revision's
 configuration was run again in the same folder, at that commit's
 signoff/pending and runs/signoff.csv, into an output folder of its own:
-SIGNOFF OPEN with 28 checks passed, the record check among them, and only
-slack open (setup -17.5 ps, row slice_eco:slack). The top revision's run is OPEN
-rather than FAIL, because its only failing check, `levels`, has its
+SIGNOFF OPEN with 28 checks passed, the record check among them, and
+only slack open (setup -17.5 ps, row slice_eco:slack), in 955 s. The top
+revision's run is OPEN rather than FAIL, because its only failing check, `levels`, has its
 pending row (salerno_vse_eco:levels).
 
 After the call, the two base configurations were run again with
