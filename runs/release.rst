@@ -133,7 +133,19 @@ same repair and routed every net:
 ===========
 
 Each of the four runs was `signoff run` on its configuration with
---record, made by the call. The verdicts and main figures are given in the
+--record, made by the call. Their last lines read as follows.
+
+::
+
+   SIGNOFF PASS slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS salerno_vse: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL slice_eco (not signed off): 27 passed; failed: record; open: slack; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN salerno_vse_eco (not signed off): 28 passed; open: levels; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check had no locked limits to compare in the release clone and
+was not applicable; run with `--only lock,design` in the project's working
+checkout at commit 58eaf26, it passed on signoff/salerno_vse.toml and
+signoff/slice_eco.toml. The verdicts and main figures are given in the
 following table, at the slow corner unless another is named.
 
 ========================= ================= ================= ================= =================
@@ -183,7 +195,14 @@ SIGNOFF PASS with the release flag set in the report: the slice with 28
 checks passed in 984 s, the record check now comparing its figures with
 runs/signoff.csv, and the top with 29 checks passed (record and levels
 among them) in 2,351 s. The revision's configurations were not run with
---release, since each has an open item.
+--release, since each has an open item. The last lines of the three runs
+after the call read as follows.
+
+::
+
+   SIGNOFF PASS slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS salerno_vse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN slice_eco (not signed off): 28 passed; open: slack; not applicable: lock, antenna, rebuilt, levels, faults
 
 5. Own checks
 =============
