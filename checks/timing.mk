@@ -22,6 +22,26 @@ TIMING_SKEW_EXCLUDE    ?= core_clk olink_clk *rst_n scan_en scan_in*
 TIMING_SDC_PREFIX      ?=
 
 # ----------------------------------------------------------------------------
+# Bars and pending keys
+# ----------------------------------------------------------------------------
+# Flat slack may lie at most TIMING_FLAT_TOLERANCE ps below the lower of the
+# two levels' own slack. Percentages are of each level's cells (SLVT) and of
+# the slice core (starting utilization, in points either side).
+TIMING_FLAT_TOLERANCE        ?= 5.0
+TIMING_BOUNDARY_AIM          ?= 45.0
+TIMING_SLVT_LIMIT            ?= 28.0
+TIMING_START_UTILIZATION     ?= 52.0
+TIMING_UTILIZATION_TOLERANCE ?= 1.0
+
+TIMING_PENDING         ?= signoff/pending
+TIMING_FLAT_NAME       ?= flat-timing
+TIMING_FLAT_KEY        ?= flat_timing
+TIMING_SKEW_KEY        ?= port_register_skew
+TIMING_VT_KEY          ?= vt_mix
+TIMING_UTILIZATION_KEY ?= utilization
+VERDICTS               ?= $(BUILD)/verdicts
+
+# ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 # TIMING_INPUTS = dev takes the snapshot that timing-dev writes: globally
@@ -110,40 +130,62 @@ timing_level_results := $(foreach level,slice salerno_vse,$(foreach corner,$(TIM
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Each report ends with the check's verdict, PASS, OPEN or FAIL, which is
+# also written to $(VERDICTS). A check exits 1 on FAIL alone.
 .PHONY: flat-timing port-skew vt-mix utilization timing-dev
 .PHONY: flat-timing-bad port-skew-bad vt-mix-bad utilization-bad boundary-split-bad timing-bad
 
 # $1 report file, $2 command
 timing_report = if $2 > $1; then status=0; else status=1; fi; cat $1; exit $$status
 
-timing_flat_report = $(TIMING_PYTHON) checks/timing/flat_report.py --out $(TIMING)/flat \
-                     --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) --roles $(TIMING_ROLES) \
-                     --top-report $(TIMING_TOP_REPORT) --slice-report $(TIMING_SLICE_REPORT)
-timing_skew_report = $(TIMING_PYTHON) checks/timing/skew_report.py --level-out $(TIMING)/level \
-                     --flat-out $(TIMING)/flat --levels slice salerno_vse --corners $(TIMING_CORNERS) \
-                     --mode $(TIMING_SKEW_MODE)
+# $1 flat results, $2 top report, $3 slice report, $4 pending list, $5 verdict file
+timing_flat_judge = $(TIMING_PYTHON) checks/timing/flat_report.py --out $1 \
+                    --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) --roles $(TIMING_ROLES) \
+                    --top-report $2 --slice-report $3 --tolerance $(TIMING_FLAT_TOLERANCE) \
+                    --name $(TIMING_FLAT_NAME) --key $(TIMING_FLAT_KEY) --pending $4 --verdict $5
+
+# $1 boundary aim in ps, $2 pending list, $3 verdict file
+timing_skew_judge = $(TIMING_PYTHON) checks/timing/skew_report.py --level-out $(TIMING)/level \
+                    --flat-out $(TIMING)/flat --levels slice salerno_vse --corners $(TIMING_CORNERS) \
+                    --mode $(TIMING_SKEW_MODE) --aim $1 --name port-skew --key $(TIMING_SKEW_KEY) --pending $2 --verdict $3
+
+# $1 logs, $2 limit in percent, $3 name, $4 key, $5 pending list, $6 verdict file
+timing_vt_judge = $(TIMING_PYTHON) checks/timing/layout_report.py vt-mix --logs $1 --limit $2 \
+                  --name $3 --key $4 --pending $5 --verdict $6
+
+# $1 logs, $2 target in percent, $3 pending list, $4 verdict file
+timing_utilization_judge = $(TIMING_PYTHON) checks/timing/layout_report.py utilization --logs $1 --target $2 \
+                           --tolerance $(TIMING_UTILIZATION_TOLERANCE) --name utilization \
+                           --key $(TIMING_UTILIZATION_KEY) --pending $3 --verdict $4
 
 flat-timing: $(timing_flat_results)
-	@$(call timing_report,$(TIMING)/flat/report.txt,$(timing_flat_report))
+	@$(call timing_report,$(TIMING)/flat/report.txt,$(call timing_flat_judge,$(TIMING)/flat,$(TIMING_TOP_REPORT),$(TIMING_SLICE_REPORT),$(TIMING_PENDING),$(VERDICTS)/$(TIMING_FLAT_NAME)))
 
 port-skew: $(timing_level_results) $(filter $(TIMING)/flat/$(TIMING_SKEW_MODE)/%,$(timing_flat_results))
-	@$(call timing_report,$(TIMING)/level/report.txt,$(timing_skew_report))
+	@$(call timing_report,$(TIMING)/level/report.txt,$(call timing_skew_judge,$(TIMING_BOUNDARY_AIM),$(TIMING_PENDING),$(VERDICTS)/port-skew))
 
+# A session that cannot run leaves no summary, which the judgement fails.
 vt-mix:
-	@mkdir -p $(TIMING)/layout
-	@for odb in $(TIMING_VT_ODBS); do \
-	  ODB=$$odb $(TIMING_OPENROAD) checks/timing/vt_mix.tcl > $(TIMING)/layout/vt_mix.log 2>&1 || \
-	    { tail -3 $(TIMING)/layout/vt_mix.log; exit 1; }; \
-	  sed -n '/^Threshold flavours/,$$p' $(TIMING)/layout/vt_mix.log; echo; \
-	done
+	@mkdir -p $(TIMING)/layout && rm -f $(TIMING)/layout/vt_mix*.log
+	@logs=; index=0; \
+	for odb in $(TIMING_VT_ODBS); do \
+	  index=$$((index + 1)); log=$(TIMING)/layout/vt_mix_$$index.log; logs="$$logs $$log"; \
+	  ODB=$$odb $(TIMING_OPENROAD) checks/timing/vt_mix.tcl > $$log 2>&1 || tail -3 $$log; \
+	  sed -n '/^Threshold flavours/,$$p' $$log; echo; \
+	done; \
+	$(call timing_vt_judge,$$logs,$(TIMING_SLVT_LIMIT),vt-mix,$(TIMING_VT_KEY),$(TIMING_PENDING),$(VERDICTS)/vt-mix)
 
+# Only the slice's floorplan is judged. The final figures are listed beside
+# it, and a session that cannot run fails the check.
 utilization:
-	@mkdir -p $(TIMING)/layout
-	@for run in start:$(TIMING_SLICE_FLOORPLAN) final:$(TIMING_SLICE_ODB) final:$(TIMING_TOP_ODB); do \
-	  STAGE=$${run%%:*} ODB=$${run#*:} $(TIMING_OPENROAD) checks/timing/utilization.tcl > $(TIMING)/layout/utilization.log 2>&1 || \
-	    { tail -3 $(TIMING)/layout/utilization.log; exit 1; }; \
-	  sed -n '/utilization of/,$$p' $(TIMING)/layout/utilization.log; echo; \
-	done
+	@mkdir -p $(TIMING)/layout && rm -f $(TIMING)/layout/utilization*.log
+	@logs=; index=0; \
+	for run in start:$(TIMING_SLICE_FLOORPLAN) final:$(TIMING_SLICE_ODB) final:$(TIMING_TOP_ODB); do \
+	  index=$$((index + 1)); log=$(TIMING)/layout/utilization_$$index.log; logs="$$logs $$log"; \
+	  STAGE=$${run%%:*} ODB=$${run#*:} $(TIMING_OPENROAD) checks/timing/utilization.tcl > $$log 2>&1 || tail -3 $$log; \
+	  sed -n '/utilization of/,$$p' $$log; echo; \
+	done; \
+	$(call timing_utilization_judge,$$logs,$(TIMING_START_UTILIZATION),$(TIMING_PENDING),$(VERDICTS)/utilization)
 
 # ----------------------------------------------------------------------------
 # Slice boundary split
@@ -183,31 +225,58 @@ timing_bad_spef        = $(call timing_flat,func,$(timing_first_corner),$(TIMING
 timing_bad_link        = $(call timing_flat,func,$(timing_first_corner),$(TIMING)/bad/flat_link,$(TIMING_TOP_NETLIST),$(TIMING)/bad/flat_link/no_slice.v,$(timing_bad_top_spef),$(timing_bad_slice_spef))
 timing_bad_skew        = $(call timing_level,salerno_vse,$(timing_first_corner),$(TIMING)/bad/skew_spef,$(TIMING_TOP_NETLIST),$(timing_bad_slice_spef),$(timing_bad_view))
 
-# A missing slice SPEF, and a slice netlist that holds no slice
-flat-timing-bad:
-	@rm -rf $(TIMING)/bad/flat_spef $(TIMING)/bad/flat_link
+# The judgements read an empty pending list, so that a miss is refused
+# whatever signoff/pending holds.
+timing_no_pending := $(TIMING)/bad/no_pending
+
+$(timing_no_pending):
+	@mkdir -p $(@D) && : > $@
+
+# A missing slice SPEF and a slice netlist that holds no slice. Then a copy
+# of the flat results with a setup miss at func SS, and the real results
+# against both levels' reports with every slack 1 ns more than in their runs.
+flat-timing-bad: $(timing_flat_results) $(timing_no_pending)
+	@rm -rf $(TIMING)/bad/flat_spef $(TIMING)/bad/flat_link $(TIMING)/bad/flat_slack $(TIMING)/bad/flat_own
 	@$(call timing_refuses,$(TIMING)/bad/flat_spef,$(timing_bad_spef),no SPEF (SLICE_SPEF))
 	@mkdir -p $(TIMING)/bad/flat_link
 	@echo "module unused; endmodule" > $(TIMING)/bad/flat_link/no_slice.v
 	@$(call timing_refuses,$(TIMING)/bad/flat_link,$(timing_bad_link),unlinked instances.*slice)
+	@mkdir -p $(TIMING)/bad/flat_slack $(TIMING)/bad/flat_own
+	@cp -r $(addprefix $(TIMING)/flat/,$(TIMING_MODES)) $(TIMING)/bad/flat_slack/
+	@sed -i 's/^setup_wns\t.*/setup_wns\t-5.0/' $(TIMING)/bad/flat_slack/func/$(timing_first_corner)/figures.tsv
+	@$(call timing_refuses,$(TIMING)/bad/flat_slack,$(call timing_flat_judge,$(TIMING)/bad/flat_slack,$(TIMING_TOP_REPORT),$(TIMING_SLICE_REPORT),$(timing_no_pending),$(TIMING)/bad/flat_slack/verdict),^FAIL $(TIMING_FLAT_NAME): .*setup -5.0 ps at func $(timing_first_corner))
+	@$(TIMING_PYTHON) checks/timing/bad_report.py --report $(TIMING_TOP_REPORT) --raise-ns 1.0 --out $(TIMING)/bad/flat_own/top.json
+	@$(TIMING_PYTHON) checks/timing/bad_report.py --report $(TIMING_SLICE_REPORT) --raise-ns 1.0 --out $(TIMING)/bad/flat_own/slice.json
+	@$(call timing_refuses,$(TIMING)/bad/flat_own,$(call timing_flat_judge,$(TIMING)/flat,$(TIMING)/bad/flat_own/top.json,$(TIMING)/bad/flat_own/slice.json,$(timing_no_pending),$(TIMING)/bad/flat_own/verdict),^FAIL $(TIMING_FLAT_NAME): .*ps below the own, over)
 
-# The top's netlist with the slice's parasitics
-port-skew-bad:
-	@rm -rf $(TIMING)/bad/skew_spef
+# The top's netlist with the slice's parasitics, and the real results
+# against a boundary aim of 20 ps
+port-skew-bad: $(timing_level_results) $(filter $(TIMING)/flat/$(TIMING_SKEW_MODE)/%,$(timing_flat_results)) $(timing_no_pending)
+	@rm -rf $(TIMING)/bad/skew_spef $(TIMING)/bad/skew_aim
 	@$(call timing_refuses,$(TIMING)/bad/skew_spef,$(timing_bad_skew),loaded drivers lack parasitics)
+	@$(call timing_refuses,$(TIMING)/bad/skew_aim,$(call timing_skew_judge,20,$(timing_no_pending),$(TIMING)/bad/skew_aim/verdict),^FAIL port-skew: .*mean skew over the aim of 20 ps)
 
-# A copy of the slice floorplan with a cell of no flavour
-vt-mix-bad:
-	@rm -rf $(TIMING)/bad/vt_mix
-	@mkdir -p $(TIMING)/bad/vt_mix
+# A copy of the slice floorplan with a cell of no flavour, and the slice's
+# signed-off layout at a limit of 10%
+vt-mix-bad: $(timing_no_pending)
+	@rm -rf $(TIMING)/bad/vt_mix $(TIMING)/bad/vt_limit
+	@mkdir -p $(TIMING)/bad/vt_mix $(TIMING)/bad/vt_limit
 	@ODB=$(TIMING_SLICE_FLOORPLAN) OUT=$(TIMING)/bad/vt_mix/flavour.odb $(TIMING_OPENROAD) checks/timing/bad_flavour.tcl \
 	  > $(TIMING)/bad/vt_mix/make.log 2>&1 || { tail -3 $(TIMING)/bad/vt_mix/make.log; exit 1; }
 	@$(call timing_refuses,$(TIMING)/bad/vt_mix,ODB=$(TIMING)/bad/vt_mix/flavour.odb $(TIMING_OPENROAD) checks/timing/vt_mix.tcl,no known threshold flavour: INVx1_ASAP7_75t (1))
+	@ODB=$(TIMING_SLICE_ODB) $(TIMING_OPENROAD) checks/timing/vt_mix.tcl > $(TIMING)/bad/vt_limit/vt_mix.log 2>&1 || \
+	  { tail -3 $(TIMING)/bad/vt_limit/vt_mix.log; exit 1; }
+	@$(call timing_refuses,$(TIMING)/bad/vt_limit,$(call timing_vt_judge,$(TIMING)/bad/vt_limit/vt_mix.log,10,vt-mix,$(TIMING_VT_KEY),$(timing_no_pending),$(TIMING)/bad/vt_limit/verdict),^FAIL vt-mix: .*slice over 10%)
 
-# The floorplan, whose cells are not placed yet, taken as a final layout
-utilization-bad:
-	@rm -rf $(TIMING)/bad/utilization
+# The floorplan, whose cells are not placed yet, taken as a final layout,
+# and the slice floorplan against a starting utilization of 60%
+utilization-bad: $(timing_no_pending)
+	@rm -rf $(TIMING)/bad/utilization $(TIMING)/bad/utilization_target
 	@$(call timing_refuses,$(TIMING)/bad/utilization,STAGE=final ODB=$(TIMING_SLICE_FLOORPLAN) $(TIMING_OPENROAD) checks/timing/utilization.tcl,instances are not placed)
+	@mkdir -p $(TIMING)/bad/utilization_target
+	@STAGE=start ODB=$(TIMING_SLICE_FLOORPLAN) $(TIMING_OPENROAD) checks/timing/utilization.tcl \
+	  > $(TIMING)/bad/utilization_target/utilization.log 2>&1 || { tail -3 $(TIMING)/bad/utilization_target/utilization.log; exit 1; }
+	@$(call timing_refuses,$(TIMING)/bad/utilization_target,$(call timing_utilization_judge,$(TIMING)/bad/utilization_target/utilization.log,60,$(timing_no_pending),$(TIMING)/bad/utilization_target/verdict),^FAIL utilization: .*slice outside 59% to 61%)
 
 # The top part of the boundary split with no slice SPEF
 boundary-split-bad:

@@ -9,6 +9,8 @@ import json
 import pathlib
 import sys
 
+import verdict
+
 
 def read_rows(path):
     with open(path, newline="") as handle:
@@ -48,6 +50,11 @@ def main():
     parser.add_argument("--roles", nargs="+", required=True, help="CORNER:ROLE")
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--slice-report", required=True)
+    parser.add_argument("--tolerance", type=float, required=True, help="ps the flat slack may lie below the own")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--key", required=True)
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--verdict", required=True)
     args = parser.parse_args()
 
     errors = []
@@ -78,6 +85,8 @@ def main():
     header = ["Mode", "Corner", "Check", "Flat WNS", "Flat TNS", "Top own", "Slice own", "Flat - own"]
     print("{:<6} {:<7} {:<6} {:>13} {:>16} {:>9} {:>10} {:>11}".format(*header))
     worst = {}
+    below = None
+    misses = []
     for (mode, corner), (figures, _) in sessions.items():
         for check in ("setup", "hold"):
             flat = figures[f"{check}_wns"]
@@ -89,6 +98,13 @@ def main():
                 mode, corner, check, show(flat), show(figures[f"{check}_tns"]), show(top_own), show(slice_own), show(difference)))
             if check not in worst or flat < worst[check][0]:
                 worst[check] = (flat, mode, corner)
+            if flat < 0:
+                misses.append(f"{check} {flat:.1f} ps at {mode} {corner}")
+            if difference is not None:
+                if below is None or difference < below[0]:
+                    below = (difference, mode, corner, check)
+                if difference < -args.tolerance:
+                    misses.append(f"{mode} {corner} {check} {-difference:.1f} ps below the own, over {args.tolerance:g} ps")
 
     print()
     print("Flat - own is the flat slack less the lower of the two levels' own slack.")
@@ -120,7 +136,21 @@ def main():
     compared = "not compared" if top is None or block is None else "compared"
     state = f"FAIL, {len(errors)} errors" if errors else "ran"
     print(f"summary: flat-timing {state}; worst {', '.join(parts) or 'none'}; own figures {compared}")
-    return 1 if errors or len(sessions) != len(args.modes) * len(args.corners) else 0
+
+    # Verdict
+    if len(sessions) != len(args.modes) * len(args.corners) and not errors:
+        errors.append("sessions missing")
+    if compared == "not compared":
+        errors.append("no sign-off figures of both levels")
+    figure = ", ".join(f"{check} {value:.1f} ps ({mode} {corner})" for check, (value, mode, corner) in sorted(worst.items()))
+    if below is not None and below[0] < 0:
+        figure += f", {-below[0]:.1f} ps below the own at worst ({below[1]} {below[2]} {below[3]})"
+    elif below is not None:
+        figure += ", nowhere below the own"
+    print()
+    line, status = verdict.decide(args.name, figure or "nothing measured", misses, errors, args.key, args.pending)
+    verdict.record(line, args.verdict)
+    return status
 
 
 if __name__ == "__main__":

@@ -8,6 +8,8 @@ import csv
 import pathlib
 import sys
 
+import verdict
+
 
 def read_groups(path):
     """{(group, clock): (count, min, mean, max)} from a session's arrivals.tsv."""
@@ -26,6 +28,11 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--aim", type=float, required=True, help="ps, across the slice boundary")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--key", required=True)
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--verdict", required=True)
     args = parser.parse_args()
     errors = []
 
@@ -66,6 +73,8 @@ def main():
     print("{:<10} {:<7} {:<5} {:>16} {:>16} {:>8} {:>18}".format(
         "Slice", "Corner", "Way", "Launch mean", "Capture mean", "Skew", "Skew range"))
     worst = {}
+    means = []
+    extremes = []
     for corner in args.corners:
         path = pathlib.Path(args.flat_out) / args.mode / corner / "arrivals.tsv"
         try:
@@ -91,6 +100,9 @@ def main():
                     extent = max(abs(low), abs(high))
                     if extent > worst.get(way, (-1.0,))[0]:
                         worst[way] = (extent, name, corner, low, high)
+                    where = f"{name} {way} {corner}"
+                    means.append((skew, where))
+                    extremes.append((low if abs(low) > abs(high) else high, where, low, high))
     print()
     print("Skew is the capture side's arrival less the launch side's. A positive skew helps setup and costs hold.")
 
@@ -103,7 +115,25 @@ def main():
               for way, (_, name, corner, low, high) in sorted(worst.items())]
     state = f"FAIL, {len(errors)} errors" if errors else "ran"
     print(f"summary: port-skew {state}; {'; '.join(parts) or 'nothing measured'}")
-    return 1 if errors else 0
+
+    # Verdict on the boundary
+    if not means:
+        errors.append("no slice boundary measured")
+        figure = "nothing measured"
+    else:
+        figure = (f"boundary means {min(means)[0]:+.1f} to {max(means)[0]:+.1f} ps, "
+                  f"single pairs {min(entry[2] for entry in extremes):+.1f} to {max(entry[3] for entry in extremes):+.1f} ps")
+    misses = []
+    for label, values in (("mean", means), ("single pair", extremes)):
+        over = [(abs(value), value, where) for value, where, *_ in values if abs(value) > args.aim]
+        if over:
+            _, value, where = max(over)
+            misses.append(f"{label} skew over the aim of {args.aim:g} ps in {len(over)} of {len(values)} groups, "
+                          f"worst {value:+.1f} ps ({where})")
+    print()
+    line, status = verdict.decide(args.name, figure, misses, errors, args.key, args.pending)
+    verdict.record(line, args.verdict)
+    return status
 
 
 if __name__ == "__main__":

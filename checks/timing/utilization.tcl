@@ -104,7 +104,7 @@ if {$stage eq "start"} {
 }
 
 if {$stage eq "start"} {
-  set headline [format "%.1f%% cells and macros" [expr {100 * $logic / $core_area}]]
+  set headline [format "%.2f%% cells and macros" [expr {100 * $logic / $core_area}]]
 } else {
   set headline [format "%.1f%% cells, taps and macros" [expr {100 * $occupied / $core_area}]]
 }

@@ -60,5 +60,5 @@ foreach flavour {SLVT LVT RVT} {
 }
 puts [format "%-8s %8d %8s %12.1f" Total $cells "" $total]
 
-puts [format "summary: vt-mix %s SLVT %.1f%% of %d cells and %.1f%% of %.1f um2" [$block getName] \
+puts [format "summary: vt-mix %s SLVT %.2f%% of %d cells and %.1f%% of %.1f um2" [$block getName] \
   [expr {100.0 * [dict get $count SLVT] / $cells}] $cells [expr {100.0 * [dict get $area SLVT] / $total}] $total]
