@@ -129,7 +129,9 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.
 # ----------------------------------------------------------------------------
 # The DEF is streamed with the platform's layer map in a technology file
 # whose LEF paths count from the DEF's folder. The kit macros have no
-# layout, and the slice's own GDS is merged at the top.
+# layout, and the slice's own GDS is merged at the top. KLayout also reads
+# every LEF in the DEF's folder unless told not to, and the base and
+# revision abstracts there both define the macro slice.
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 stream_lefs    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -148,6 +150,7 @@ $(BUILD)/%/$1.gds: $(BUILD)/%/$1.def $$$$(if $$$$(filter salerno_vse,$$$$*),$2 $
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$$*/$1_klayout.lyt \
 	  --lef-files $(stream_lefs) $$(if $$(filter salerno_vse,$$*),$3) \
 	  --reference-dir $(BUILD)/$$*
+	sed -i '0,/<lef-files>/s//<read-lef-with-def>false<\/read-lef-with-def><lef-files>/' $(BUILD)/$$*/$1_klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$$* \
 	  -rd in_def=$(BUILD)/$$*/$1.def -rd in_files="$(stream_gds) $$(if $$(filter salerno_vse,$$*),$2)" \
 	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(BUILD)/$$*/$1_klayout.lyt -rd layer_map="" \
@@ -251,25 +254,89 @@ early-top: $(BUILD)/salerno_vse/synth.v
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and judged whole, the slice first, since the
 # top's levels check reads the slice's run. The project's own measurements
-# follow. make -k signoff runs every step and lists each failure at the end.
-.PHONY: signoff signoff-slice signoff-top own-checks
+# follow. The ECO revision (flow/revision.mk) follows from the signed-off
+# base: its rounds, its two sign-off runs and its own checks.
+.PHONY: signoff signoff-slice signoff-top own-checks signoff-clear signoff-verdict signoff-verdict-bad
 
-# The ECO revision (flow/revision.mk) follows from the signed-off base:
-# its rounds, its two sign-off runs and its own checks. SIGNOFF_FLAGS passes
-# options to every sign-off run, --record for a recorded release run.
+# SIGNOFF_FLAGS passes options to every sign-off run, --record for a
+# recorded release run.
 SIGNOFF_FLAGS ?=
+VERDICTS      ?= $(BUILD)/verdicts
 
-signoff: signoff-slice signoff-top own-checks signoff-eco own-checks-eco
+signoff_runs      := slice salerno_vse slice_eco salerno_vse_eco
+own_checks_ran    := scan-flush-slice scan-flush-top four-state-slice four-state-top touched-slice touched-top
+own_checks_judged := flat-timing port-skew vt-mix utilization
+signoff_steps      = $(signoff_runs) $(own_checks_ran) $(own_checks_judged) $(own_checks_eco_ran) $(own_checks_eco_judged)
+
+# Under make signoff every step leaves one verdict line in $(VERDICTS) and
+# exits 0, so that a failed run or check stops none of the steps after it.
+# The verdict step reads every line once all steps have ended, and fails the
+# call unless each one passed. Alone, a step exits with its own status.
+signoff_exit = $(if $(filter signoff,$(MAKECMDGOALS)),0,$$status)
+
+signoff: signoff-clear .WAIT signoff-slice signoff-top own-checks signoff-eco own-checks-eco .WAIT signoff-verdict
+
+signoff-clear:
+	rm -rf $(VERDICTS) && mkdir -p $(VERDICTS)
+
+# $1 configuration
+signoff_run = if $(SIGNOFF) run signoff/$1.toml -j $(THREADS) $(SIGNOFF_FLAGS); then status=0; else status=$$?; fi; \
+              $(PYTHON) checks/signoff_verdict.py run --name $1 --run $(BUILD)/signoff/$1 --status $$status \
+                --verdict $(VERDICTS)/$1 || status=1; \
+              exit $(signoff_exit)
 
 signoff-slice: slice
-	$(SIGNOFF) run signoff/slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,slice)
 
 signoff-top: top signoff-slice
-	$(SIGNOFF) run signoff/salerno_vse.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,salerno_vse)
+
+# A check that judges itself writes its own verdict. Any other leaves a PASS
+# line only when it passed, and a check with no line failed or did not run.
+pass-%: %
+	@mkdir -p $(VERDICTS) && echo "PASS $*: ran and passed" > $(VERDICTS)/$*
+
+# $1 checks, after their run
+own_checks_verdict = status=0; \
+                     for check in $1; do \
+                       [ -s $(VERDICTS)/$$check ] || echo "FAIL $$check: no verdict, so it failed or did not run" > $(VERDICTS)/$$check; \
+                       grep -q '^\(PASS\|OPEN\) ' $(VERDICTS)/$$check || status=1; \
+                     done; \
+                     exit $(signoff_exit)
 
 own-checks: signoff-top
-	$(MAKE) -k -j 3 scan-flush-slice scan-flush-top four-state-slice four-state-top \
-	  flat-timing port-skew vt-mix utilization touched-slice touched-top
+	@mkdir -p $(VERDICTS) && rm -f $(addprefix $(VERDICTS)/,$(own_checks_ran) $(own_checks_judged))
+	-$(MAKE) -k -j 3 $(addprefix pass-,$(own_checks_ran)) $(own_checks_judged)
+	@$(call own_checks_verdict,$(own_checks_ran) $(own_checks_judged))
+
+signoff-verdict:
+	@$(PYTHON) checks/signoff_verdict.py table --verdicts $(VERDICTS) --expect $(signoff_steps)
+
+# Sets of verdicts with one step failed, one missing and one open must each
+# fail the verdict step, the open one naming its key. The set in which every
+# step passed must pass.
+signoff_bad = $(VERDICTS)_bad
+
+signoff-verdict-bad:
+	@rm -rf $(signoff_bad)
+	@for case in pass fail missing open; do \
+	  mkdir -p $(signoff_bad)/$$case; \
+	  for step in $(signoff_steps); do echo "PASS $$step: crafted" > $(signoff_bad)/$$case/$$step; done; \
+	done
+	@echo "FAIL vt-mix: SLVT 30.00%, crafted" > $(signoff_bad)/fail/vt-mix
+	@rm $(signoff_bad)/missing/flat-timing-rev
+	@echo "OPEN port-skew: crafted; pending port_register_skew" > $(signoff_bad)/open/port-skew
+	@for case in pass:0:"^SIGNED OFF" fail:1:"^failed: vt-mix$$" missing:1:"^flat-timing-rev .*no verdict" \
+	             open:1:"^open: *port-skew (port_register_skew)$$"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; expected=$${rest%%:*}; pattern=$${rest#*:}; \
+	  if $(PYTHON) checks/signoff_verdict.py table --verdicts $(signoff_bad)/$$name --expect $(signoff_steps) \
+	      > $(signoff_bad)/$$name.log 2>&1; then status=0; else status=1; fi; \
+	  if [ $$status != $$expected ]; then \
+	    echo "signoff-verdict: the $$name set gave exit status $$status"; tail -4 $(signoff_bad)/$$name.log; exit 1; fi; \
+	  if ! grep -q "$$pattern" $(signoff_bad)/$$name.log; then \
+	    echo "signoff-verdict: the $$name set lacks '$$pattern'"; tail -4 $(signoff_bad)/$$name.log; exit 1; fi; \
+	  echo "signoff-verdict: $$name set as expected, exit status $$status: $$(grep -m1 "$$pattern" $(signoff_bad)/$$name.log)"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Results
@@ -455,6 +522,46 @@ gds-rev:            $(BUILD)/slice/rev.gds $(BUILD)/salerno_vse/rev.gds
 .PHONY: abstract-rev-slice gds-rev
 
 # ----------------------------------------------------------------------------
+# Top views
+# ----------------------------------------------------------------------------
+# The top's LEF and Liberty are written for chip integration alone, so no
+# flow stage or sign-off run may name them. Each revision's session reads
+# its own signed-off database and the slice views of the same revision.
+$(BUILD)/salerno_vse/abstract.stamp: $(BUILD)/salerno_vse/eco.odb $(BUILD)/salerno_vse/eco.spef $(slice_views) \
+                                     flow/common/setup.tcl flow/salerno_vse/setup.tcl flow/common/abstract.tcl \
+                                     constraints/salerno_vse/view.sdc FORCE
+	$(write_stamp)
+
+$(BUILD)/salerno_vse/rev_abstract.stamp: $(BUILD)/salerno_vse/rev.odb $(BUILD)/salerno_vse/rev.spef $(rev_slice_views) \
+                                         flow/common/setup.tcl flow/salerno_vse/setup.tcl flow/common/abstract.tcl \
+                                         constraints/salerno_vse/view.sdc FORCE
+	$(write_stamp)
+
+top_views     := $(addprefix $(BUILD)/salerno_vse/,salerno_vse.lef $(foreach role,$(handoff_roles),salerno_vse_$(role).lib))
+rev_top_views := $(addprefix $(BUILD)/salerno_vse/rev_,$(notdir $(top_views)))
+
+$(BUILD)/salerno_vse/salerno_vse.lef: $(BUILD)/salerno_vse/abstract.stamp
+	for corner in $(handoff_corners); do \
+	  LEVEL=salerno_vse CORNER=$$corner VIEW_SOURCE=eco $(OPENROAD) flow/common/abstract.tcl 2>&1 \
+	    | tee $(BUILD)/salerno_vse/logs/abstract_$$corner.log; \
+	done
+	@test -s $@
+
+$(BUILD)/salerno_vse/rev_salerno_vse.lef: $(BUILD)/salerno_vse/rev_abstract.stamp
+	for corner in $(handoff_corners); do \
+	  LEVEL=salerno_vse CORNER=$$corner VIEW_SOURCE=rev VIEW_PREFIX=rev_ BLOCK_VIEW_PREFIX=rev_ \
+	    $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee $(BUILD)/salerno_vse/logs/rev_abstract_$$corner.log; \
+	done
+	@test -s $@
+
+$(filter-out %.lef,$(top_views)): $(BUILD)/salerno_vse/salerno_vse.lef ;
+$(filter-out %.lef,$(rev_top_views)): $(BUILD)/salerno_vse/rev_salerno_vse.lef ;
+
+abstract-top:     $(BUILD)/salerno_vse/salerno_vse.lef
+abstract-rev-top: $(BUILD)/salerno_vse/rev_salerno_vse.lef
+.PHONY: abstract-top abstract-rev-top
+
+# ----------------------------------------------------------------------------
 # Views of one revision
 # ----------------------------------------------------------------------------
 # $1 revision, $2 stem of the level's files, $3 prefix of the slice views.
@@ -476,13 +583,15 @@ $(HANDOFF)/$1/spef/%_$(corner).spef: $(BUILD)/%/$2.spef
 	cp $$< $$@
 )
 
-$(HANDOFF)/$1/lef/slice.lef: $(BUILD)/slice/$3slice.lef
+$(foreach level,$(handoff_levels),
+$(HANDOFF)/$1/lef/$(level).lef: $(BUILD)/$(level)/$3$(level).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$1/lib/slice_%.lib: $(BUILD)/slice/$3slice_%.lib
+$(HANDOFF)/$1/lib/$(level)_%.lib: $(BUILD)/$(level)/$3$(level)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
+)
 
 $(foreach mode,$(handoff_modes),
 $(HANDOFF)/$1/sdc/%_$(mode).sdc: $(BUILD)/%/$2.odb $(BUILD)/%/$2.spef $$$$(stage_common) constraints/%/$(mode).sdc \
@@ -497,8 +606,8 @@ $(HANDOFF)/$1/sdc/%_$(mode).sdc: $(BUILD)/%/$2.odb $(BUILD)/%/$2.spef $$$$(stage
 handoff_$1_files := \
   $(foreach level,$(handoff_levels),$(HANDOFF)/$1/gds/$(level).gds $(HANDOFF)/$1/netlist/$(level).v \
     $(foreach corner,$(handoff_corners),$(HANDOFF)/$1/spef/$(level)_$(corner).spef) \
-    $(foreach mode,$(handoff_modes),$(HANDOFF)/$1/sdc/$(level)_$(mode).sdc)) \
-  $(HANDOFF)/$1/lef/slice.lef $(foreach role,$(handoff_roles),$(HANDOFF)/$1/lib/slice_$(role).lib)
+    $(foreach mode,$(handoff_modes),$(HANDOFF)/$1/sdc/$(level)_$(mode).sdc) \
+    $(HANDOFF)/$1/lef/$(level).lef $(foreach role,$(handoff_roles),$(HANDOFF)/$1/lib/$(level)_$(role).lib))
 
 handoff-$1: $$(handoff_$1_files)
 	@cd $(HANDOFF)/$1 && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

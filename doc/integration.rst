@@ -33,7 +33,11 @@ File                           Contents and source
 ============================== ================================================================
 gds/salerno_vse.gds            Top layout with the slice layouts merged, streamed from the DEF
 gds/slice.gds                  Slice layout, streamed from the DEF
+lef/salerno_vse.lef            Top abstract, M1 to M9 full obstructions, supply pins on M9
 lef/slice.lef                  Slice abstract, every occupied layer a full obstruction
+lib/salerno_vse_slow.lib       Top timing view at SS, written in a session of its own
+lib/salerno_vse_typical.lib    Top timing view at TT
+lib/salerno_vse_fast.lib       Top timing view at FF
 lib/slice_slow.lib             Slice timing view at SS, written in a session of its own
 lib/slice_typical.lib          Slice timing view at TT
 lib/slice_fast.lib             Slice timing view at FF
@@ -53,23 +57,195 @@ The SDC files are written by OpenSTA from the constraints in
 `constraints/<level>`, read on the routed database with its parasitics at
 all three corners. The port budgets are then fixed to the register clock
 pin nearest the mean clock arrival, and the comments with the reason for
-each exception remain in the source constraints. The slice timing views
-are written from a clock-only constraint file without port drivers,
-uncertainty or derates, which the top applies to them.
+each exception remain in the source constraints. The timing views of
+both levels are written from clock-only constraint files without port
+drivers, uncertainty or derates, which the parent applies to them. The
+top's views are described in section 3.
 
-The make targets that write the ECO revision's slice views and GDS are
-given in the following table. The revision's rounds are described in
-section 8.
+The make targets that write the views and GDS outside the hand-off folders
+are given in the following table. The revision's rounds are described in
+section 9.
 
 ========================== =====================================================================
 Target                     Action
 ========================== =====================================================================
+`make abstract-top`        Top LEF and Liberty at SS, TT and FF from `build/salerno_vse/eco.odb`
 `make abstract-rev-slice`  Slice LEF and Liberty at SS, TT and FF from `build/slice/rev.odb`
+`make abstract-rev-top`    Top LEF and Liberty from `build/salerno_vse/rev.odb` and the
+                           revision's slice views
 `make gds-rev`             GDS of both levels from `rev.def`, the top with the revision's slice
 `make handoff-eco`         The ECO revision's views into `build/handoff/eco`
 ========================== =====================================================================
 
-3. Clocks and resets
+3. Top views
+============
+
+3.1 Abstract
+------------
+
+The top's abstract is written by `write_abstract_lef -bloat_occupied_layers`
+in OpenROAD from the signed-off database of its revision. The top's signals
+use M1 to M7 and its grid uses M8 and M9, so every routing layer becomes a
+full obstruction and the parent reaches the block at its pins alone. The
+abstract holds the items of the following table.
+
+================ ==============================================================
+Item             Value
+================ ==============================================================
+Class and size   BLOCK, 487.08 x 243.54 um (the die of the floorplan)
+West edge, M4    53 pins: the input link and `in_ready`
+East edge, M4    52 pins: the output link and `olink_clk`
+South edge, M5   20 pins: `core_clk`, both resets and the scan ports
+Supply pins, M9  VDD in 89 stripes and VSS in 90, each 1.6 um wide at a 5.4 um
+                 pitch per net, from y = 2.151 to 241.389 um
+Obstructions     M1 to M9 and the threshold layers, x = 0 to 487.08 um,
+                 y = 0 to 241.817 um
+================ ==============================================================
+
+Every one of the 125 ports is a pin on the die edge. The obstructions end at
+the highest shape of the block, so a strip of 1.72 um along the north edge is
+open on every layer. The supply pins lie inside the M9 obstruction, as the
+slice's M6 pins lie inside its own abstract, which the top's grid joins by
+via stacks (section 8). The ECO revision keeps the floorplan and pins, and
+its abstract is the same file as the base's.
+
+3.2 Timing views
+----------------
+
+The timing views are written by `write_timing_model` in OpenSTA at SS, TT
+and FF. Each corner is written in an OpenROAD session of its own, because
+with several corners loaded every view takes the slow corner's clock to
+output, which would hide a hold miss at FF. A session reads the revision's
+signed-off database with the flow's extraction of it (`eco.spef` or
+`rev.spef`), the slice LEF and the slice Liberty of the same revision and
+corner, and `constraints/salerno_vse/view.sdc` with propagated clocks.
+
+The view constraints declare both clocks and load every output with 5 fF.
+They leave out the port drivers, the uncertainty and the derates, which the
+chip applies. A driver on the clock port would be counted into every arc
+(about 25 ps in ASAP7). Both revisions use the base periods, because no arc
+depends on the period. A slow view of the ECO revision written at the ECO
+periods differed from the one at the base periods in a single rounding
+digit.
+
+The views are functional. `scan_en` is held at 0 and the scan inputs of the
+flops are not checked, so `scan_en` and `scan_in` carry no arcs. Each reset
+reaches only the first stage of its synchronizer, so the resets keep their
+setup arcs and have no hold arcs. The arcs of each view are listed in the
+following table.
+
+================ ========== ================================================ ======
+Arc              Clock      Ports                                            Count
+================ ========== ================================================ ======
+Setup and hold   core_clk   `in_data`, `in_valid`, `in_sof`, `in_eol`,       52
+                            `in_cfg`
+Setup            core_clk   `core_rst_n`                                     1
+Setup            olink_clk  `olink_rst_n`                                    1
+Clock to output  core_clk   `in_ready`, `scan_out[0]` to `scan_out[6]`       8
+Clock to output  olink_clk  `olink_pix0`, `olink_pix1`, `olink_hsync`,       52
+                            `olink_vsync`, `olink_de`, `scan_out[7]`
+Insertion delay  own clock  `core_clk` and `olink_clk`, minimum and maximum  2 each
+None                        `scan_en`, `scan_in`, VDD and VSS
+================ ========== ================================================ ======
+
+The setup and hold figures are single values that do not depend on the
+input slew, and the clock-to-output tables depend on the load alone. The
+main figures of the base views are given in the following table, in ps
+from the edge at the block's clock pin, for a load of 5 fF. A setup figure
+below zero means that data may arrive after the edge.
+
+=================================== ================ ================ ================
+Figure                              SS               TT               FF
+=================================== ================ ================ ================
+`core_clk` insertion delay          349.3 to 516.2   275.7 to 433.3   233.9 to 384.5
+`olink_clk` insertion delay         72.4 to 197.7    56.5 to 149.2    47.3 to 122.5
+Input link setup, worst             -230.5           -195.1           -171.2
+Input link hold, worst              290.4            234.5            201.9
+`core_rst_n` setup                  -309.0           -243.8           -207.0
+`olink_rst_n` setup                 25.2             13.7             6.7
+`in_ready` clock to output          627.0            461.0            366.6
+`scan_out[0]` to `[6]`, longest     778.8            599.2            498.0
+Output link clock to output         233.5 to 272.6   170.3 to 194.8   133.0 to 150.5
+`scan_out[7]` clock to output       279.9            212.6            173.7
+=================================== ================ ================ ================
+
+Every clock-to-output arc of both revisions is shorter at TT than at SS and
+shorter at FF than at TT. The ECO revision's views differ from the base's
+at the input link alone, where its round swapped cells to faster
+thresholds. Its setup figures there are -240.1, -200.3 and -173.4 ps and its
+hold figures 293.9, 236.9 and 204.2 ps. Its clock-to-output figures lie
+within 0.3 ps of the base's.
+
+3.3 Port timing against sign-off
+--------------------------------
+
+The views count from the clock pin, while the budgets of section 6 count
+from the register clock pin nearest the mean arrival, which sign-off picks
+at each corner. To relate the two, the release run's top databases were
+timed in OpenSTA sessions outside the make targets, with the view
+constraints, the budgets of mode `func` and the reference pins of the
+sign-off runs. The sessions then added the BUFx4 driver, the derates and the
+uncertainty of the sign-off constraints. With these added, every figure of
+the following table equals the one of the top's sign-off run (Release run,
+section 4), at SS and FF and in both revisions. The table gives the worst
+slack of each port group of the base in ps.
+
+============== ====== ====== ================= ===========
+Ports          Check  Corner View constraints  Sign-off
+============== ====== ====== ================= ===========
+Input link     setup  SS     95.2              11.1
+Input link     hold   FF     78.6              41.2
+`in_ready`     setup  SS     110.1             74.0
+`in_ready`     hold   FF     76.5              64.6
+Output link    setup  SS     2,006.3           1,896.8
+Output link    hold   FF     23.5              14.3
+============== ====== ====== ================= ===========
+
+On the input link at SS the driver takes 5.6 ps, the derates 52.3 ps and the
+setup uncertainty 26.2 ps, which leaves the +11.1 ps of the top's worst
+setup path in sign-off (`in_data[3]`). Without derates the reference
+register's clock arrives 441.3 ps after the `core_clk` pin at SS, so the
+568.1 ps budget ends 135.4 ps after the next edge at the pin, where the slow
+view accepts data up to 230.5 ps after it. At the ECO budgets the revision's input link has
+93.5 ps with the view constraints and +11.1 ps with those of sign-off, the
+figure of its own sign-off run.
+
+3.4 What the views leave out
+----------------------------
+
+`write_timing_model` keeps only the paths that start or end at a port. Every
+register-to-register path of the top is left out, including the paths
+between the top and the slices and the crossings between the clocks. A
+slice enters the views only through its own Liberty view, which holds the
+slice's port arcs alone, so a path inside a slice counts only through the
+slice's insertion delay and where it reaches a top port (`scan_out[0]` to
+`scan_out[6]`). The worst setup slack of the flat timing at func SS,
++9.5 ps (Release run, section 5), equals the slice's own and lies inside a
+slice, so the views have no counterpart to it. What the views leave out is
+listed in the following table with the view or run that covers it.
+
+================================== =================================================
+Left out                           Covered by
+================================== =================================================
+Register-to-register paths         The top's sign-off, and the flat timing with the
+                                   slices' netlists (`make flat-timing`)
+Mode `shift`                       Netlists, SPEF and shift SDC of the hand-off
+Port drivers, uncertainty, derates The chip's constraints, with the budgets of
+                                   section 6
+Line-buffer macro derate (10%)     The chip's constraints, since these macros have
+                                   a typical view only
+Die area                           The abstract (the Liberty area of 57,147.8 um2
+                                   is not the die)
+Power                              Section 8
+================================== =================================================
+
+The top's views of both revisions were written with the commands of `make
+abstract-top` and `make abstract-rev-top` from the release run's
+databases, and the figures of this section come from them. `make handoff`
+has not been run since these views were added, so the hand-off folders of
+the release run do not hold them yet.
+
+4. Clocks and resets
 ====================
 
 The block needs the clocks of the following table. The two functional clocks
@@ -107,7 +283,7 @@ resets synchronously. At power-up both must be asserted together for at
 least 64 `core_clk` cycles (16 `olink_clk` cycles), so that the crossings
 between the domains start from a reset state on both sides.
 
-4. Start-up
+5. Start-up
 ===========
 
 After both resets the output side runs the reset timing (3840 x 2160 in
@@ -119,7 +295,7 @@ should therefore write the registers, reload at once, wait about 600 core
 cycles for the slices to finish their post-reset clear, and then reset the
 output link once, so that the new timing applies from the first frame.
 
-5. Port timing budgets
+6. Port timing budgets
 ======================
 
 Each budget is the part of the period that lies outside the block, counted
@@ -145,7 +321,7 @@ period on each side (437.0 ps base, 420.9 ps ECO) and its scan ports 30%.
 The ECO split of the slice boundary is derived as given in the
 specification, section 16.2, and is not yet derived.
 
-6. Scan
+7. Scan
 =======
 
 Every register is a scan flop, and `scan_en` high selects shift in both
@@ -177,7 +353,7 @@ slice's second run. Each parity is the length modulo 2, and no chain has a
 lockup latch. The ECO keeps the netlist, so the chains are the same in both
 revisions.
 
-7. Supply and layers
+8. Supply and layers
 ====================
 
 The supplies are VDD and VSS. The top is a 2:1 rectangle with the input link
@@ -203,7 +379,7 @@ Static drop, slice                        1%               0.48% (First whole si
 The macro powers are added to each instance in the power and drop analysis
 of sign-off.
 
-8. ECO
+9. ECO
 ======
 
 Each level's flow ends with the ECO stage, flow/common/eco.tcl, which reads
@@ -221,7 +397,8 @@ netlist, floorplan, pins, macros and clock tree stay those of the base.
 
 The revision's slice views are written from the slice's last round, and
 the top's rounds are timed with them (the flow's setup reads the slice
-views with the prefix `rev_` when BLOCK_VIEW_PREFIX is set). The GDS of
+views with the prefix `rev_` when BLOCK_VIEW_PREFIX is set). The top's own
+revision views are written from `rev.odb` with those slice views. The GDS of
 both levels follows by `make gds-rev`, and the hand-off by `make
 handoff-eco`. The revision is signed off by `signoff run
 signoff/slice_eco.toml` and then `signoff run signoff/salerno_vse_eco.toml`,
@@ -234,8 +411,8 @@ The rounds are made by `make rev`. Each round is a stamped stage, so a
 round runs again only when its script, its settings or the database it
 starts from changes.
 
-9. Known limits
-===============
+10. Known limits
+================
 
 Both levels are signed off in the base revision (record Release run). The
 misses that remain are given in the following table.
