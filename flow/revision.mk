@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 # Every level's rounds start from its signed-off eco stage. Round N reads
 # sign-off's parasitics of round N-1, and the last round stands as rev.*.
-REV_ROUNDS_slice       := rev1 rev2
+REV_ROUNDS_slice       := rev1 rev2 rev3 rev4 rev5
 REV_ROUNDS_salerno_vse := rev1
 
 # The revision's slice views (rule in the Makefile's hand-off part), read by
@@ -15,6 +15,13 @@ REV_ROUNDS_salerno_vse := rev1
 rev_slice_views := $(addprefix $(BUILD)/slice/,rev_slice.lef rev_slice_slow.lib rev_slice_typical.lib rev_slice_fast.lib)
 
 REV_CLOCK_SLEW    := 57.0
+
+# A resized flop may move the other pins of its clock net by this much in
+# the sizing session (ps), which leaves room within REV_ARRIVAL_LIMIT for
+# the leaf net's new wire. The session counts from its own round's start,
+# so a later round whose sizes would add to round 4's moves takes 0, which
+# leaves every flop at its size.
+REV_SIZING_ARRIVAL := 0.7
 REV_TOUCHED_LIMIT := 4.0
 REV_SLVT_LIMIT    := 32.0
 
@@ -23,9 +30,9 @@ REV_SLVT_LIMIT    := 32.0
 # neighbour's net that is rerouted (0: every one), threshold swaps alone
 # (1: no route), nets rerouted besides, and registers held as they are (1).
 # A round of swaps alone cannot repair hold, so its hold margin is 0 and a
-# hold miss stops it. Two settings are optional: flops on paths under the
-# setup margin swapped to SLVT ahead of the repair (1), and nets whose
-# loads are isolated behind a buffer.
+# hold miss stops it. Three settings are optional: flops on paths under the
+# setup margin swapped to SLVT ahead of the repair (1), nets whose loads are
+# isolated behind a buffer, and sizes chosen on sign-off's parasitics (1).
 REV_SETUP_MARGIN_slice_rev1       := 10.0
 REV_HOLD_MARGIN_slice_rev1        := 0.0
 REV_SETUP_MOVES_slice_rev1        := vt_swap
@@ -42,8 +49,6 @@ REV_SWAP_ONLY_slice_rev2          := 0
 REV_REROUTE_NETS_slice_rev2       := net7231
 REV_KEEP_REGISTERS_slice_rev2     := 1
 
-# Round 3 is not among the rounds. It starts from round 2 and its
-# sign-off extraction (build/signoff/slice_rev2).
 REV_SETUP_MARGIN_slice_rev3       := 10.0
 REV_HOLD_MARGIN_slice_rev3        := 5.0
 REV_SETUP_MOVES_slice_rev3        := none
@@ -53,6 +58,26 @@ REV_REROUTE_NETS_slice_rev3       :=
 REV_KEEP_REGISTERS_slice_rev3     := 1
 REV_REGISTER_SWAPS_slice_rev3     := 1
 REV_ISOLATE_NETS_slice_rev3       := _25522_ _16932_ _07882_ _41769_
+
+REV_SETUP_MARGIN_slice_rev4       := 10.0
+REV_HOLD_MARGIN_slice_rev4        := 5.0
+REV_SETUP_MOVES_slice_rev4        := none
+REV_NEIGHBOUR_PINS_slice_rev4     := 16
+REV_SWAP_ONLY_slice_rev4          := 0
+REV_REROUTE_NETS_slice_rev4       :=
+REV_KEEP_REGISTERS_slice_rev4     := 1
+REV_SIZING_slice_rev4             := 1
+
+REV_SETUP_MARGIN_slice_rev5       := 10.0
+REV_HOLD_MARGIN_slice_rev5        := 5.0
+REV_SETUP_MOVES_slice_rev5        := none
+REV_NEIGHBOUR_PINS_slice_rev5     := 16
+REV_SWAP_ONLY_slice_rev5          := 0
+REV_REROUTE_NETS_slice_rev5       :=
+REV_KEEP_REGISTERS_slice_rev5     := 1
+REV_SIZING_slice_rev5             := 1
+REV_SIZING_ARRIVAL_slice_rev5     := 0.0
+REV_ISOLATE_NETS_slice_rev5       := u_splat.g_view[1].g_bank[1].u_bank.open_cover[4]
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
 REV_HOLD_MARGIN_salerno_vse_rev1  := 0.0
@@ -86,6 +111,7 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_KEEP_REGISTERS=$(REV_KEEP_REGISTERS_$1_$2) \
                ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS= $(call rev_view_prefix,$1) \
                $(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),ECO_REGISTER_LIST=$(BUILD)/$1/$2_registers.txt) \
+               $(if $(filter 1,$(REV_SIZING_$1_$2)),ECO_RESIZE_LIST=$(BUILD)/$1/$2_sizes.txt ECO_ARRIVAL_LIMIT=$(or $(REV_SIZING_ARRIVAL_$1_$2),$(REV_SIZING_ARRIVAL))) \
                $(if $(REV_ISOLATE_NETS_$1_$2),ECO_ISOLATE_NETS="$(REV_ISOLATE_NETS_$1_$2)")
 
 # ----------------------------------------------------------------------------
@@ -96,27 +122,32 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
 # the base's run as it stands in build/signoff.
 rev_after_base = $(if $(filter signoff,$(MAKECMDGOALS)),$(if $(filter slice,$1),signoff-slice,signoff-top))
 
-# $1 level, $2 round, $3 start stem, $4 sign-off run of the start
+# $1 level, $2 round, $3 start stem, $4 sign-off run of the start. A sign-off
+# report changes with every run, if only in its times, so the stamp hashes
+# the parasitics and leaves the report out.
 define rev_round
 $(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) $(call rev_views,$1) \
                       flow/common/setup.tcl flow/$1/setup.tcl flow/common/eco.tcl flow/common/checks.tcl \
                       $(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),flow/common/eco_registers.tcl) \
+                      $(if $(filter 1,$(REV_SIZING_$1_$2)),flow/common/eco_sizing.tcl) \
                       constraints/$1/eco_func.sdc constraints/$1/eco_shift.sdc \
                       constraints/$1/func.sdc constraints/$1/shift.sdc FORCE \
                       $(if $(filter eco,$3),$(if $(call rev_after_base,$1),| $(call rev_after_base,$1)))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(if $(filter eco,$3),$(call rev_base,$1)) $$(filter-out FORCE,$$^); \
+	@{ sha256sum $(filter-out %/report.json,$(if $(filter eco,$3),$(call rev_base,$1)) $$(filter-out FORCE,$$^)); \
 	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # A round of swaps alone lists its swaps in one session and applies them to
-# the start database in a second. A round with register swaps lists its
-# flops in a session of their own, since the func SDC read there would stay
-# in force in the stage's shift mode.
+# the start database in a second. A round with register swaps or sizing
+# lists its flops or sizes in a session of its own, since the func SDC read
+# there would stay in force in the stage's shift mode.
 $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.stamp
 	start=$$$$(date +%s); \
 	$(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) \
 	  flow/common/eco_registers.tcl 2>&1 | tee $(BUILD)/$1/logs/$2_registers.log;) \
+	$(if $(filter 1,$(REV_SIZING_$1_$2)),$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) \
+	  flow/common/eco_sizing.tcl 2>&1 | tee $(BUILD)/$1/logs/$2_sizing.log;) \
 	$(call rev_settings,$1,$2,$3,$4) LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log; \
 	$(if $(filter 1,$(REV_SWAP_ONLY_$1_$2)),$(call rev_settings,$1,$2,$3,$4) ECO_SWAP_LIST=$(BUILD)/$1/$2_swaps.txt \
 	  LEVEL=$1 $(OPENROAD) flow/common/eco.tcl 2>&1 | tee -a $(BUILD)/$1/logs/$2.log;) \
@@ -186,6 +217,47 @@ rev-slice: $(BUILD)/slice/rev.gds
 rev-top:   $(BUILD)/salerno_vse/rev.gds
 
 # ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# A resized flop keeps its leaf net, whose wire is routed again. Every other
+# pin of the clock network must keep its arrival at SS within
+# REV_ARRIVAL_LIMIT of the base eco stage, each layout timed with sign-off's
+# extraction of it (the last round's extraction run for the revision).
+REV_ARRIVAL_LIMIT := 1.0
+
+rev_last        = $(lastword $(REV_ROUNDS_$1))
+rev_arrivals    = LEVEL=$1 ODB=$2 SPEF=$3 OUT=$4 $(OPENROAD) checks/eco/clock_arrivals.tcl > $4.log 2>&1 \
+                  || { tail -3 $4.log; exit 1; }; grep "^summary" $4.log
+
+define rev_arrival_rules
+$(BUILD)/$1/reports/base_arrivals.tsv: $(BUILD)/$1/eco.odb $(BUILD)/signoff/$1/parasitics/SS.spef checks/eco/clock_arrivals.tcl
+	@$$(call rev_arrivals,$1,$(BUILD)/$1/eco.odb,$(BUILD)/signoff/$1/parasitics/SS.spef,$$@)
+
+$(BUILD)/$1/reports/rev_arrivals.tsv: $(BUILD)/$1/$(call rev_last,$1).odb \
+                                      $(BUILD)/signoff/$1_$(call rev_last,$1)/parasitics/SS.spef checks/eco/clock_arrivals.tcl
+	@$$(call rev_arrivals,$1,$(BUILD)/$1/$(call rev_last,$1).odb,$(BUILD)/signoff/$1_$(call rev_last,$1)/parasitics/SS.spef,$$@)
+endef
+
+$(foreach level,slice salerno_vse,$(eval $(call rev_arrival_rules,$(level))))
+
+.PHONY: clock-arrivals-rev-slice clock-arrivals-rev-top clock-arrivals-rev-bad
+clock-arrivals-rev-slice clock-arrivals-rev-top: clock-arrivals-rev-%: \
+    $$(BUILD)/$$(subst top,salerno_vse,$$*)/reports/base_arrivals.tsv $$(BUILD)/$$(subst top,salerno_vse,$$*)/reports/rev_arrivals.tsv \
+    checks/eco/compare_arrivals.py
+	@$(PYTHON) checks/eco/compare_arrivals.py --before $(word 1,$^) --after $(word 2,$^) --limit-ps $(REV_ARRIVAL_LIMIT) \
+	  | tee $(dir $(word 2,$^))rev_arrivals.rpt
+
+# The slice's revision, whose register swaps move arrivals by a fraction of
+# a picosecond, must be refused at a limit of 0.
+clock-arrivals-rev-bad: $(BUILD)/slice/reports/base_arrivals.tsv $(BUILD)/slice/reports/rev_arrivals.tsv
+	@mkdir -p $(BUILD)/eco/bad
+	@if $(PYTHON) checks/eco/compare_arrivals.py --before $(word 1,$^) --after $(word 2,$^) --limit-ps 0 \
+	  > $(BUILD)/eco/bad/arrivals.out; then echo "clock-arrivals: accepted the revision at 0 ps"; exit 1; fi
+	@if grep -q "^FAIL arrival at .* changed by" $(BUILD)/eco/bad/arrivals.out; then \
+	  echo "clock-arrivals: refused as expected: $$(grep -m1 '^FAIL' $(BUILD)/eco/bad/arrivals.out)"; \
+	else echo "clock-arrivals: refused for another reason"; tail -3 $(BUILD)/eco/bad/arrivals.out; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Limits of the revision
 # ----------------------------------------------------------------------------
 # Cells that all rounds together touched, against the base eco stage, with
@@ -212,33 +284,33 @@ touched-rev-bad: $(BUILD)/slice/rev.odb checks/eco/touched.tcl
 	else echo "touched-rev: refused for another reason"; tail -3 $(BUILD)/eco/bad/rev_touched.log; exit 1; fi
 
 # SLVT share of the cells against its limit. $1 database, $2 limit in
-# percent, $3 log
-define rev_vt_check
-ODB=$1 $(OPENROAD) checks/timing/vt_mix.tcl > $3 2>&1 || { tail -3 $3; exit 1; }; \
-sed -n '/^Threshold flavours/,$$p' $3; \
-share=$$(sed -n 's/^summary: vt-mix .* SLVT \([0-9.]*\)% of .*/\1/p' $3); \
-if [ -z "$$share" ]; then echo "vt-mix: no summary in $3"; exit 1; fi; \
-if ! awk -v share=$$share -v limit=$2 'BEGIN { exit !(share <= limit) }'; then \
-  echo "FAIL vt-mix: SLVT $$share% of the cells, over $2%"; exit 1; fi; \
-echo "vt-mix: SLVT $$share% of the cells, limit $2%"
-endef
+# percent, $3 log, $4 check, $5 pending list, $6 verdict file
+REV_SLVT_KEY := vt_mix_rev
+
+rev_vt_check = ODB=$1 $(OPENROAD) checks/timing/vt_mix.tcl > $3 2>&1 || tail -3 $3; \
+               sed -n '/^Threshold flavours/,$$p' $3; \
+               $(call timing_vt_judge,$3,$2,$4,$(REV_SLVT_KEY),$5,$6)
 
 vt-mix-rev-slice vt-mix-rev-top: vt-mix-rev-%: $$(BUILD)/$$(subst top,salerno_vse,$$*)/rev.odb checks/timing/vt_mix.tcl
-	@$(call rev_vt_check,$<,$(REV_SLVT_LIMIT),$(BUILD)/$(subst top,salerno_vse,$*)/logs/rev_vt_mix.log)
+	@$(call rev_vt_check,$<,$(REV_SLVT_LIMIT),$(BUILD)/$(subst top,salerno_vse,$*)/logs/rev_vt_mix.log,$@,$(TIMING_PENDING),$(VERDICTS)/$@)
 
 # The base slice, whose SLVT share is over 10%, must be refused at 10%.
-vt-mix-rev-bad:
+vt-mix-rev-bad: $(timing_no_pending)
 	@mkdir -p $(BUILD)/eco/bad
-	@if ( $(call rev_vt_check,$(BUILD)/slice/eco.odb,10.0,$(BUILD)/eco/bad/vt_mix.log) ) > $(BUILD)/eco/bad/vt_mix.out; then \
+	@if ( $(call rev_vt_check,$(BUILD)/slice/eco.odb,10.0,$(BUILD)/eco/bad/vt_mix.log,vt-mix-rev-slice,$(timing_no_pending),$(BUILD)/eco/bad/vt_mix.verdict) ) \
+	    > $(BUILD)/eco/bad/vt_mix.out; then \
 	  echo "vt-mix: accepted the base slice at 10%"; exit 1; fi
-	@grep -q "^FAIL vt-mix: SLVT" $(BUILD)/eco/bad/vt_mix.out && echo "vt-mix: refused as expected: $$(grep '^FAIL' $(BUILD)/eco/bad/vt_mix.out)"
+	@if grep -q "^FAIL vt-mix-rev-slice: .*slice over 10%" $(BUILD)/eco/bad/vt_mix.out; then \
+	  echo "vt-mix: refused as expected: $$(grep '^FAIL' $(BUILD)/eco/bad/vt_mix.out)"; \
+	else echo "vt-mix: refused for another reason"; tail -3 $(BUILD)/eco/bad/vt_mix.out; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off of the revision
 # ----------------------------------------------------------------------------
 # Each level's whole run keeps its exit status in a file, so that under
 # make -k the top's run, whose levels check reads the slice's report, also
-# follows a failed slice verdict. The phony targets fail on that status.
+# follows a failed slice verdict. The phony targets write each run's verdict
+# and, alone, fail on that status.
 $(BUILD)/signoff/slice_eco.status: $(BUILD)/slice/rev.gds $(BUILD)/slice/rev.odb signoff/slice_eco.toml \
                                    signoff/slice.limits.toml
 	@mkdir -p $(@D)
@@ -259,12 +331,17 @@ signoff-eco: signoff-eco-slice signoff-eco-top
 
 signoff-eco-slice signoff-eco-top: signoff-eco-%: $$(BUILD)/signoff/$$(subst top,salerno_vse,$$*)_eco.status
 	@status=$$(cat $<); tail -1 $(<:.status=.log); \
-	if [ "$$status" != 0 ]; then echo "signoff-eco-$*: sign-off run exit status $$status"; exit 1; fi
+	run=$(subst top,salerno_vse,$*)_eco; \
+	$(PYTHON) checks/signoff_verdict.py run --name $$run --run $(BUILD)/signoff/$$run --status $$status \
+	  --verdict $(VERDICTS)/$$run || status=1; \
+	exit $(signoff_exit)
 
-# Flat timing of the revision: both levels' revision runs, the ECO SDCs
+# Flat timing of the revision: both levels' revision runs, the ECO SDCs.
+# Its misses stand under a pending key of their own.
 flat-timing-rev: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
 	$(MAKE) --no-print-directory flat-timing TIMING=$(BUILD)/timing_rev TIMING_SDC_PREFIX=eco_ \
-	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco
+	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco \
+	  TIMING_FLAT_NAME=flat-timing-rev TIMING_FLAT_KEY=flat_timing_rev
 
 # The top's part of the slice boundary split at the ECO period
 .PHONY: boundary-split-rev
@@ -272,5 +349,11 @@ boundary-split-rev: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_v
 	$(MAKE) --no-print-directory boundary-split TIMING=$(BUILD)/timing_rev TIMING_SDC_PREFIX=eco_ \
 	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco
 
+# The revision's own checks, with verdicts as those of the base
+own_checks_eco_ran    := touched-rev-slice touched-rev-top boundary-split-rev clock-arrivals-rev-slice
+own_checks_eco_judged := vt-mix-rev-slice vt-mix-rev-top flat-timing-rev
+
 own-checks-eco: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
-	$(MAKE) -k -j 3 touched-rev-slice touched-rev-top vt-mix-rev-slice vt-mix-rev-top flat-timing-rev
+	@mkdir -p $(VERDICTS) && rm -f $(addprefix $(VERDICTS)/,$(own_checks_eco_ran) $(own_checks_eco_judged))
+	-$(MAKE) -k -j 3 $(addprefix pass-,$(own_checks_eco_ran)) $(own_checks_eco_judged)
+	@$(call own_checks_verdict,$(own_checks_eco_ran) $(own_checks_eco_judged))

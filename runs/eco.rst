@@ -607,3 +607,211 @@ The following items failed or were not checked.
   swaps and buffers it makes.
 * The buffers were judged on the routed, extracted round only, because the
   session's timer loses the parasitics of the nets that a buffer changes.
+
+12. Rounds 4 and 5
+==================
+
+Round 3 now stands among the rounds of `flow/revision.mk`, so that one
+make from a clean checkout builds every round. Rebuilt by make from round 2
+and its extraction on 6 threads, it gave the figures of section 11 to the
+tenth of a picosecond (-12.9 ps, TNS -140.7 ps, 19 endpoints). The stamps
+of the rounds hash the parasitics and no longer the sign-off report, whose
+times change with every run.
+
+12.1 Sizes chosen on sign-off's parasitics
+------------------------------------------
+
+Round 2's resizer timed the nets that it changed on estimates and gained
+nothing on the all-SLVT paths. Rounds 4 and 5 choose sizes in a session of
+their own instead (`flow/common/eco_sizing.tcl`), which reads the start
+database with sign-off's extraction of it at SS and FF. Every stage of the
+worst path of each endpoint under +10 ps is tried at every SLVT size of its
+own function that the flow places, the launch and capture flops included,
+by `replace_cell`, which keeps the extracted networks of the nets at its
+pins. A size stays where it lowers the total shortfall to +10 ps by at
+least 0.1 ps, leaves the worst setup slack no lower and keeps hold at SS
+and FF above 5 ps. Three passes run over the paths. The stage applies the
+list inside the incremental route, ahead of hold repair, so that the nets
+at the sized cells are routed again and their extraction judges the round.
+
+A larger flop loads its leaf clock net and moves the other sinks of the
+frozen tree. A flop's size therefore stands only while every other pin of
+its clock net stays within 0.7 ps of its arrival at the round's start. A
+first run of round 4 without that rule sized 17 flops, the eight capture
+flops of `ram_wr_data[80]` to `[87]` among them, and moved the output of
+their clock gate `u_gate_p5.u_icg_clone_7` of view 0, bank 1 by +2.2 ps,
+over the revision's limit of 1 ps (`make clock-arrivals-rev-slice`), so it
+was discarded.
+
+12.2 Round 4
+------------
+
+Round 4 starts from round 3 and its extraction, with no setup repair, the
+registers held, and the sizes of the session. The session listed 63 cells
+and estimated -6.7 ps and a TNS of -11.6 ps. The routed round read -9.0 ps
+and -16.8 ps in sign-off's extraction, 2.3 ps below the estimate. The
+stage took 1,227 s, the session included, and routed clean. One scan input
+fell under the hold margin in mode shift after the sizes and got one delay
+buffer. The log reads as follows.
+
+::
+
+   eco_sizing: rev3 at SS, wns -12.9 ps tns -140.7 ps, shortfall to 10.0 ps 429.4 ps, hold 9.0 ps
+   eco_sizing: 63 cells listed in build/slice/rev4_sizes.txt, wns -12.9 -> -6.7 ps, tns -140.7 -> -11.6 ps, hold 9.0 ps
+   eco: 63 cells sized from the resize list
+   eco: 1 hold endpoints under 5.0 ps, 1 delay buffers
+   eco: resized         62 place4122 _54229_ _54405_ _54487_ _54574_ ...
+   eco: 802 nets to reroute
+   [INFO DRT-0199]   Number of violations = 0.
+
+Of the 63 sizes, 32 are smaller cells: eight NAND2x2 loads of the tile
+write data's buffer and 22 XNOR2 and XOR2 cells went from x2 to x1, and two
+buffers to the next size down, which unloads their drivers on the critical
+paths. The other moves are the following.
+
+* Tile write data `ram_wr_data[80]` to `[87]`: the launch flop
+  `g_scale[2].rows[7]` of view 0, bank 1 to SDFHx4, three capture flops
+  (`[83]` to `[85]`) to SDFHx4, AO21x2 and a BUFx12f on the path.
+* Tile write data `ram_wr_data[216]` to `[221]`: five capture flops to
+  SDFHx2 or SDFHx4, AO22x2, AND2x4 and OR3x2.
+* `g_product[3].rows[*]`: the isolation buffer of round 3 from BUFx6f down
+  to BUFx3, whose input loads the AOI221x1 less, AO22x2, AND2x4, AO21x2 and
+  a BUFx12f.
+* `f2_offset[48]`, `[49]`: AND3x4, NOR2x2 and AO21x2 on the adder chain.
+* `forward_cover[5]`: a BUFx2 to BUFx10.
+
+12.3 Round 5
+------------
+
+Round 5 starts from round 4 and its extraction. Its session found 17
+sizes for an estimated TNS of -13.2 ps at an unchanged -9.0 ps. It sizes no
+flop, because any flop on a clock net that round 4 had moved would add to
+that move, and the round's arrival rule is 0 ps. The round also isolates
+the output of the launch flop `p2_old_cover[4]` of view 1, bank 1 (net
+`open_cover[4]`). Its 7 loads took 9.6 fF, among them a hold buffer 10 um
+away, and a BUFx2 at the flop now takes the two loads with over 25 ps of
+setup slack. The stage took 1,157 s and routed clean in four passes. The
+sizes on the failing paths were the following.
+
+* `f2_offset[*]`: the XNOR2x2 `_83552_` with 6 loads down to XNOR2x1, its
+  buffer `rebuffer8495` from BUFx3 to BUFx6f, and XOR2x2 ahead of it.
+* `g_product[3].rows[*]`: two XNOR2 down to x1, AND2x4, INVx3 and a
+  BUFx12f.
+* `forward_cover[5]`: NAND3x2. Tile write data: a BUFx3 and one AO21x1 to
+  SLVT.
+
+12.4 Results
+------------
+
+Each round was extracted by sign-off (`--only parasitics`) and timed with
+that extraction by `make rev-timing-slice`. The cells touched, the SLVT
+share and the clock arrivals come from `make touched-rev-slice`,
+`vt-mix-rev-slice` and `clock-arrivals-rev-slice` on the last round, and
+from the same scripts run directly on round 4. The figures are given in
+the following table.
+
+================================ ============== ============== ==============
+Figure                           Round 3        Round 4        Round 5
+================================ ============== ============== ==============
+WNS at 0.8418 ns, func, SS       -12.9 ps       -9.0 ps        -6.7 ps
+TNS at 0.8418 ns, func, SS       -140.7 ps      -16.8 ps       -8.4 ps
+Endpoints failing at 0.8418 ns   19             4              3
+WNS at 0.874 ns, func, SS        +19.3 ps       +23.2 ps       +25.5 ps
+Hold, func, SS and FF            +36.3, +9.0    +33.1, +9.0    +33.1, +9.0
+Hold, shift, SS and FF           +21.0, +7.7    +21.0, +7.7    +21.0, +7.7
+Cells touched, of 58,866         1,052 (1.787%) 1,107 (1.881%) 1,128 (1.916%)
+Leaf clock nets rerouted         0              5              7
+SLVT share of the cells          15.3%          15.3%          15.3%
+================================ ============== ============== ==============
+
+With sign-off's extraction of the base eco stage and of round 5, no pin of
+the 10,745 on clock nets moved by more than 1 ps, apart from the clock pins
+of the 11 resized flops themselves. The worst is `ram_wr_data[87]` at
++0.997 ps, a sink beside three resized flops on the same leaf, so the
+limit is met with 3 fs to spare. The frozen check of the whole sign-off
+run passes, since a resized sink keeps its name, its net and its place in
+the tree.
+
+The worst slack of each group of round 3's failing endpoints is given in
+the following table.
+
+=============================== ===== ========= ========= =========
+Endpoints                       Count Round 3   Round 4   Round 5
+=============================== ===== ========= ========= =========
+`f2_offset[48]`, `[49]`         2     -12.9 ps  -2.8 ps   -0.1 ps
+`g_product[3].rows[*]`          8     -12.6 ps  -9.0 ps   -6.7 ps
+`ram_wr_data[80]` to `[89]`     10    -8.5 ps   +1.6 ps   +3.3 ps
+`ram_wr_data[208]` to `[223]`   16    +4.0 ps   +5.2 ps   +5.1 ps
+`forward_cover[5]`, `[6]`       8     -3.7 ps   +10.5 ps  +10.6 ps
+=============================== ===== ========= ========= =========
+
+The three endpoints that fail after round 5 are `g_product[3].rows[5]`
+(-6.7 ps) and `rows[7]` (-1.6 ps) of view 1, bank 1, and `f2_offset[49]`
+(-0.1 ps).
+
+12.5 What binds
+---------------
+
+The path into `g_product[3].rows[5]` has 29 SLVT stages from
+`p2_old_cover[2]` of view 1, bank 1, each of 13 to 37 ps, and its launch
+clock arrives 38.9 ps after the capture clock in the frozen tree (219.5 ps
+against 180.6 ps at SS, before 14.7 ps of pessimism removal). The gates of
+the carry-save chain sit around x = 165 um and the rest of the product
+around x = 154 um, and the AOI221x1 `_54521_`, the only size that the flow
+places, joins them through the BUFx3 of round 3 over 10 um of wire. The
+lines of sign-off's extraction read as follows.
+
+::
+
+     1    0.7   37.4   16.1  839.7 v _54521_/Y (AOI221x1_ASAP7_75t_SL)
+     2    3.5   16.6   27.0  866.7 v eco_isolate_28517/Y (BUFx3_ASAP7_75t_SL)
+     3    2.0   17.2   30.7  897.4 v _54522_/Y (MAJx2_ASAP7_75t_SL)
+                      -14.2  996.7   library setup time
+                              -6.7   slack (VIOLATED)
+
+A larger buffer loads the AOI221x1, which the sizing session rejected, and
+the capture flop at SDFHx2 or SDFHx4 loads the OA21x2 ahead of it by more
+than its smaller setup time gains. Moving the buffer toward its loads
+leaves the weak AOI221x1 to drive the 10 um, and moving the gates would
+lengthen the wires of the stages on either side. Four attempts at this
+slice's setup at 0.8418 ns have been made: threshold swaps (round 1),
+resizer sizing and cloning (round 2), register threshold swaps and load
+isolation (round 3), and sizes chosen on sign-off's parasitics with a
+further isolation (rounds 4 and 5). The touched cells (1.916% of 4%) and
+the SLVT share (15.3% of 32%) bind nowhere.
+
+12.6 Run times, failures and what was not run
+---------------------------------------------
+
+The runs of rounds 4 and 5 are listed in the following table.
+
+=================================== ============ ==================================================
+Run                                 Time         Result
+=================================== ============ ==================================================
+Round 4, first attempt              about 6 min  Stopped in shift hold repair: `insert_buffer`
+                                                 refused a register held since round 2 (RSZ-3017)
+Round 4, second attempt             1,060 s      Routed clean, -8.0 ps, TNS -15.0 ps; the clock
+                                                 gate of 8 resized flops moved +2.2 ps, discarded
+Round 4                             1,227 s      Routed clean, -9.0 ps, TNS -16.8 ps
+Extraction of round 4               124 s        PASS parasitics
+Round 5, first attempt              about 25 min Routed clean, -6.7 ps; 4 more flops moved round 4's
+                                                 leaf by up to +1.5 ps in all, discarded
+Round 5                             1,157 s      Routed clean, -6.7 ps, TNS -8.4 ps
+=================================== ============ ==================================================
+
+The first attempt of round 4 showed that round 2 had left every register
+held (dont_touch), which `insert_buffer` honours. The stage's hold repair
+now releases a held register for its own delay buffers, as the isolation
+already did.
+
+The following items failed or were not checked.
+
+* Setup at 0.8418 ns misses by 6.7 ps on 3 endpoints, so 1.188 GHz is still
+  not reached.
+* The sizes were judged on the routed, extracted rounds. Pin swaps of like
+  pins were not tried, because the session's timer drops the extracted
+  network of a net whose connections change, as it does for a buffer.
+* The first attempts of rounds 4 and 5 were run by make and discarded. The
+  rounds 1 to 3 were not rerun when the eco stage gained the sizing list,
+  which is inactive in them: their stamps were written again and their
+  databases kept.

@@ -190,12 +190,17 @@ proc buffer_hold_endpoints {margin_ps setup_margin_ps} {
       puts [format "eco: hold %.1f ps at %s left, setup slack %.1f ps" $slack $name $setup]
       continue
     }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    # A register held since an earlier round is released for its own buffers.
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    lassign [$load getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
         -load_pins [list $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_[incr inserted]
     }
+    $load setDoNotTouch $held
   }
   puts "eco: [dict size $ends] hold endpoints under $margin_ps ps, $inserted delay buffers"
 }
@@ -283,6 +288,32 @@ foreach added $design_added {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
 }
 puts "eco: design repair changed [llength $design_changed] cells ahead of the incremental route, [llength $design_added] buffers inserted again"
+
+# Sizes chosen ahead of the round
+# ECO_RESIZE_LIST names cells (instance and master a line) that
+# eco_sizing.tcl sized on sign-off's parasitics. They change inside the
+# incremental route, so that the nets at their pins are routed again, and
+# ahead of hold repair, which then sees them. A resized flop keeps its name
+# and its leaf clock net, whose wire is routed again to the new pin.
+if {[info exists ::env(ECO_RESIZE_LIST)] && $::env(ECO_RESIZE_LIST) ne ""} {
+  set resize_list [open $::env(ECO_RESIZE_LIST)]
+  set resizes 0
+  while {[gets $resize_list line] >= 0} {
+    lassign $line name master
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} {
+      error "eco: the resize list names $name and $master, which the database does not hold"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $cell
+    $inst setDoNotTouch $held
+    incr resizes
+  }
+  close $resize_list
+  puts "eco: $resizes cells sized from the resize list"
+}
 
 buffer_hold_endpoints $hold_margin_ps $setup_margin_ps
 
