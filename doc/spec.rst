@@ -746,7 +746,7 @@ factor as a variable of the base constraints or ECO constraints that give
 the slice budgets in full.
 
 The slice's side of the split is derived from the slice's ECO sign-off run
-on its last round (run record ECO revision of the slice at 1.188 GHz,
+on its second round (run record ECO revision of the slice at 1.188 GHz,
 section 7), timed at SS in mode `func` with that run's parasitics and the
 present outside budget of 420.9 ps. It is given in the following table. The
 slice's budget is its part *t*\ :sub:`s` with the setup uncertainty, and the
@@ -768,9 +768,10 @@ Every group leaves the top more than the present 420.9 ps. `slice_id` is
 tied at the top and is not split, and its worst path into `dr_data` needs
 375.2 ps inside the slice. The top's part *t*\ :sub:`t` comes from the flat
 timing of both levels' layouts at SS in mode `func` (release run, commit
-8bded43, `make boundary-split` at both periods, which gave the same parts),
-and is given in the following table with the margin that the outside
-budget leaves over it.
+8bded43, `make boundary-split` at both periods, and `make
+boundary-split-rev` on the revision's fifth slice round, all of which gave
+the same parts), and is given in the following table with the margin that
+the outside budget leaves over it.
 
 =============================== ========= ============= ============ ============
 Ports                           Direction *t*\ :sub:`t` Outside      Margin

@@ -719,8 +719,8 @@ Endpoints failing at 0.8418 ns   19             4              3
 WNS at 0.874 ns, func, SS        +19.3 ps       +23.2 ps       +25.5 ps
 Hold, func, SS and FF            +36.3, +9.0    +33.1, +9.0    +33.1, +9.0
 Hold, shift, SS and FF           +21.0, +7.7    +21.0, +7.7    +21.0, +7.7
-Cells touched, of 58,866         1,052 (1.787%) 1,107 (1.881%) 1,128 (1.916%)
-Leaf clock nets rerouted         0              5              7
+Cells touched, of 58,866         1,052 (1.787%) 1,107 (1.881%) 1,126 (1.913%)
+Leaf clock nets rerouted         0              5              5
 SLVT share of the cells          15.3%          15.3%          15.3%
 ================================ ============== ============== ==============
 
@@ -777,7 +777,7 @@ lengthen the wires of the stages on either side. Four attempts at this
 slice's setup at 0.8418 ns have been made: threshold swaps (round 1),
 resizer sizing and cloning (round 2), register threshold swaps and load
 isolation (round 3), and sizes chosen on sign-off's parasitics with a
-further isolation (rounds 4 and 5). The touched cells (1.916% of 4%) and
+further isolation (rounds 4 and 5). The touched cells (1.913% of 4%) and
 the SLVT share (15.3% of 32%) bind nowhere.
 
 12.6 Run times, failures and what was not run

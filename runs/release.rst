@@ -239,9 +239,10 @@ touched-rev-top, vt-mix-rev        57 cells (0.139%), SLVT 10.5%
 ================================== ================================================
 
 Flat timing at the base period agrees with the top's own slack within
-1.6 ps (+9.5 ps against +11.1 ps). The flat-timing script reports slack and
-fails only where it cannot run, so its summary is read for the verdict:
-the base meets, and the revision misses on the slice's paths alone.
+1.6 ps (+9.5 ps against +11.1 ps). At commit 8bded43 the flat-timing script
+reported slack and failed only where it could not run, so its summary was
+read for the verdict: the base meets, and the revision misses on the
+slice's paths alone.
 
 Across the slice boundary the capture side's clock arrives on average
 after the launch side's, flat in mode func, as given in the following

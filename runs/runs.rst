@@ -132,8 +132,8 @@ top (5)      eco       +12.9 ps     -6.8 ps     -42 ps       +6.1 ps  n/a       
 The ECO revision's rounds on the slice (run record ECO revision of the
 slice at 1.188 GHz) are given in the following table, each database timed
 with sign-off's parasitics of it at SS for setup. Hold is the worst of both
-modes at FF. The round 2 row is the database that sign-off judged, which
-failed on setup alone among the timing checks.
+modes at FF. The round 5 row is the database that sign-off judged, which
+is open on setup alone among the timing checks.
 
 ============ ========= ============ =========== ============ ======== ========= ========
 Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  Cells
@@ -141,6 +141,9 @@ Level        Stage     WNS 0.874 ns WNS 0.8418  TNS 0.8418   Hold     Overflow  
 slice        eco       +9.5 ps      -22.7 ps    -1,507 ps    +7.7 ps  n/a       55,115
 slice        rev1      +15.1 ps     -17.1 ps    -326 ps      +7.7 ps  n/a       55,115
 slice        rev2      +14.7 ps     -17.5 ps    -278 ps      +7.7 ps  n/a       55,119
+slice        rev3      +19.3 ps     -12.9 ps    -141 ps      +7.7 ps  n/a       55,123
+slice        rev4      +23.2 ps     -9.0 ps     -17 ps       +7.7 ps  n/a       55,124
+slice        rev5      +25.5 ps     -6.7 ps     -8 ps        +7.7 ps  n/a       55,125
 ============ ========= ============ =========== ============ ======== ========= ========
 
 2. Run records
@@ -180,9 +183,10 @@ slice_closure.rst               Slice clock gates cloned to their loads, tree bu
 clean_build.rst                 Both levels by make from an empty build folder; top tree copies
                                 far sinks' buffers, eco stage buffers hold endpoints; top
                                 signed off, flat setup -1.0 ps
-eco.rst                         ECO revision of the slice: threshold swaps alone, then sizing
-                                and cloning; -17.5 ps at 0.8418 ns on all-SLVT paths, 1.67%
-                                of the cells touched
+eco.rst                         ECO revision of the slice: threshold swaps, sizing and
+                                cloning, register swaps and isolation, then sizes chosen on
+                                sign-off's parasitics; -6.7 ps at 0.8418 ns on 3 endpoints,
+                                1.913% of the cells touched
 release.rst                     Release run at 8bded43: both revisions by one call of make from
                                 an empty build folder; base signed off at both levels, flat
                                 timing met; ECO revision fails on the slice only; hand-off
