@@ -815,3 +815,28 @@ The following items failed or were not checked.
   rounds 1 to 3 were not rerun when the eco stage gained the sizing list,
   which is inactive in them: their stamps were written again and their
   databases kept.
+
+12.7 Verdict of the results
+---------------------------
+
+The closing step of `make signoff` (`make signoff-verdict`) was run on the
+results of this build: the base sign-off reports of the release run, the
+revision's two sign-off runs of section 12, and each own check run by its
+make target in this build. No single `make signoff` call made them. The
+step gave the following lines.
+
+::
+
+   slice_eco                 OPEN     SIGNOFF OPEN, 29 passed; open: slack; pending slice_eco:slack
+   salerno_vse_eco           OPEN     SIGNOFF OPEN, 30 passed; open: levels; pending salerno_vse_eco:levels
+   port-skew                 OPEN     ... worst +70.8 ps (u_slice2 from FF); pending port_register_skew
+   flat-timing-rev           OPEN     ... setup -6.7 ps at func SS; pending flat_timing_rev
+   open:   slice_eco (slice_eco:slack), salerno_vse_eco (salerno_vse_eco:levels), port-skew (port_register_skew), flat-timing-rev (flat_timing_rev)
+   failed: none
+   NOT SIGNED OFF: 4 open, 0 failed, 17 passed
+
+The other 17 steps passed, among them both base sign-off runs, the scan
+flush and four-state checks of both levels, flat timing at the base
+period, and the revision's touched cells, SLVT share, clock arrivals and
+boundary split. The step exits with status 1, so such a call of make
+fails.
