@@ -34,9 +34,14 @@ sdc_func           = constraints/$*/func.sdc
 # ----------------------------------------------------------------------------
 # Dates of a fresh checkout say nothing, so every stage depends on a stamp
 # that holds the hash of its inputs and is rewritten only when that changes.
+# A stamp names one file of a set that one recipe writes and hashes the
+# rest as stamp_also: under make -j, a target whose prerequisites are still
+# being made is considered again on every path to it, so each further
+# path to a deep chain multiplies the time that make spends between jobs.
+stamp_also :=
 define write_stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(stamp_also) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -164,7 +169,8 @@ $(eval $(call gds_rule,eco,$(BUILD)/slice/eco.gds,$(BUILD)/slice/slice.lef))
 # ----------------------------------------------------------------------------
 # Slice views for the top level
 # ----------------------------------------------------------------------------
-$(BUILD)/slice/abstract.stamp: $(BUILD)/slice/eco.odb $(BUILD)/slice/eco.spef flow/common/setup.tcl \
+$(BUILD)/slice/abstract.stamp: private stamp_also = $(BUILD)/slice/eco.spef
+$(BUILD)/slice/abstract.stamp: $(BUILD)/slice/eco.odb flow/common/setup.tcl \
                                flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
 	$(write_stamp)
 
@@ -183,7 +189,9 @@ $(BUILD)/slice/slice.lef: $(BUILD)/slice/abstract.stamp
 $(filter-out %.lef,$(slice_views)): $(BUILD)/slice/slice.lef ;
 
 # Every top stage reads the slice views, so each is redone when they change.
-$(foreach stage,floorplan gplace repair detail cts groute route final,$(BUILD)/salerno_vse/$(stage).stamp): $(slice_views)
+top_stamps := $(foreach stage,floorplan gplace repair detail cts groute route final,$(BUILD)/salerno_vse/$(stage).stamp)
+$(top_stamps): $(BUILD)/slice/slice.lef
+$(top_stamps): private stamp_also = $(filter-out %.lef,$(slice_views))
 
 # ----------------------------------------------------------------------------
 # Stage targets
@@ -402,14 +410,16 @@ eco_settings   = ECO_FROM=final ECO_TO=eco ECO_SIGNOFF="$(ECO_SIGNOFF)" ECO_FUNC
 # Sign-off's extraction of the routed database, which the ECO reads. The
 # configuration's stage variable points its files at final.odb.
 $(BUILD)/signoff/%_final/report.json $(foreach corner,SS TT FF,$(BUILD)/signoff/%_final/parasitics/$(corner).spef): \
-    $(BUILD)/%/final.odb $(BUILD)/%/final.gds
+    $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -D stage=final --only parasitics -j $(THREADS) --out $(BUILD)/signoff/$*_final
 
-# The stamp also holds the settings, which are no files.
-$(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb $$(eco_parasitics) $$(stage_common) $$(ECO_FUNC_SDC) $$(ECO_SHIFT_SDC) \
-                      flow/common/eco.tcl flow/common/checks.tcl FORCE
+# The stamp also holds the settings, which are no files. It names one file
+# of the extraction, which the rest follow, and hashes them all.
+$(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb $$(firstword $$(eco_parasitics)) $$(stage_common) $$(ECO_FUNC_SDC) \
+                      $$(ECO_SHIFT_SDC) flow/common/eco.tcl flow/common/checks.tcl FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(eco_settings)'; } > $@.new
+	@{ sha256sum $< $(eco_parasitics) $(filter-out $< $(firstword $(eco_parasitics)) FORCE,$^); \
+	   echo '$(eco_settings)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A net that the router leaves open fails the stage, even where it counts
@@ -502,7 +512,8 @@ handoff_roles    := slow typical fast
 # ----------------------------------------------------------------------------
 # The ECO revision's last round leaves rev.odb, rev.def, rev.v and rev.spef
 # at each level (flow/revision.mk). Its slice views carry the prefix rev_.
-$(BUILD)/slice/rev_abstract.stamp: $(BUILD)/slice/rev.odb $(BUILD)/slice/rev.spef flow/common/setup.tcl \
+$(BUILD)/slice/rev_abstract.stamp: private stamp_also = $(BUILD)/slice/rev.spef
+$(BUILD)/slice/rev_abstract.stamp: $(BUILD)/slice/rev.odb flow/common/setup.tcl \
                                    flow/slice/setup.tcl flow/common/abstract.tcl constraints/slice/view.sdc FORCE
 	$(write_stamp)
 
@@ -527,12 +538,14 @@ gds-rev:            $(BUILD)/slice/rev.gds $(BUILD)/salerno_vse/rev.gds
 # The top's LEF and Liberty are written for chip integration alone, so no
 # flow stage or sign-off run may name them. Each revision's session reads
 # its own signed-off database and the slice views of the same revision.
-$(BUILD)/salerno_vse/abstract.stamp: $(BUILD)/salerno_vse/eco.odb $(BUILD)/salerno_vse/eco.spef $(slice_views) \
+$(BUILD)/salerno_vse/abstract.stamp: private stamp_also = $(BUILD)/salerno_vse/eco.spef $(filter-out %.lef,$(slice_views))
+$(BUILD)/salerno_vse/abstract.stamp: $(BUILD)/salerno_vse/eco.odb $(BUILD)/slice/slice.lef \
                                      flow/common/setup.tcl flow/salerno_vse/setup.tcl flow/common/abstract.tcl \
                                      constraints/salerno_vse/view.sdc FORCE
 	$(write_stamp)
 
-$(BUILD)/salerno_vse/rev_abstract.stamp: $(BUILD)/salerno_vse/rev.odb $(BUILD)/salerno_vse/rev.spef $(rev_slice_views) \
+$(BUILD)/salerno_vse/rev_abstract.stamp: private stamp_also = $(BUILD)/salerno_vse/rev.spef $(filter-out %.lef,$(rev_slice_views))
+$(BUILD)/salerno_vse/rev_abstract.stamp: $(BUILD)/salerno_vse/rev.odb $(BUILD)/slice/rev_slice.lef \
                                          flow/common/setup.tcl flow/salerno_vse/setup.tcl flow/common/abstract.tcl \
                                          constraints/salerno_vse/view.sdc FORCE
 	$(write_stamp)

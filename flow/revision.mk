@@ -99,6 +99,7 @@ rev_toml_salerno_vse := salerno_vse_eco
 
 rev_extraction = $1/report.json $(foreach corner,SS TT FF,$1/parasitics/$(corner).spef)
 rev_views      = $(if $(filter salerno_vse,$1),$(rev_slice_views))
+rev_view_lef   = $(filter %.lef,$(call rev_views,$1))
 rev_view_prefix = $(if $(filter salerno_vse,$1),BLOCK_VIEW_PREFIX=rev_)
 rev_base       = $(BUILD)/$1/eco.odb $(call rev_extraction,$(BUILD)/signoff/$1)
 
@@ -126,7 +127,7 @@ rev_after_base = $(if $(filter signoff,$(MAKECMDGOALS)),$(if $(filter slice,$1),
 # report changes with every run, if only in its times, so the stamp hashes
 # the parasitics and leaves the report out.
 define rev_round
-$(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) $(call rev_views,$1) \
+$(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$4/report.json) $(call rev_view_lef,$1) \
                       flow/common/setup.tcl flow/$1/setup.tcl flow/common/eco.tcl flow/common/checks.tcl \
                       $(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),flow/common/eco_registers.tcl) \
                       $(if $(filter 1,$(REV_SIZING_$1_$2)),flow/common/eco_sizing.tcl) \
@@ -134,7 +135,8 @@ $(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$(BUILD)/$1/$3.odb $(call rev_extra
                       constraints/$1/func.sdc constraints/$1/shift.sdc FORCE \
                       $(if $(filter eco,$3),$(if $(call rev_after_base,$1),| $(call rev_after_base,$1)))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(filter-out %/report.json,$(if $(filter eco,$3),$(call rev_base,$1)) $$(filter-out FORCE,$$^)); \
+	@{ sha256sum $(filter-out %/report.json,$(if $(filter eco,$3),$(call rev_base,$1),$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) \
+	                                        $(call rev_views,$1) $$(filter-out FORCE $(call rev_views,$1),$$^)); \
 	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -157,12 +159,12 @@ $(BUILD)/$1/$2.odb: $(BUILD)/$1/$2.stamp
 
 $(BUILD)/$1/$2.def $(BUILD)/$1/$2.v $(BUILD)/$1/$2.spef: $(BUILD)/$1/$2.odb ;
 
-$(BUILD)/signoff/$1_$2/report.json: $(BUILD)/$1/$2.odb $(BUILD)/$1/$2.gds signoff/$(rev_toml_$1).toml
+$(BUILD)/signoff/$1_$2/report.json: $(BUILD)/$1/$2.gds signoff/$(rev_toml_$1).toml
 	$(SIGNOFF) run signoff/$(rev_toml_$1).toml -D round=$2 --only parasitics -j $(THREADS) --out $(BUILD)/signoff/$1_$2
 
 $(foreach corner,SS TT FF,$(BUILD)/signoff/$1_$2/parasitics/$(corner).spef): $(BUILD)/signoff/$1_$2/report.json ;
 
-$(BUILD)/$1/reports/$2_timing.txt: $(BUILD)/$1/$2.odb $(call rev_extraction,$(BUILD)/signoff/$1_$2) \
+$(BUILD)/$1/reports/$2_timing.txt: $(BUILD)/$1/$2.odb $(BUILD)/signoff/$1_$2/report.json \
                                    flow/common/eco_timing.tcl flow/common/report.tcl
 	LEVEL=$1 ODB=$(BUILD)/$1/$2.odb PARASITICS=$(BUILD)/signoff/$1_$2/parasitics $(call rev_view_prefix,$1) \
 	  $(OPENROAD) flow/common/eco_timing.tcl > $(BUILD)/$1/logs/$2_timing.log 2>&1
