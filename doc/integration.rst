@@ -181,13 +181,13 @@ within 0.3 ps of the base's.
 
 The views count from the clock pin, while the budgets of section 6 count
 from the register clock pin nearest the mean arrival, which sign-off picks
-at each corner. To relate the two, the release run's top databases were
+at each corner. To relate the two, the release 1.0 run's top databases were
 timed in OpenSTA sessions outside the make targets, with the view
 constraints, the budgets of mode `func` and the reference pins of the
 sign-off runs. The sessions then added the BUFx4 driver, the derates and the
 uncertainty of the sign-off constraints. With these added, every figure of
-the following table equals the one of the top's sign-off run (Release run,
-section 4), at SS and FF and in both revisions. The table gives the worst
+the following table equals the one of the top's sign-off run (Release 1.0 run
+record, section 4), at SS and FF and in both revisions. The table gives the worst
 slack of each port group of the base in ps.
 
 ============== ====== ====== ================= ===========
@@ -220,7 +220,7 @@ slice enters the views only through its own Liberty view, which holds the
 slice's port arcs alone, so a path inside a slice counts only through the
 slice's insertion delay and where it reaches a top port (`scan_out[0]` to
 `scan_out[6]`). The worst setup slack of the flat timing at func SS,
-+9.5 ps (Release run, section 5), equals the slice's own and lies inside a
++9.5 ps (Release 1.1 run record, section 4), equals the slice's own and lies inside a
 slice, so the views have no counterpart to it. What the views leave out is
 listed in the following table with the view or run that covers it.
 
@@ -240,10 +240,12 @@ Power                              Section 8
 ================================== =================================================
 
 The top's views of both revisions were written with the commands of `make
-abstract-top` and `make abstract-rev-top` from the release run's
-databases, and the figures of this section come from them. `make handoff`
-has not been run since these views were added, so the hand-off folders of
-the release run do not hold them yet.
+abstract-top` and `make abstract-rev-top` from the release 1.0 run's
+databases, and the figures of this section come from them. The release 1.1
+run built them with `make handoff` into both hand-off folders, from top
+databases that gave the same sign-off figures (Release 1.1 run record,
+sections 3 and 5); the views of the two runs were not compared file by
+file.
 
 4. Clocks and resets
 ====================
@@ -414,7 +416,7 @@ starts from changes.
 10. Known limits
 ================
 
-Both levels are signed off in the base revision (record Release run). The
+Both levels are signed off in the base revision (Release 1.1 run record). The
 misses that remain are given in the following table.
 
 ============ ==========================================================================
@@ -424,9 +426,9 @@ boundary     Across the slice boundary the capture side's clock arrives on avera
              5.2 to 23.5 ps after the launch side's at SS, within the aim of 45 ps,
              but single pairs from the slices reach +70.8 ps at FF (`u_slice2`
              into `u_ilv`), which costs hold margin on those links
-slice ECO    Setup -17.5 ps at 0.8418 ns after two rounds, on paths that are SLVT
-             over their whole length; the flat timing of the revision misses by the
-             same paths
+slice ECO    Setup -6.7 ps at 0.8418 ns on 3 endpoints after five rounds, on paths
+             that are SLVT over their whole length; the flat timing of the revision
+             misses by the same paths
 top ECO      Passes every sign-off check at 0.8418 ns but `levels`, which fails
              with the slice revision
 ============ ==========================================================================

@@ -22,8 +22,8 @@ flat-timing                      Setup and hold slack at least 0 in every    Sig
                                  mode and corner, and the flat slack at most flat design
                                  5 ps below the lower of both levels' own
 flat-timing-rev                  The same at the ECO periods                 Specification, section 16.1  flat_timing_rev
-port-skew                        Mean skew and widest single register pair   Own aim (Release run record, port_register_skew
-                                 across every slice boundary within 45 ps,   section 5)
+port-skew                        Mean skew and widest single register pair   Own aim (Release 1.0 run     port_register_skew
+                                 across every slice boundary within 45 ps,   record, section 5)
                                  mode func, at SS, TT and FF
 vt-mix                           SLVT at most 28% of each level's cells      Specification, section 16.3  vt_mix
 vt-mix-rev-slice, vt-mix-rev-top SLVT at most 32% of the level's cells       Specification, section 16.3  vt_mix_rev
@@ -99,7 +99,7 @@ name the open items with their keys and the failed steps.
 ===================================
 
 The judging checks ran on the release run's databases and sign-off runs
-(Release run record). The base checks ran with `make -j2 flat-timing
+(Release 1.0 run record). The base checks ran with `make -j2 flat-timing
 port-skew vt-mix utilization` at 4 threads, which ran all twelve timing
 sessions again and gave the release run's figures. The revision's flat
 timing ran on copies of the release run's two revision sign-off runs, with
@@ -140,8 +140,8 @@ run's four sign-off runs, ended as follows.
    NOT SIGNED OFF: 2 open, 11 failed, 7 passed
 
 slice and salerno_vse read PASS. slice_eco reads FAIL because its release
-report failed the record check as well as slack (Release run record,
-section 4). The scan flush, four-state and touched-cell checks and the
+report failed the record check as well as slack (Release 1.0 run
+record, section 4). The scan flush, four-state and touched-cell checks and the
 revision's touched cells and boundary split were not run here, so they
 have no line and count as failed. `make signoff` itself was not run.
 

@@ -146,6 +146,13 @@ slice        rev4      +23.2 ps     -9.0 ps     -17 ps       +7.7 ps  n/a       
 slice        rev5      +25.5 ps     -6.7 ps     -8 ps        +7.7 ps  n/a       55,125
 ============ ========= ============ =========== ============ ======== ========= ========
 
+The release 1.1 run (runs/release.rst) built these rounds again by one
+call of make from an empty build folder. Its sizing sessions read round 3
+at -12.9 ps (TNS -140.7 ps) and round 4 at -9.0 ps (TNS -16.8 ps) on
+sign-off's extraction, and its sign-off run of round 5 read -6.7 ps
+(-6.688 ps), as in the table; the other rounds' figures of that run were
+not read.
+
 2. Run records
 ==============
 
@@ -187,9 +194,13 @@ eco.rst                         ECO revision of the slice: threshold swaps, sizi
                                 cloning, register swaps and isolation, then sizes chosen on
                                 sign-off's parasitics; -6.7 ps at 0.8418 ns on 3 endpoints,
                                 1.913% of the cells touched
-release.rst                     Release run at 8bded43: both revisions by one call of make from
+release_1_0.rst                 Release 1.0 run at 8bded43: both revisions by one call of make from
                                 an empty build folder; base signed off at both levels, flat
                                 timing met; ECO revision fails on the slice only; hand-off
+release.rst                     Release 1.1 run at ab1802c: both revisions and all five slice
+                                rounds by one call of make from an empty build folder; base
+                                signed off, revision open on the slice's -6.7 ps; 4 open,
+                                0 failed; hand-off with the top's views
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main

@@ -26,7 +26,7 @@ salerno_vse_eco,exceptions,14
 salerno_vse_eco,hold_slack_ns,0.00731
 salerno_vse_eco,max_delays_ns,0.874
 salerno_vse_eco,period_ns,0.8418
-salerno_vse_eco,power_mw,433.424
+salerno_vse_eco,power_mw,433.468
 salerno_vse_eco,setup_slack_ns,0.01111
 salerno_vse_eco,synth_cells,22587
 salerno_vse_eco,timed_endpoints,33477
@@ -49,15 +49,15 @@ slice,wire_length_um,284537
 slice_eco,bench_cycles_per_pixel,1.99
 slice_eco,bench_frames_checked,1
 slice_eco,bench_pixels_checked,15360
-slice_eco,cell_area_um2,8046.37
+slice_eco,cell_area_um2,8049.17
 slice_eco,core_area_um2,18477.4
 slice_eco,die_area_um2,19081.1
 slice_eco,excepted_endpoints,8351
 slice_eco,exceptions,2
 slice_eco,hold_slack_ns,0.007708
 slice_eco,period_ns,0.8418
-slice_eco,power_mw,89.969
-slice_eco,setup_slack_ns,-0.017539
+slice_eco,power_mw,89.9801
+slice_eco,setup_slack_ns,-0.006688
 slice_eco,synth_cells,50882
 slice_eco,timed_endpoints,37458
-slice_eco,wire_length_um,284550
+slice_eco,wire_length_um,284558

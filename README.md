@@ -19,17 +19,16 @@ The RTL is frozen at the commit that carries section 15 of the
 specification, which lists the changes since the first freeze (review item
 C1). Each level runs through the flow to an eco stage that repairs the last
 violations of the routed database with sign-off's extraction, and is signed
-off on that stage's database. The base figures below come from the release
-run (runs/release.rst), which built both revisions from a fresh clone of
-commit 8bded43, whose design, constraints and flow are those of commit
-e6da050, in a build folder that began empty, with one call of make (`make
--k -j2 signoff handoff THREADS=6 SIGNOFF_FLAGS=--record`, 3 h 50 min). Both
-levels gave SIGNOFF PASS at 1.144 GHz there, with 27 and 28 checks passed,
-since the lock check had no locked limits to compare in that clone. The
-ECO revision's figures come from its rounds 1 to 5 and its two sign-off
-runs in the working build of this commit (runs/eco.rst, section 12), which
-kept the release run's base databases. The following table gives the
-targets against those results.
+off on that stage's database. The ECO revision at 1.188 GHz is built on
+those databases by five rounds in the slice and one at the top. The
+figures below come from the release 1.1 run (runs/release.rst), which built
+both revisions from a fresh clone of commit ab1802c, in a build folder that
+began empty, with one call of make (`make -k -j2 signoff handoff THREADS=6
+SIGNOFF_FLAGS=--record`, 3 h 42 min). Both levels gave SIGNOFF PASS at
+1.144 GHz there, with 27 and 28 checks passed, since the lock check had no
+locked limits to compare in that clone, and 28 and 29 checks when run
+again with --release. The following table gives the targets against those
+results.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
@@ -55,8 +54,8 @@ targets against those results.
 | Mutants caught | 85% and 70% | 93.3%, 100% | 100%, 100% |
 | Flat timing with the slices' netlists | every mode and corner met | n/a | met, +9.5 ps at func SS; -6.7 ps at 0.8418 ns, func SS, on the slice revision's paths; every other mode and corner met |
 | Scan flush, four-state reset check | pass | pass | pass |
-| Verdict, base | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| Verdict, ECO revision | SIGNOFF PASS | SIGNOFF OPEN (slack open), 29 checks passed | SIGNOFF OPEN (levels open), 30 checks passed |
+| Verdict, base | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (28 with --release) | **SIGNOFF PASS**, 28 checks (29 with --release) |
+| Verdict, ECO revision | SIGNOFF PASS | SIGNOFF OPEN (slack open), 27 checks passed | SIGNOFF OPEN (levels open), 28 checks passed |
 
 What is open stands in signoff/pending, with its figure. The 1.188 GHz
 revision's slice misses setup by 6.7 ps on 3 endpoints after five rounds:
@@ -71,27 +70,48 @@ paths alone. Across the slice boundary, single register pairs from the
 slices reach +70.8 ps against the aim of 45 ps, while the means stay within
 it. The clock skew aims (45 ps in the slice, 60 ps at the top) and the aim
 for hold repair (well under 5% of cells) are missed, the top's by most:
-122.0 ps of skew and 16.0% of its cells in hold buffers. The run records of
-the base are runs/slice_closure.rst, runs/top_closure.rst,
-runs/eco_stage.rst, runs/closure_signoff.rst, runs/clean_build.rst and
-runs/release.rst.
+122.0 ps of skew and 16.0% of its cells in hold buffers. `make signoff`
+therefore ends with 4 open, 0 failed and 17 passed, and exits non-zero.
+The run records of the base are runs/slice_closure.rst,
+runs/top_closure.rst, runs/eco_stage.rst, runs/closure_signoff.rst,
+runs/clean_build.rst, runs/release_1_0.rst and runs/release.rst.
 
-The ECO revision's figures have not yet been reproduced by one call of make
-from a clean checkout, and no release has been made with them. Release 1.0
-below still holds the revision of its own run (-17.5 ps after two rounds).
+## Release 1.1
+
+Release 1.1 is the commit that records the release 1.1 run of commit
+ab1802c, which differs from it in documents and signoff/pending alone. One
+call of make from a clean checkout built the base and all five slice
+rounds of the revision, gave SIGNOFF PASS on signoff/slice.toml and
+signoff/salerno_vse.toml, SIGNOFF OPEN on signoff/slice_eco.toml (slack
+open, -6.7 ps) and signoff/salerno_vse_eco.toml (levels open), passed
+every own check but port-skew and flat-timing-rev, which are open with
+their pending rows, and built the hand-off of both revisions with the
+top's LEF and Liberty (runs/release.rst; doc/integration.rst). `signoff
+run --release` then gave SIGNOFF PASS on both base configurations
+(28 and 29 checks passed); the revision's configurations, each with an open item,
+were not run with it.
+
+Closed since release 1.0: the five rounds are all built by make, and the
+revision's slice misses by 6.7 ps instead of 17.5 ps; the own checks judge
+their bars, each with a `-bad` target; `make signoff` exits non-zero while
+anything is open and names it; the hand-off holds the top's abstract and
+timing models; `make -j2` no longer stalls between jobs. Open: the slice
+revision's setup and the top revision's `levels` that follows from it,
+single pairs of the port register skew across the slice boundary, the
+clock skew aims and the aim for hold repair buffers.
 
 ## Release 1.0
 
 Release 1.0 is commit e6da050: the base revision signed off at 1.144 GHz
 at both levels, and the 1.188 GHz revision with the slice's setup miss
-listed in signoff/pending. The release run was made at commit 8bded43,
-which differs from it in documents and signoff/pending alone. `make
-handoff` built the views of both revisions in that run (runs/release.rst,
-section 7; doc/integration.rst).
-`signoff run --release` gave SIGNOFF PASS on signoff/slice.toml (28 checks)
-and signoff/salerno_vse.toml (29 checks) on the release run's databases;
-the revision's two configurations, each with an open item, were not run
-with it.
+(-17.5 ps after two rounds) listed in signoff/pending. The release run was
+made at commit 8bded43, which differs from it in documents and
+signoff/pending alone. `make handoff` built the views of both revisions in
+that run (runs/release_1_0.rst, section 7). `signoff run --release` gave
+SIGNOFF PASS on signoff/slice.toml (28 checks) and
+signoff/salerno_vse.toml (29 checks) on the release run's databases; the
+revision's two configurations, each with an open item, were not run with
+it.
 
 ## Documents
 
