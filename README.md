@@ -79,26 +79,26 @@ runs/clean_build.rst, runs/release_1_0.rst and runs/release.rst.
 ## Release 1.1
 
 Release 1.1 is the commit that records the release 1.1 run of commit
-ab1802c, which differs from it in documents and signoff/pending alone. One
-call of make from a clean checkout built the base and all five slice
-rounds of the revision, gave SIGNOFF PASS on signoff/slice.toml and
-signoff/salerno_vse.toml, SIGNOFF OPEN on signoff/slice_eco.toml (slack
-open, -6.7 ps) and signoff/salerno_vse_eco.toml (levels open), passed
-every own check but port-skew and flat-timing-rev, which are open with
-their pending rows, and built the hand-off of both revisions with the
-top's LEF and Liberty (runs/release.rst; doc/integration.rst). `signoff
-run --release` then gave SIGNOFF PASS on both base configurations
-(28 and 29 checks passed); the revision's configurations, each with an open item,
-were not run with it.
+ab1802c, which differs from it in documents, signoff/pending and
+runs/signoff.csv alone. One call of make from a clean checkout built the
+base and all five slice rounds of the revision, gave SIGNOFF PASS on
+signoff/slice.toml and signoff/salerno_vse.toml, SIGNOFF OPEN on
+signoff/slice_eco.toml (slack open, -6.7 ps) and
+signoff/salerno_vse_eco.toml (levels open), passed every own check but
+port-skew and flat-timing-rev, which are open with their pending rows,
+and built the hand-off of both revisions with the top's LEF and Liberty
+(runs/release.rst; doc/integration.rst). `signoff run --release` then gave
+SIGNOFF PASS on both base configurations (28 and 29 checks passed); the
+revision's configurations, each with an open item, were not run with it.
 
 Closed since release 1.0: the five rounds are all built by make, and the
 revision's slice misses by 6.7 ps instead of 17.5 ps; the own checks judge
 their bars, each with a `-bad` target; `make signoff` exits non-zero while
 anything is open and names it; the hand-off holds the top's abstract and
 timing models; `make -j2` no longer stalls between jobs. Open: the slice
-revision's setup and the top revision's `levels` that follows from it,
-single pairs of the port register skew across the slice boundary, the
-clock skew aims and the aim for hold repair buffers.
+revision's setup, with the top revision's `levels` and the revision's flat
+timing that follow from it; single pairs of the port register skew across
+the slice boundary; the clock skew aims; the aim for hold repair buffers.
 
 ## Release 1.0
 
