@@ -261,6 +261,14 @@ olink_clk   286 MHz      297 MHz      Output link, a quarter of core_clk
 scan clock  100 MHz      100 MHz      Tester, on both clock ports in shift mode
 =========== ============ ============ ==========================================
 
+The block takes one input pixel every two core cycles when the source sends
+its lines at the panel's line rate and `olink_clk` runs at exactly a quarter
+of `core_clk`. A line whose width modulo 256 lies between 1 and 219 must be
+followed by the horizontal blanking that the specification, section 9.1,
+gives for that width, because the next line waits for the drain of the
+line before. With less blanking the input falls further behind the panel at
+every line start. Lines of 3840 pixels need no such blanking.
+
 The insertion delays and skews of the base layout are given in the
 following table, at SS. The clock tree is frozen for the ECO, so the ECO
 figures are the figures `clock_latency_ns` and `clock_skew_ns` of each

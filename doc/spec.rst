@@ -21,7 +21,8 @@ pixel from the subpixels of the views assigned to it and sends two pixels per
 output-link clock from the east edge.
 
 The sustained rate is one input pixel every two core cycles, which is the
-panel pixel rate. The core clock `core_clk` runs at 1.144 GHz in the base
+panel pixel rate, when the input's horizontal blanking covers the wait at
+the start of a line (section 9.1). The core clock `core_clk` runs at 1.144 GHz in the base
 revision and 1.188 GHz in the ECO revision. The output link clock
 `olink_clk` runs at a quarter of that, asynchronous to the core.
 
@@ -350,11 +351,54 @@ released, and the stall withholds `bc_credit`. A fully covered tile drains in
 262 cycles when the output is not back-pressured, against the 384 cycles
 between complete and the next use of its buffer.
 
-The first position of a line reaches the buffer of the line's last but one
-tile. When the width modulo 256 lies between 1 and 162 and the line has two
-tiles or more, that tile completes only at the line end, so the next line
-waits for its drain, at most 266 cycles. The horizontal blanking of the input
-must cover this wait for the sustained rate to hold.
+The first position of a line reaches the buffer of the last but one tile of
+the line before. For a width *W* = 256\ *k* + *m* with *k* >= 1 and *m* >= 1
+that is tile *k* - 1, the line's last full tile, and the first position of
+the next line waits until it is released. In normal operation the panel
+paces the output and the output FIFO holds the drain back, so the release
+follows the panel. The wait is derived below for the input paced at the
+panel's line rate and `olink_clk` at exactly a quarter of `core_clk`, with
+cycles counted from the issue of the line's first position in the slice.
+
+The panel starts a line at its line hold once the FIFO holds the start level
+of the line's tile 0 (section 11.2). Tile 0 is complete when position 287 is
+written back, 574 cycles after the first position. The drain then needs 64
+cycles for the 64 pixels of the start level and about 37 cycles for the
+write-back, the drain pipeline, the gather and the crossing to `olink_clk`,
+so the panel starts the line 675 cycles after its first position. A run of
+holes at the start of tile 0 delays this by up to 38 cycles, for the widest
+run of 62 pixels.
+
+From then on the drain stays 139 pixels ahead of the panel. This is the
+output FIFO (128 pixels), the gather buffers (8), the slice's item queues (6)
+and the two pairing registers, less about 5 pixels for the crossing of the
+read pointer and the return of credits. Tile *n* is therefore released when
+the panel reaches pixel 256(*n* + 1) - 139, at half a pixel a cycle
+675 + 2(256(*n* + 1) - 139) cycles after the line's first position, which is
+512\ *k* + 397 cycles for tile *k* - 1.
+
+The next line's first position comes 2\ *W* + *H* cycles after that of the
+line, where *H* is the horizontal blanking in core cycles (four times the
+`olink_clk` cycles of a panel line outside data enable). It issues in the
+cycle after the release, so it waits 398 - 2\ *m* - *H* cycles, and up to 38
+cycles more after a run of holes. The blanking that the input needs is
+given in the following table, with 4 cycles added for the phase of
+`olink_clk`.
+
+================================ ================================ ================================
+Width                            Wait with no blanking            Horizontal blanking needed
+================================ ================================ ================================
+*m* = 0                          None                             None
+1 <= *m* <= 219, *k* >= 1        398 - 2\ *m* to 436 - 2\ *m*     440 - 2\ *m* cycles
+                                 cycles                           (110 - *m*/2 `olink_clk` cycles)
+*m* >= 220                       None                             None
+================================ ================================ ================================
+
+With less blanking the input falls behind the panel at every line start by
+the difference, the panel holds at each line start, and the delay carries
+over into the next frame. The 3840-pixel lines of the requirements (*m* = 0)
+have no wait, since the next line's first position then needs the buffer of
+tile *k* - 2, which is released 512 cycles earlier.
 
 After a core reset every word of every tile buffer is cleared, which takes
 128 cycles, and the slice returns no credit until it is done.
