@@ -96,9 +96,11 @@ Horizontal      8       16         *W*/2  20
 Vertical        1       1          *H*    1
 =============== ======= ========== ====== =========
 
-The workload uses 44, 148, 1920 and 88 clocks (2200 a line, 8800 core
-cycles) and 1, 1, 4 and 2 lines. The backpressure case uses a back porch of
-24 clocks and a front porch of 300. The protocol case changes the timing
+The workload's 3840-wide frames use 44, 148, 1920 and 88 clocks (2200 a
+line, 8800 core cycles) and 1, 1, 2 and 1 lines. Its narrower frames use a
+sync of 4 clocks and a back porch of 8, with a front porch that completes
+the horizontal blanking of section 3.1, and 1, 1, 4 and 1 lines. The backpressure case uses a back porch of 24 clocks and a
+front porch of 300. The protocol case changes the timing
 between frames (section 3.12).
 
 3. Cases
@@ -111,7 +113,10 @@ that the splitter drops.
 ============ =========== ======= ====== ==================================================
 Case         Size        Frames  Pixels Shows (sections)
 ============ =========== ======= ====== ==================================================
-workload     3840 x 4    1       15360  Lines at the panel line rate, throughput (4.1)
+workload     3840 x 2,   8       29360  Lines in slots of the panel line period, input
+             514 x 4,                   rate, line-start wait (4.1, 9.1)
+             544 x 4,
+             692 x 4
 formats      512 x 4     2       4096   Every PF, reloads between lines and mid-line (4.2)
 reload       512 x 3     3       4608   Reloads at once and in blanking in flight (5.2)
 saturation   768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
@@ -130,12 +135,26 @@ protocol     16 x 24 to  6       7104   Protocol counterexamples, lead record, s
 3.1 workload
 ------------
 
-One frame of 3840 x 4 (fifteen tiles a line) with a sky gradient, hills,
-buildings, trees at five depths, a translucent panel (alpha 96) and near
-objects. GAIN 4 and ZPLANE 0x6000 give view 7 disparities from -318 to +317
-sixteenths (about 20 pixels either way), which the case checks. Each line
-waits for a line operation of 8800 cycles, the panel line time. The bench
-measures `cycles_per_pixel` on this run.
+Every line is offered from a slot operation at the panel's line period, and
+the blank lines of each frame lie between its last slot and the next
+frame's first, so the input follows the panel as it would in continuous
+operation. The bench measures `cycles_per_pixel` on this run.
+
+The first two frames are 3840 x 2 (fifteen tiles a line) with a sky
+gradient, hills, buildings, trees at five depths, a translucent panel (alpha
+96) and near objects. GAIN 4 and ZPLANE 0x6000 give view 7 disparities from
+-318 to +317 sixteenths (about 20 pixels either way) in these frames, which
+the case checks. A width of 3840 fills its last tile, so its lines do not
+wait at the line start.
+
+Two frames of 514 x 4, two of 544 x 4 and two of 692 x 4 follow, each width
+set up afresh with the preamble of section 2.1 once the frames before have
+been shown. These widths end in a tile of 2, 32 and 180 pixels, so the
+first position of each line waits for the drain of the line before
+(specification, section 9.1). Their horizontal blanking is the least that
+the specification gives for the wait, 109, 94 and 20 clocks, so the lines
+keep their slots only if the wait is no longer than stated. The scenes are
+those of the other short cases, with GAIN 10.
 
 3.2 formats
 -----------

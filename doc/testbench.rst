@@ -14,8 +14,8 @@ of the modules of the following table.
 ================ =====================================================================
 Module           Function
 ================ =====================================================================
-salerno_vse_tb   Clocks, resets, stimulus execution, watchdog, result and figures
-tb_input_check   Input-link reset rules, accepted words and line rate
+salerno_vse_tb   Clocks, resets, stimulus execution, input rate, watchdog, result and figures
+tb_input_check   Input-link reset rules and accepted words
 tb_olink_check   Configuration monitor, output timing, pixel comparison and resync
 ================ =====================================================================
 
@@ -52,7 +52,8 @@ by the reference model.
 ============= ====================================================================
 Run           Subject
 ============= ====================================================================
-workload      Sustained input at the panel line rate, gives the throughput figure
+workload      Lines in slots of the panel's line period at widths 3840, 514, 544 and
+              692, gives the input rate figure
 formats       Pixel formats of L1PFCR
 reload        Shadow registers, reload at once and in vertical blanking
 saturation    Colour and disparity limits
@@ -99,6 +100,10 @@ Op   Name          Execution
                    offered at one word a cycle
 1    line          Counts from the cycle in which the previous line operation
                    went on
+7    slot          Counts from the start of the previous slot, whenever the
+                   previous slot operation went on, so a late source offers the
+                   next line at once and stays late. The first slot of a run,
+                   and a slot with N = 0, starts the count where it goes on
 3    core reset    From cycle 8 of the reset the next word, if any, is offered, so
                    that an accept in reset is seen and the word goes in the first
                    cycle that `in_ready` allows after the reset
@@ -237,14 +242,35 @@ lines of the following table, with `BENCH PASS` last. Any failure prints
 ========================== ==================================================================
 Line                       Value
 ========================== ==================================================================
-FIGURE cycles_per_pixel    Worst input line: core cycles from its first to its last accepted
-                           pixel over its pixel count less one, with two decimals
+RATE frame                 For each measured frame, its width and its worst line, in cycles
+                           from the line's slot and in cycles per pixel
+FIGURE cycles_per_pixel    Worst measured line of the run: core cycles from the start of its
+                           slot up to and including the cycle in which its last pixel is
+                           taken, over its pixel count, with two decimals
 FIGURE frames_checked      Expected frames checked
 FIGURE pixels_checked      Expected pixels checked
 BENCH PASS                 Last line of a passing run
 ========================== ==================================================================
 
-The locked goal applies to `cycles_per_pixel` of the workload run.
+A line is measured when a slot operation (section 4) came before it, and
+every measured line must have a slot of its own, or the run fails. The
+cycles of a line are those in which the source holds a pixel of the line
+that has not yet been taken, since the line's pixels are ready from the
+start of its slot. A line that waits behind the one before therefore counts
+its wait, and so does a line whose slot comes while the source is still
+behind from earlier lines. A line taken on time at the sustained rate gives
+two cycles per pixel less the few pixels that the input buffers take at one
+a cycle.
+
+The figure is the worst line and not the mean over a frame, because the
+first line of every frame only fills the splitter's line buffer and is taken
+at about one cycle a pixel. Over a frame of four lines it would hide a delay
+of about a quarter of the frame's pixels in cycles.
+
+Only the workload has slot operations, so it alone prints the figure, and
+the goal `bench_cycles_per_pixel` of the locked limits, at most 2.0, is
+judged on it. The workload covers every width that the rate is measured
+at.
 
 8. Limits
 =========
@@ -265,3 +291,7 @@ The bench does not check the following:
   the old set.
 * Output frames after the end entry are not compared.
 * Scan shift is not exercised, and `scan_out` is not checked.
+* The input rate is measured only with `olink_clk` at exactly a quarter of
+  `core_clk`. A line that is late by less than the pixels that the input
+  buffers take at one a cycle, about 20 at the narrow widths of the
+  workload, still gives less than two cycles per pixel.

@@ -30,6 +30,10 @@ Op   Name               Operand and action
 4    olink reset        [31:0] N. Assert olink_rst_n low for N output-link cycles.
 5    olink period       [31:0] P. From now on, run olink_clk with a period of P ps.
 6    wait output        [31:0] F. Wait until F output frames have been checked.
+7    slot               [31:0] N. Wait until N core cycles have passed since the previous
+                        slot began, then go on. The first slot, and a slot with N = 0,
+                        begins where it goes on. The pixels that follow belong to the
+                        slot and count towards the input rate.
 15   end                Wait for the expected output to complete, then finish.
 ==== ================== ==================================================================
 

@@ -70,6 +70,9 @@ class Stimulus:
     def line(self, cycles):
         self.op(vse.OP_LINE, cycles)
 
+    def slot(self, cycles):
+        self.op(vse.OP_SLOT, cycles)
+
     def idle(self, cycles):
         self.op(vse.OP_IDLE, cycles)
 
@@ -256,6 +259,20 @@ def send_frame(stim, scene, noise, hooks=None, lines=None, line_cycles=None, bla
         stim.line(line_cycles)
 
 
+def send_slotted(stim, scenes, noise, timing):
+    """Offer each line from its own slot of the panel's line period, with the
+    vertical blanking between frames. The first slot starts the count."""
+    period = 0
+    for scene in scenes:
+        for y in range(scene.height):
+            stim.slot(period)
+            period = timing.line_cycles
+            for x in range(scene.width):
+                data = encode(scene.colour[y][x], stim.pf, noise)
+                stim.pixel(data, scene.depth[y][x], x == 0 and y == 0, x == scene.width - 1)
+        period = timing.line_cycles * (timing.total_lines - scene.height + 1)
+
+
 def depth_for(d16, view, gain, zplane):
     """Depth nearest to zplane whose disparity in view is exactly d16."""
     for step in range(0, 65536):
@@ -347,13 +364,40 @@ def holes(result, view):
 # ----------------------------------------------------------------------------
 # Case 1: workload
 # ----------------------------------------------------------------------------
-def case_workload(stim, noise):
-    width, height = 3840, 4
-    zplane, spread = 0x6000, 2900
-    timing = Timing(width, height, hsync=44, hback=148, hfront=88, vsync=1, vback=1, vfront=2)
-    start(stim, width, height, timing, bccr=0x101820, l2cacr=0xF0,
-          gain=4, zplane=zplane, thresh=0x0180, slant=3, offset=5)
+# The 3840-wide frames have no wait at the line start. The narrow widths end
+# in a short tile (remainders 2, 32 and 180), where the first position of a
+# line waits for the drain of the line before, and their horizontal blanking
+# is the least that covers the wait.
+WORKLOAD_WIDTH  = 3840
+WORKLOAD_LINES  = 2
+WORKLOAD_FRAMES = 2
+RATE_WIDTHS     = (514, 544, 692)
+RATE_LINES      = 4
+RATE_FRAMES     = 2
 
+# Line-start wait in core cycles at the least remainder, less two for each
+# further pixel of the short tile
+LINE_START_WAIT = 440
+
+
+def line_start_clocks(width):
+    """Horizontal blanking in output-link clocks that covers the line-start
+    wait of a line of width pixels."""
+    tiles, rest = divmod(width, vse.TILE_PIXELS)
+    if tiles == 0 or rest == 0:
+        return 0
+    return max(0, LINE_START_WAIT - 2 * rest) // 4
+
+
+def rate_timing(width, height):
+    blanking = line_start_clocks(width)
+    if blanking < 20:
+        raise ValueError("width %d: a blanking of %d clocks leaves no porches" % (width, blanking))
+    return Timing(width, height, hsync=4, hback=8, hfront=blanking - 12)
+
+
+def workload_scene(height, noise, zplane, spread):
+    width = WORKLOAD_WIDTH
     scene = Scene(width, height, textured(zplane + spread, noise, 6),
                   gradient((40, 90, 170), (230, 150, 70), width, noise=noise, grain=3))
     hills = [(0, 700, 1), (600, 1500, 0), (1400, 2500, 2), (2300, 3839, 1)]
@@ -370,22 +414,47 @@ def case_workload(stim, noise):
         depth = zplane - 600 - 500 * index
         scene.paint(x0, x1, 0, height - 1, textured(depth, noise, 30),
                     gradient((20, 90, 30), (40, 130, 40), x1 - x0 + 1, noise=noise, grain=10))
-    scene.paint(2200, 2600, 1, 2, flat(zplane - 2000),
+    scene.paint(2200, 2600, 0, 1, flat(zplane - 2000),
                 gradient((200, 220, 255), (180, 200, 240), 401, alpha=96))
     scene.paint(3000, 3040, 0, height - 1, flat(zplane - 2900),
                 gradient((250, 40, 30), (200, 20, 20), 41))
-    scene.paint(760, 830, 2, 3, flat(zplane - 2700),
+    scene.paint(760, 830, 0, 1, flat(zplane - 2700),
                 gradient((240, 220, 40), (250, 200, 20), 71, alpha=200))
+    return scene
+
+
+def case_workload(stim, noise):
+    zplane, spread = 0x6000, 2900
+    timing = Timing(WORKLOAD_WIDTH, WORKLOAD_LINES, hsync=44, hback=148, hfront=88,
+                    vsync=1, vback=1, vfront=1)
+    start(stim, WORKLOAD_WIDTH, WORKLOAD_LINES, timing, bccr=0x101820, l2cacr=0xF0,
+          gain=4, zplane=zplane, thresh=0x0180, slant=3, offset=5)
+
     # The generator leaves the output-link reset at line 0 and reaches its
     # frame-start hold after the vertical blanking. The first line waits for
     # that, as it would behind the previous frame in continuous operation.
     stim.idle(timing.blank_lines * timing.line_cycles)
-    send_frame(stim, scene, noise, line_cycles=timing.line_cycles)
+    scenes = [workload_scene(WORKLOAD_LINES, noise, zplane, spread)
+              for _ in range(WORKLOAD_FRAMES)]
+    send_slotted(stim, scenes, noise, timing)
+    shown = WORKLOAD_FRAMES
+
+    for variant, width in enumerate(RATE_WIDTHS):
+        stim.wait_output(shown)
+        timing = rate_timing(width, RATE_LINES)
+        start(stim, width, RATE_LINES, timing, bccr=0x182010, gain=10, zplane=0x8000,
+              thresh=0x0300, slant=variant + 1, offset=2 * variant)
+        stim.idle(timing.blank_lines * timing.line_cycles)
+        scenes = [generic_scene(width, RATE_LINES, noise, 0x8000, 1500, variant + frame)
+                  for frame in range(RATE_FRAMES)]
+        send_slotted(stim, scenes, noise, timing)
+        shown += RATE_FRAMES
     stim.end()
 
 
 def check_workload(model, stim):
-    views = [view for result in model.line_results for view in result.views if view.view == 7]
+    views = [view for result in model.line_results for view in result.views
+             if view.view == 7 and result.frame < WORKLOAD_FRAMES]
     lowest = min(view.lowest for view in views)
     highest = max(view.highest for view in views)
     if not (-340 <= lowest <= -300 and 300 <= highest <= 340):

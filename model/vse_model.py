@@ -72,6 +72,7 @@ OP_CORE_RESET   = 3
 OP_OLINK_RESET  = 4
 OP_OLINK_PERIOD = 5
 OP_WAIT_OUTPUT  = 6
+OP_SLOT         = 7
 OP_END          = 15
 
 KIND_PIXEL  = 0
@@ -601,7 +602,7 @@ class Model:
                     self.config((data >> 32) & 0xFFF, data & 0xFFFFFFFF)
                 else:
                     self.pixel(data, (operand >> 48) & 1, (operand >> 49) & 1)
-            elif op == OP_LINE or op == OP_OLINK_PERIOD:
+            elif op in (OP_LINE, OP_SLOT, OP_OLINK_PERIOD):
                 pass
             elif op == OP_IDLE:
                 self.stall(operand & 0xFFFFFFFF)

@@ -27,6 +27,7 @@ module salerno_vse_tb;
     localparam logic [3:0] OP_OLINK  = 4'h4;
     localparam logic [3:0] OP_PERIOD = 4'h5;
     localparam logic [3:0] OP_WAIT   = 4'h6;
+    localparam logic [3:0] OP_SLOT   = 4'h7;
     localparam logic [3:0] OP_END    = 4'hF;
 
     localparam logic [63:0] UNFILLED = 64'hE000_0000_0000_0000;
@@ -111,8 +112,6 @@ module salerno_vse_tb;
     // ========================================================================
 
     longint accepted;
-    longint worst_cycles;
-    longint worst_pixels;
     logic   input_failed;
     int     frames_checked;
     longint pixels_checked;
@@ -126,11 +125,7 @@ module salerno_vse_tb;
         .core_rst_n   (core_rst_n),
         .in_valid     (in_valid),
         .in_ready     (in_ready),
-        .in_eol       (in_eol),
-        .in_cfg       (in_cfg),
         .accepted     (accepted),
-        .worst_cycles (worst_cycles),
-        .worst_pixels (worst_pixels),
         .failed       (input_failed)
     );
 
@@ -221,6 +216,89 @@ module salerno_vse_tb;
     always @(posedge core_clk)
         cycle <= cycle + 1;
 
+    // ========================================================================
+    // Input rate
+    // ========================================================================
+
+    // A measured line counts from the start of its slot, not from its first
+    // pixel, so that a line held back behind the one before counts against
+    // the rate.
+    longint slot_start;
+    logic   slot_started;
+    logic   slot_free;
+    logic   line_open;
+    longint line_pixels;
+    longint worst_cycles;
+    longint worst_pixels;
+    int     rate_frame;
+    longint frame_width;
+    longint frame_cycles;
+    longint frame_pixels;
+
+    initial begin
+        slot_start   = 0;
+        slot_started = 1'b0;
+        slot_free    = 1'b0;
+        line_open    = 1'b0;
+        line_pixels  = 0;
+        worst_cycles = 0;
+        worst_pixels = 0;
+        rate_frame   = -1;
+        frame_width  = 0;
+        frame_cycles = 0;
+        frame_pixels = 0;
+    end
+
+    function automatic logic slower(longint cycles, longint pixels, longint than_cycles, longint than_pixels);
+        return than_pixels == 0 || cycles * than_pixels > than_cycles * pixels;
+    endfunction
+
+    task automatic close_rate_frame();
+        if (rate_frame >= 0)
+            $display("RATE frame %0d, %0d pixels a line: worst line %0d cycles from its slot, %0.2f cycles per pixel",
+                     rate_frame, frame_width, frame_cycles, real'(frame_cycles) / real'(frame_pixels));
+    endtask
+
+    // Called in the cycle after a pixel word is taken
+    task automatic count_pixel(input logic [63:0] word);
+        longint cycles;
+
+        if (!slot_started)
+            return;
+        if (!line_open) begin
+            if (!slot_free) begin
+                bench_fail("a measured line has no slot operation of its own");
+                return;
+            end
+            if (word[48]) begin
+                close_rate_frame();
+                rate_frame++;
+                frame_width  = 0;
+                frame_cycles = 0;
+                frame_pixels = 0;
+            end
+            line_open   = 1'b1;
+            slot_free   = 1'b0;
+            line_pixels = 0;
+        end
+        line_pixels++;
+
+        if (word[49]) begin
+            line_open = 1'b0;
+            cycles    = cycle - slot_start;
+            if (frame_width == 0)
+                frame_width = line_pixels;
+            if (slower(cycles, line_pixels, frame_cycles, frame_pixels)) begin
+                frame_cycles = cycles;
+                frame_pixels = line_pixels;
+            end
+            if (slower(cycles, line_pixels, worst_cycles, worst_pixels)) begin
+                worst_cycles = cycles;
+                worst_pixels = line_pixels;
+            end
+        end
+    endtask
+
     task automatic drive_word(input logic [63:0] word);
         in_data  = word[47:0];
         in_sof   = word[48];
@@ -299,6 +377,8 @@ module salerno_vse_tb;
                         @(negedge core_clk);
                     end while (!taken);
                     waiting = 1'b0;
+                    if (!word[50])
+                        count_pixel(word);
                 end
 
                 OP_LINE: begin
@@ -308,6 +388,18 @@ module salerno_vse_tb;
                     end
                     line_started = 1'b1;
                     line_mark    = cycle;
+                end
+
+                OP_SLOT: begin
+                    if (slot_started && operand != 0) begin
+                        slot_start += operand;
+                        while (cycle < slot_start)
+                            @(negedge core_clk);
+                    end else begin
+                        slot_start   = cycle;
+                        slot_started = 1'b1;
+                    end
+                    slot_free = 1'b1;
                 end
 
                 OP_IDLE: for (longint step = 0; step < operand; step++) @(negedge core_clk);
@@ -383,8 +475,9 @@ module salerno_vse_tb;
         repeat (4) @(negedge core_clk);
         if (bench_failed || input_failed || output_failed)
             return;
-        if (worst_pixels > 1)
-            $display("FIGURE cycles_per_pixel %0.2f", real'(worst_cycles) / real'(worst_pixels - 1));
+        close_rate_frame();
+        if (worst_pixels > 0)
+            $display("FIGURE cycles_per_pixel %0.2f", real'(worst_cycles) / real'(worst_pixels));
         $display("FIGURE frames_checked %0d", frames_checked);
         $display("FIGURE pixels_checked %0d", pixels_checked);
         $display("BENCH PASS");

@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_input_check.sv : input link reset rules and line rate
+// tb_input_check.sv : input link reset rules and accepted words
 // ============================================================================
 
 module tb_input_check (
@@ -7,11 +7,7 @@ module tb_input_check (
     input  logic   core_rst_n,
     input  logic   in_valid,
     input  logic   in_ready,
-    input  logic   in_eol,
-    input  logic   in_cfg,
     output longint accepted,
-    output longint worst_cycles,
-    output longint worst_pixels,
     output logic   failed
 );
 
@@ -19,24 +15,14 @@ module tb_input_check (
     // synchronized and passes a registered tree before it reaches in_ready.
     localparam int RESET_SETTLE = 8;
 
-    longint cycle;
-    int     reset_cycles;
-    logic   after_reset;
-    logic   line_open;
-    longint line_first;
-    longint line_pixels;
+    int   reset_cycles;
+    logic after_reset;
 
     initial begin
         failed       = 1'b0;
         accepted     = 0;
-        worst_cycles = 0;
-        worst_pixels = 0;
-        cycle        = 0;
         reset_cycles = 0;
         after_reset  = 1'b0;
-        line_open    = 1'b0;
-        line_first   = 0;
-        line_pixels  = 0;
     end
 
     task automatic bench_fail(input string message);
@@ -53,12 +39,9 @@ module tb_input_check (
 
     // sampled before the rising edge that the values apply to
     always @(negedge core_clk) begin
-        cycle++;
-
         if (!core_rst_n) begin
             reset_cycles++;
             after_reset = 1'b1;
-            line_open   = 1'b0;
             if (in_valid && in_ready)
                 bench_fail($sformatf("word accepted in cycle %0d of a core reset", reset_cycles));
             else if (reset_cycles >= RESET_SETTLE && in_ready)
@@ -68,39 +51,9 @@ module tb_input_check (
                 bench_fail("in_ready high in the first cycle after a core reset");
             after_reset  = 1'b0;
             reset_cycles = 0;
-            if (in_valid && in_ready) begin
+            if (in_valid && in_ready)
                 accepted++;
-                if (!in_cfg)
-                    count_pixel();
-            end
         end
     end
-
-    // ========================================================================
-    // Line rate
-    // ========================================================================
-
-    // Worst line, as cycles from its first to its last accepted pixel over
-    // its pixel count less one
-    task automatic count_pixel();
-        longint cycles;
-
-        if (!line_open) begin
-            line_open   = 1'b1;
-            line_first  = cycle;
-            line_pixels = 0;
-        end
-        line_pixels++;
-
-        if (in_eol) begin
-            line_open = 1'b0;
-            cycles    = cycle - line_first;
-            if (line_pixels > 1 &&
-                (worst_pixels == 0 || cycles * (worst_pixels - 1) > worst_cycles * (line_pixels - 1))) begin
-                worst_cycles = cycles;
-                worst_pixels = line_pixels;
-            end
-        end
-    endtask
 
 endmodule
