@@ -160,8 +160,8 @@ tests/cases/.
    * - C4
      - medium
      - For a width whose remainder modulo 256 lies between 1 and 162 and with two tiles or more, the first position of a line waits for the release of the line's last but one tile; at a width of 300 a line takes about 841 cycles
-     - Specification states the line-start stall, at most 266 cycles, which the horizontal blanking must cover
-     - Bench cases width and protocol (widths 1000, 200, 272, 528)
+     - Specification states the line-start wait with the output paced by the panel, 398 - 2m to 436 - 2m cycles for a remainder m from 1 to 219, and the horizontal blanking of 440 - 2m cycles that covers it (section 9.1)
+     - Bench case workload (widths 514, 544 and 692 with that blanking, each line counted from its slot) and case bad_blanking through `make rate-bad`; bench cases width and protocol (widths 1000, 200, 272, 528)
    * - C5
      - medium
      - The clearing point of the lead record could be read as the start of a tile's drain, which loses a right neighbour written before the tile completes

@@ -64,7 +64,7 @@ line.
 fixed seed, writes `stim.hex` and `expect.hex` into `tests/cases/CASE/`, and
 checks with the model that each directed case shows what it is meant to
 show. The make targets of `model/cases.mk` are listed in the following
-table. Generating all twelve cases takes about 7 s.
+table. Generating all thirteen cases takes about 7 s.
 
 ============== =================================================================
 Target         Action
@@ -97,9 +97,10 @@ Vertical        1       1          *H*    1
 =============== ======= ========== ====== =========
 
 The workload's 3840-wide frames use 44, 148, 1920 and 88 clocks (2200 a
-line, 8800 core cycles) and 1, 1, 2 and 1 lines. Its narrower frames use a
-sync of 4 clocks and a back porch of 8, with a front porch that completes
-the horizontal blanking of section 3.1, and 1, 1, 4 and 1 lines. The backpressure case uses a back porch of 24 clocks and a
+line, 8800 core cycles) and 1, 1, 2 and 1 lines. Its narrower frames and the
+bad_blanking case use a sync of 4 clocks and a back porch of 8, with a
+front porch that completes the horizontal blanking of section 3.1, and 1,
+1, 4 and 1 lines. The backpressure case uses a back porch of 24 clocks and a
 front porch of 300. The protocol case changes the timing
 between frames (section 3.12).
 
@@ -130,6 +131,8 @@ olink_reset  512 x 3,    2 + 1   4224   Output-link reset mid-frame, set taken a
 late         512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
 protocol     16 x 24 to  6       7104   Protocol counterexamples, lead record, size and
              1552 x 2                   timing changes at the start hold (9, 11.2)
+bad_blanking 514 x 4     2       4112   Horizontal blanking short of the line-start wait,
+                                        not a run of the bench (9.1)
 ============ =========== ======= ====== ==================================================
 
 3.1 workload
@@ -389,6 +392,16 @@ the model (section 1.1). All registers are then written again with the new
 SIZE and a reload at once, which leaves the output-side set unchanged. The
 timing thus changes five times and the polarity four times, each time at the
 start hold.
+
+3.13 bad_blanking
+-----------------
+
+Two frames of 514 x 4 as in the workload, with a horizontal blanking of 70
+clocks (280 cycles) instead of 109. Each line start then costs about 130
+cycles that the blanking does not cover, so the input falls further behind
+the panel at every line and in the second frame. The case is not a run of
+the bench. `make rate-bad` runs it through sign-off and passes only when
+the goal on the input rate refuses it (salerno-vse testbench, section 2.2).
 
 4. Forwarding distances
 =======================

@@ -68,6 +68,12 @@ protocol      Tile-buffer protocol counterexamples, frame size and panel timing
               changed between frames
 ============= ====================================================================
 
+The case bad_blanking is not a run of the bench. Its lines of 514 pixels
+have a horizontal blanking of 280 cycles, short of the 436 cycles that the
+specification, section 9.1, gives for that width. `make rate-bad` runs the
+bench on it through sign-off with the locked limits and passes only when
+the goal on the input rate refuses it (section 7).
+
 3. Clocks and resets
 ====================
 

@@ -1269,6 +1269,27 @@ def check_protocol(model, stim):
 
 
 # ----------------------------------------------------------------------------
+# Case 13: bad_blanking
+# ----------------------------------------------------------------------------
+# The first narrow width of the workload with 280 cycles of horizontal
+# blanking, short of its line-start wait. The bench does not run it, and
+# make rate-bad shows that the rate goal refuses it.
+BAD_BLANKING_CLOCKS = 70
+
+
+def case_bad_blanking(stim, noise):
+    width = RATE_WIDTHS[0]
+    timing = Timing(width, RATE_LINES, hsync=4, hback=8, hfront=BAD_BLANKING_CLOCKS - 12)
+    start(stim, width, RATE_LINES, timing, bccr=0x182010, gain=10, zplane=0x8000,
+          thresh=0x0300, slant=1, offset=0)
+    stim.idle(timing.blank_lines * timing.line_cycles)
+    scenes = [generic_scene(width, RATE_LINES, noise, 0x8000, 1500, frame)
+              for frame in range(RATE_FRAMES)]
+    send_slotted(stim, scenes, noise, timing)
+    stim.end()
+
+
+# ----------------------------------------------------------------------------
 # Case list
 # ----------------------------------------------------------------------------
 Case = collections.namedtuple("Case", "name build check seed")
@@ -1286,6 +1307,7 @@ CASES = [
     Case("olink_reset",  case_olink_reset,  None,             0x5A1E000A),
     Case("late",         case_late,         None,             0x5A1E000B),
     Case("protocol",     case_protocol,     check_protocol,   0x5A1E000C),
+    Case("bad_blanking", case_bad_blanking, None,             0x5A1E000D),
 ]
 
 

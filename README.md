@@ -175,3 +175,4 @@ The protocol models need Rumur (Debian package `rumur`).
 | `make abstract-top`, `make abstract-rev-top` | The top's LEF and its Liberty at SS, TT and FF, for the base and the revision |
 | `make model` | Protocol models (outside CI) |
 | `make cases` | Regenerate the bench cases from the reference model |
+| `make rate-bad` | The bench on the case bad_blanking through `signoff`, whose goal on the input rate must refuse it |
