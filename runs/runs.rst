@@ -164,8 +164,9 @@ Record                          Decision
 =============================== ===============================================================
 bench_first_runs.rst            Case preamble waits for the post-reset clear before the
                                 output-link reset
-throughput.rst                  Start hold moved to the first line's back porch; workload at
-                                1.99 cycles per pixel
+throughput.rst                  Start hold moved to the first line's back porch; input rate
+                                counted per line from its slot at four widths, 1.99 cycles per
+                                pixel; line-start wait with the panel pacing the output
 mutants.rst                     Four survivors answered by a protocol case and a bound on
                                 output-side sets
 trial_placement.rst             Placed timing of both levels at 0.8418 ns, cell counts and

@@ -48,7 +48,7 @@ results.
 | Starting utilization | 52% | 52.2% | n/a |
 | Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,882 | 22,587 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
-| Sustained input rate | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload) |
+| Sustained input rate, lines at the panel's line rate with the horizontal blanking of salerno-vse specification, section 9.1 | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload at widths 3840, 514, 544 and 692, worst line counted from its slot, Workload throughput record, section 4) |
 | Bench runs, in place and on the final netlist | all pass | pass | pass |
 | Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
 | Mutants caught | 85% and 70% | 93.3%, 100% | 100%, 100% |
