@@ -147,7 +147,10 @@ a hypothesis with its own timing and pixel state:
 
 * At the end of the last active line of a frame, every newer set that
   differs starts a hypothesis, which begins checking at the end of the next
-  vertical sync pulse. The old hypothesis goes on unchanged.
+  vertical sync pulse. The old hypothesis goes on unchanged. A hypothesis
+  that sees vertical sync active for more than (VSH + 2) x (TOTALW + 1)
+  clocks before it begins checking is dropped, because no pulse under its
+  set is that long.
 * From the end of a vertical sync pulse, or from the start of checking after
   an output-link reset, until the first data enable of the frame, every
   newer set that differs, including sets recorded meanwhile, starts a
@@ -257,9 +260,10 @@ The bench does not check the following:
   reset.
 * The line count of the first frame after an output-link reset assumes that
   no active line came in the first 32 cycles after the reset.
-* The vertical sync and front porch of the frame in which a new set takes
-  effect are not checked under the new set. Lines that a new set makes
-  active after the last line of that frame are not compared either.
+* The front porch of the frame in which a new set takes effect is not
+  checked under the new set, and its vertical sync only against the upper
+  bound of section 6.1. Lines that a new set makes active after the last
+  line of that frame are not compared either.
 * A set taken at the start hold is checked from the first data enable, so
   the back porch of that line and the lines before it are checked only under
   the old set.

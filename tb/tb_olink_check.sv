@@ -641,13 +641,14 @@ module tb_olink_check (
                 continue;
             end
             copy_hypothesis(slot, h);
-            hyp_set[slot]    = set;
-            hyp_bg_low[slot] = set;
-            hyp_state[slot]  = WAIT_VSYNC;
-            hyp_born[slot]   = olink_cycle;
+            hyp_set[slot]       = set;
+            hyp_bg_low[slot]    = set;
+            hyp_state[slot]     = WAIT_VSYNC;
+            hyp_born[slot]      = olink_cycle;
             // A change of VSPOL moves the sync level at once, which would
             // look like the end of a pulse, so a whole pulse is awaited.
-            hyp_count[slot]  = (vspol(set) == vspol(hyp_set[h])) ? 1 : 0;
+            hyp_count[slot]     = (vspol(set) == vspol(hyp_set[h])) ? 1 : 0;
+            hyp_vs_length[slot] = 0;
             set_previous(slot);
         end
 
@@ -898,8 +899,21 @@ module tb_olink_check (
         set = hyp_set[h];
         case (hyp_state[h])
             WAIT_VSYNC: begin
-                if (!hyp_vs_prev[h] && vs_active(set))
-                    hyp_count[h] = 1;
+                if (!hyp_vs_prev[h] && vs_active(set)) begin
+                    hyp_count[h]     = 1;
+                    hyp_vs_length[h] = 0;
+                end
+
+                // A pulse under the set lasts at most VSH + 1 lines, so a
+                // longer one shows that the set is not in use.
+                if (vs_active(set)) begin
+                    hyp_vs_length[h]++;
+                    if (hyp_vs_length[h] > (vsh(set) + 2) * (totalw(set) + 1)) begin
+                        drop(h, $sformatf("output frame %0d: vsync over %0d clocks before the set takes effect",
+                                          hyp_out_frames[h], (vsh(set) + 2) * (totalw(set) + 1)));
+                        return;
+                    end
+                end
                 if (hyp_vs_prev[h] && !vs_active(set) && hyp_count[h] > 0) begin
                     start_checking(h, 1'b1);
                     if (hyp_live[h])
