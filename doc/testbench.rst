@@ -8,8 +8,8 @@ salerno-vse testbench
 The testbench `salerno_vse_tb` instantiates `salerno_vse` once, as `dut`, drives
 its input link from a stimulus file and checks its output link against the
 reference model's expected output. It treats the design as a black box and
-sees only its ports. Each run executes one case folder. The bench consists
-of the modules of the following table.
+sees only its ports. Each run executes one case folder, or a few in turn. The
+bench consists of the modules of the following table.
 
 ================ =====================================================================
 Module           Function
@@ -31,26 +31,27 @@ stable there, so no result depends on the order of events at a rising edge.
 
 A run is selected and set up by the plusargs of the following table.
 
-============ ============= ===========================================================
-Plusarg      Default       Meaning
-============ ============= ===========================================================
-+test=NAME   none          Case folder to run (required)
-+cases=DIR   tests/cases   Folder that holds the case folders
-+period_ns=P 0.874         Core clock period in ns
-============ ============= ===========================================================
+============= ============= ===========================================================
+Plusarg       Default       Meaning
+============= ============= ===========================================================
++test=NAMES   none          Case folders to run in turn, separated by commas (required)
++cases=DIR    tests/cases   Folder that holds the case folders
++period_ns=P  0.874         Core clock period in ns
+============= ============= ===========================================================
 
 The bench reads `DIR/NAME/stim.hex` and `DIR/NAME/expect.hex` with
-`$readmemh`, into arrays of 32,768 words each. A file that is missing, has
-no end entry or does not fit fails the run.
+`$readmemh`, into arrays of 32,768 words each. A run holds at most eight
+cases, and the expected words of all its cases must fit into one array. A
+file that is missing, has no end entry or does not fit fails the run.
 
 2.2 Cases
 ---------
 
-There is one run for each case of the following table. The cases are written
-by the reference model.
+The cases are listed in the following table. They are written by the
+reference model.
 
 ============= ====================================================================
-Run           Subject
+Case          Subject
 ============= ====================================================================
 workload      Sustained input at the panel line rate, gives the throughput figure
 formats       Pixel formats of L1PFCR
@@ -75,9 +76,10 @@ that period until a stimulus operation 5 sets another one. It starts a third
 of a core period late, so at the default periods no edge of the two clocks
 meets.
 
-At the start of every run `core_rst_n` is held low for 64 core cycles and
+At the start of every case `core_rst_n` is held low for 64 core cycles and
 `olink_rst_n` for 16 output-link cycles. Both are released at about the same
-time, after which the stimulus starts.
+time, after which the stimulus starts. A later case of a run also returns
+`olink_clk` to four core periods.
 
 The design's assertions are turned off at time zero and on again 32 core
 cycles after both resets have been released. A netlist run starts from
@@ -104,8 +106,9 @@ Op   Name          Execution
                    cycle that `in_ready` allows after the reset
 4    olink reset   Runs beside the stimulus, which goes on at once
 6    wait output   Waits until the number of frames checked since the start of
-                   the run reaches F
-15   end           Waits until every expected frame has been checked
+                   the case reaches F
+15   end           Waits until every expected frame of the case has been checked,
+                   then starts the next case of the run or ends the run
 ==== ============= ================================================================
 
 5. Input-link checks
@@ -219,11 +222,12 @@ values. A line with the wrong number of pixels, a frame with the wrong number
 of lines and an active line after the last line of a frame also fail.
 
 After a resync entry with count N the next expected frame is compared with
-the first of the next N output frames whose first line matches. A frame that
-starts with a matching line is then compared in full. It is given up, and the
-search goes on, only when a reset was active within 64 output-link periods of
-its start or during it. An output-link reset in the middle of a frame that was
-not found by a resync fails the run.
+the first of the next N output frames whose first line matches. The first
+frame of every case after the first in a run is found in the same way, with
+N = 4. A frame that starts with a matching line is then compared in full. It
+is given up, and the search goes on, only when a reset was active within 64
+output-link periods of its start or during it. An output-link reset in the
+middle of a frame that was not found by a resync fails the run.
 
 7. Watchdog and result
 ======================

@@ -229,6 +229,26 @@ module salerno_vse_tb;
         in_valid = 1'b1;
     endtask
 
+    // Each case of a run starts from the power-on resets and the default
+    // output-link period.
+    task automatic start_case(input string cases, input string test, input bit first);
+        core_rst_n = 1'b0;
+        if (!first) begin
+            olink_period_ns     = 4.0 * core_period_ns;
+            olink_reset_request = POWER_ON_OLINK_CYCLES;
+        end
+
+        // An unknown operation marks words that the file did not fill.
+        for (int index = 0; index < STIM_WORDS; index++)
+            stimulus[index] = UNFILLED;
+        $readmemh({cases, "/", test, "/stim.hex"}, stimulus);
+        if (stimulus[0] == UNFILLED)
+            bench_fail($sformatf("%s/%s/stim.hex is missing or empty", cases, test));
+
+        repeat (POWER_ON_CORE_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+    endtask
+
     initial begin
         string  cases;
         string  test;
@@ -238,6 +258,8 @@ module salerno_vse_tb;
         longint line_mark;
         logic   line_started;
         logic   taken;
+        int     number;
+        longint frame_base;
 
         bench_failed = 1'b0;
         core_rst_n   = 1'b0;
@@ -253,30 +275,24 @@ module salerno_vse_tb;
         test  = "";
         void'($value$plusargs("cases=%s", cases));
         void'($value$plusargs("test=%s", test));
-
-        // An unknown operation marks words that the file did not fill.
-        for (index = 0; index < STIM_WORDS; index++)
-            stimulus[index] = UNFILLED;
         if (test == "")
             bench_fail("no +test=<case> given");
         else if (core_period_ns <= 0.0)
             bench_fail($sformatf("core period of %f ns", core_period_ns));
-        else
-            $readmemh({cases, "/", test, "/stim.hex"}, stimulus);
-        if (stimulus[0] == UNFILLED)
-            bench_fail($sformatf("%s/%s/stim.hex is missing or empty", cases, test));
 
-        // power-on reset
-        repeat (POWER_ON_CORE_CYCLES) @(negedge core_clk);
-        core_rst_n = 1'b1;
+        wait (u_olink_check.names_read);
+        number = 0;
+        test   = u_olink_check.case_names[0];
+        start_case(cases, test, 1'b1);
 
         index        = 0;
         line_mark    = 0;
         line_started = 1'b0;
+        frame_base   = 0;
 
         while (!bench_failed) begin
             if (index >= STIM_WORDS || stimulus[index] == UNFILLED) begin
-                bench_fail("stim.hex has no end operation");
+                bench_fail($sformatf("%s/stim.hex has no end operation", test));
                 break;
             end
             word    = stimulus[index];
@@ -328,20 +344,33 @@ module salerno_vse_tb;
 
                 OP_WAIT: begin
                     waiting = 1'b1;
-                    while (longint'(frames_checked) < operand)
+                    while (longint'(frames_checked) < frame_base + operand)
                         @(negedge core_clk);
                     waiting = 1'b0;
                 end
 
                 OP_END: begin
                     waiting = 1'b1;
-                    while (!expect_done)
+                    if (number + 1 == u_olink_check.case_count) begin
+                        while (!expect_done)
+                            @(negedge core_clk);
+                        finish_run();
+                        break;
+                    end
+
+                    // next case of the run
+                    frame_base = longint'(u_olink_check.case_frames[number]);
+                    while (longint'(frames_checked) < frame_base)
                         @(negedge core_clk);
-                    finish_run();
-                    break;
+                    waiting = 1'b0;
+                    number++;
+                    test = u_olink_check.case_names[number];
+                    start_case(cases, test, 1'b0);
+                    index        = 0;
+                    line_started = 1'b0;
                 end
 
-                default: bench_fail($sformatf("stim.hex line %0d: unknown operation %h", index, word[63:60]));
+                default: bench_fail($sformatf("%s/stim.hex line %0d: unknown operation %h", test, index, word[63:60]));
             endcase
         end
     end

@@ -28,10 +28,12 @@ module tb_olink_check (
     // Constants
     // ========================================================================
 
-    localparam int EXPECT_WORDS = 32768;
-    localparam int SETS         = 1024;
-    localparam int HYPOTHESES   = 8;
-    localparam int SET_WINDOW   = 64;
+    localparam int EXPECT_WORDS  = 32768;
+    localparam int CASES         = 8;
+    localparam int RESYNC_WINDOW = 4;
+    localparam int SETS          = 1024;
+    localparam int HYPOTHESES    = 8;
+    localparam int SET_WINDOW    = 64;
 
     // Settling margins in output-link cycles. They cover the reset
     // synchronizers, the registered reset trees and the resent register set.
@@ -82,12 +84,23 @@ module tb_olink_check (
     // Expected output
     // ========================================================================
 
-    logic [31:0] expected [EXPECT_WORDS];
+    // A run may hold several cases, named in +test and separated by commas.
+    // Their expected frames follow one another, and the first frame of each
+    // later case is found by a resync, as after any reset.
+    logic [31:0] expected    [EXPECT_WORDS];
+    logic [31:0] part        [EXPECT_WORDS];
+    string       case_names  [CASES];
+    int          case_frames [CASES];
+    int          case_count;
+    logic        names_read;
 
     initial begin
         string cases;
         string test;
-        int    end_found;
+        int    first;
+        int    fill;
+        int    frames;
+        bit    end_found;
 
         failed = 1'b0;
         cases  = "tests/cases";
@@ -95,18 +108,58 @@ module tb_olink_check (
         void'($value$plusargs("cases=%s", cases));
         void'($value$plusargs("test=%s", test));
 
+        // case names
+        names_read = 1'b0;
+        case_count = 0;
+        first      = 0;
+        for (int position = 0; test != "" && position <= test.len(); position++) begin
+            if (position < test.len() && test[position] != ",")
+                continue;
+            if (position == first || case_count == CASES) begin
+                bench_fail($sformatf("+test=%s is not a list of at most %0d case names", test, CASES));
+                break;
+            end
+            case_names[case_count] = test.substr(first, position - 1);
+            case_count++;
+            first = position + 1;
+        end
+        names_read = 1'b1;
+
+        // expected frames
         // An unknown kind marks words that the file did not fill.
         for (int index = 0; index < EXPECT_WORDS; index++)
             expected[index] = 32'hE000_0000;
-        if (test != "")
-            $readmemh({cases, "/", test, "/expect.hex"}, expected);
+        fill   = 0;
+        frames = 0;
+        for (int number = 0; number < case_count; number++) begin
+            for (int index = 0; index < EXPECT_WORDS; index++)
+                part[index] = 32'hE000_0000;
+            $readmemh({cases, "/", case_names[number], "/expect.hex"}, part);
 
-        end_found = 0;
-        for (int index = 0; index < EXPECT_WORDS && end_found == 0; index++)
-            if (expected[index][31:28] == KIND_END)
-                end_found = 1;
-        if (end_found == 0 && test != "")
-            bench_fail($sformatf("%s/%s/expect.hex is missing or has no end entry", cases, test));
+            if (number > 0) begin
+                expected[fill] = {KIND_RESYNC, 12'd0, 16'(RESYNC_WINDOW)};
+                fill++;
+            end
+            end_found = 1'b0;
+            for (int index = 0; index < EXPECT_WORDS && !end_found && fill < EXPECT_WORDS; index++) begin
+                if (part[index][31:28] == KIND_END) begin
+                    end_found = 1'b1;
+                end else begin
+                    if (part[index][31:28] == KIND_FRAME)
+                        frames++;
+                    expected[fill] = part[index];
+                    fill++;
+                end
+            end
+            if (!end_found)
+                bench_fail($sformatf("%s/%s/expect.hex is missing, has no end entry or does not fit",
+                                     cases, case_names[number]));
+            case_frames[number] = frames;
+        end
+        if (fill < EXPECT_WORDS)
+            expected[fill] = {KIND_END, 28'd0};
+        else if (case_count > 0)
+            bench_fail($sformatf("the expected frames of +test=%s do not fit", test));
     end
 
     task automatic bench_fail(input string message);
