@@ -411,10 +411,12 @@ expansion, the blend factor codes, a near and a far blend, the output
 colour, hole fill including an equal depth, R at pixels 63 and 64 of the
 next tile and a line without cover, the interleave mask, the background
 drop rule, the reload points through the splitter, a frame against a direct
-computation, a change of SIZE between frames, and an early `in_sof` with its
-resync. Broken copies of the model (div255, the depth compare, the drop
-rule, a blend code, the disparity rounding, the hole-fill compare, the
-64-pixel limit and the SIZE taken at the frame start) each fail it.
+computation, a change of SIZE between frames, an early `in_sof` with its
+resync, and a reload at once that cancels an armed reload in blanking.
+Broken copies of the model (div255, the depth compare, the drop rule, a blend
+code, the disparity rounding, the hole-fill compare, the 64-pixel limit, the
+SIZE taken at the frame start and a reload at once that leaves the armed
+reload in place) each fail it.
 
 `model/cases.py` fails when the workload disparities leave +-300 to +-340 in
 view 7, when the saturation depths miss d16 of +-510 and +-511 or raw values

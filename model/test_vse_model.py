@@ -287,6 +287,24 @@ def test_vblank_reload_at_slice():
     assert set(events[1][3]) == {0x40007F}
 
 
+def test_immediate_cancels_armed():
+    # A reload at once, with or without VBR, cancels an armed reload in
+    # blanking, so a write behind it waits for a later marker.
+    rows = [[(0xFF800000, 0x8000)] * 4] * 2
+    for marker in (vse.SRCR_IMR, vse.SRCR_IMR | vse.SRCR_VBR):
+        stream = Words()
+        stream.config(vse.ADDR_SIZE, (4 << 16) | 2)
+        stream.config(vse.ADDR_BCCR, 0x0000FF)
+        stream.config(vse.ADDR_SRCR, vse.SRCR_IMR)
+        stream.frame(rows)
+        stream.config(vse.ADDR_SRCR, vse.SRCR_VBR)
+        stream.config(vse.ADDR_SRCR, marker)
+        stream.config(vse.ADDR_L1CACR, 0x00)
+        stream.frame(rows)
+        events = stream.run()
+        assert set(events[1][3]) == {0x800000}
+
+
 def test_size_between_frames():
     # A SIZE write with a reload at once between two frames sets the next
     # frame, and a SIZE reload in blanking is refused.
