@@ -64,7 +64,7 @@ line.
 fixed seed, writes `stim.hex` and `expect.hex` into `tests/cases/CASE/`, and
 checks with the model that each directed case shows what it is meant to
 show. The make targets of `model/cases.mk` are listed in the following
-table. Generating all twelve cases takes about 7 s.
+table. Generating all fifteen cases takes about 5 s.
 
 ============== =================================================================
 Target         Action
@@ -108,24 +108,28 @@ The cases are listed in the following table. The frames are given as the
 number expected plus the number left out, and the input pixels include those
 that the splitter drops.
 
-============ =========== ======= ====== ==================================================
-Case         Size        Frames  Pixels Shows (sections)
-============ =========== ======= ====== ==================================================
-workload     3840 x 4    1       15360  Lines at the panel line rate, throughput (4.1)
-formats      512 x 4     2       4096   Every PF, reloads between lines and mid-line (4.2)
-reload       512 x 3     3       4608   Reloads at once and in blanking in flight (5.2)
-saturation   768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
-width        1000 x 2    2 + 1   6000   Partial tile, flush, early in_sof (5.3)
-edges        1024 x 2    3       6144   Background drop, hole fill into next tile (7.2, 9.3)
-forward      512 x 3     1       1536   Same-pixel distances 2 to 6, blend order (8.2, 10.3)
-backpressure 512 x 3     2       3072   Output FIFO full, back-pressure to in_ready (11)
-core_reset   512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
-olink_reset  512 x 3,    2 + 1   4224   Output-link reset mid-frame, set taken at the
-             384 x 3                    start hold (12.2)
-late         512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
-protocol     16 x 24 to  6       7104   Protocol counterexamples, lead record, size and
-             1552 x 2                   timing changes at the start hold (9, 11.2)
-============ =========== ======= ====== ==================================================
+============= =========== ======= ====== ==================================================
+Case          Size        Frames  Pixels Shows (sections)
+============= =========== ======= ====== ==================================================
+workload      3840 x 4    1       15360  Lines at the panel line rate, throughput (4.1)
+formats       512 x 4     2       4096   Every PF, reloads between lines and mid-line (4.2)
+reload        512 x 3     3       4608   Reloads at once and in blanking in flight (5.2)
+saturation    768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
+width         1000 x 2    2 + 1   6000   Partial tile, flush, early in_sof (5.3)
+edges         1024 x 2    3       6144   Background drop, hole fill into next tile (7.2, 9.3)
+forward       512 x 3     1       1536   Same-pixel distances 2 to 6, blend order (8.2, 10.3)
+backpressure  512 x 3     2       3072   Output FIFO full, back-pressure to in_ready (11)
+core_reset    512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
+olink_reset   512 x 3,    2 + 1   4224   Output-link reset mid-frame, set taken at the
+              384 x 3                    start hold (12.2)
+late          512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
+protocol      16 x 24 to  6       7104   Protocol counterexamples, lead record, size and
+              1552 x 2                   timing changes at the start hold (9, 11.2)
+reset_pulse   64 x 3      5 + 1   1152   Core reset of 2 cycles, credits in use (6.4, 12.2)
+reload_cancel 40 x 3      3       360    Reload at once cancels an armed reload (5.2)
+marker_reset  48 x 2      3 + 1   296    Core reset behind a reload marker, output-side
+                                         set kept or taken (5.2, 12.2)
+============= =========== ======= ====== ==================================================
 
 3.1 workload
 ------------
@@ -371,6 +375,48 @@ SIZE and a reload at once, which leaves the output-side set unchanged. The
 timing thus changes five times and the polarity four times, each time at the
 start hold.
 
+3.13 reset_pulse
+----------------
+
+Three frames of 64 x 3 are offered at one word a cycle and waited for. The
+fourth frame gets a core reset of 2 cycles before pixel 32 of line 2, while
+broadcast items and drained pixels of line 1 are in flight, and is left out.
+The rest of its line is offered after the reset and dropped. All registers
+are then written again with a reload at once, and the last two frames are
+expected after a resync. They are compared with the model, so a credit count
+that the pulse leaves wrong shows even with the design's assertions off.
+
+3.14 reload_cancel
+------------------
+
+The first frame of 40 x 3 is shown with GAIN 127 (DEPTH 0x007F_8000). Before
+each of the other two frames a reload in blanking is armed and followed at
+once by a reload at once, SRCR = 1 before frame 1 and SRCR = 3 before frame
+2. DEPTH, BCCR and L1CACR are then written with no marker behind them, GAIN
+-128 before frame 1 and GAIN 40 before frame 2. The reload at once cancels
+the armed one, so frame 1 uses the registers of frame 0, and frame 2 uses
+the writes made before frame 1. `model/cases.py` checks that each of the
+three writes, loaded at the next frame start, would change line 0 of that
+frame. Each of them changes at least 119 of the 120 pixels of a frame.
+
+3.15 marker_reset
+-----------------
+
+The first frame of 48 x 2 is shown with the short timing and waited for.
+SSCR to TWCR, GCR and BCCR are then written for a timing with a sync width
+of 12 clocks, a back porch of 12 and HSPOL and DEPOL high, and the first 8
+pixels of frame 1 follow. The reload at once comes next, and `core_rst_n`
+falls after an idle of 4 cycles, 4.5 cycles after the marker is taken. The
+pixels ahead of the marker make the reset cut a frame, so the frames shown
+during the reset are passed over by the resync. The reset lasts 2720 cycles,
+two frames of the short timing. All registers are then written again with
+the new timing and a reload at once, and two frames follow.
+
+The output side may keep the set of frame 0 or take the marker's set, and
+the testbench follows both. The reset values of the output-side registers
+(sync width 44, 2200 clocks by 2250 lines) match neither, so a design that
+sends them fails the timing checks of the testbench.
+
 4. Forwarding distances
 =======================
 
@@ -429,8 +475,10 @@ protocol case when a frame has another width, when a hole run of section
 frame 4 or pixel 1044 has another writer, when a late write below pixel 1088
 shows the colour of pixel 1044, when the runs of frame 4 or tile 1 of frame 2
 miss an odd tile, when bit 7 of an alpha operand does not show in views 4
-and 5, and when a narrow line other than the last issues an operation. Each
-of these was seen to fail on a changed case, except the check on the late
+and 5, and when a narrow line other than the last issues an operation. It
+fails the reload_cancel case when a write behind a reload at once, loaded at
+the next frame start, would leave line 0 of that frame unchanged. Each of
+these was seen to fail on a changed case, except the check on the late
 write.
 
 6. Decisions
@@ -446,7 +494,8 @@ choices are listed below.
 2. A reload at once cancels a reload in blanking that is still armed in the
    same unit, since its shadow values are already active. A write to SRCR
    with neither bit leaves an armed reload armed, and one with both bits
-   acts as a reload at once. No case depends on these.
+   acts as a reload at once. The reload_cancel case depends on the first and
+   the last of these.
 3. SIZE is written only before the first frame or between frames, followed
    by a reload at once. The model refuses a reload in blanking that changes
    SIZE.WIDTH and a slice SIZE.WIDTH that differs from the line of the

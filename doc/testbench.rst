@@ -66,7 +66,16 @@ olink_reset   Output-link reset in mid-frame
 late          Output link slightly fast, input stalled in mid-line
 protocol      Tile-buffer protocol counterexamples, frame size and panel timing
               changed between frames
+reset_pulse   Core reset of two cycles with broadcast and drain credits in use
+reload_cancel Reload at once behind an armed reload in blanking
+marker_reset  Core reset a few cycles behind a reload marker
 ============= ====================================================================
+
+The sign-off accepts at most twelve runs of the bench. Each case has a run of
+its own, except reset_pulse, reload_cancel and marker_reset, which follow
+backpressure, reload and olink_reset in the runs
+`+test=backpressure,reset_pulse`, `+test=reload,reload_cancel` and
+`+test=olink_reset,marker_reset`.
 
 3. Clocks and resets
 ====================

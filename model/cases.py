@@ -1200,23 +1200,191 @@ def check_protocol(model, stim):
 
 
 # ----------------------------------------------------------------------------
+# Case 13: reset pulse
+# ----------------------------------------------------------------------------
+PULSE_WIDTH  = 64
+PULSE_HEIGHT = 3
+PULSE_AT     = (2, 32)
+
+
+def case_reset_pulse(stim, noise):
+    width, height = PULSE_WIDTH, PULSE_HEIGHT
+    zplane = 0x8000
+    timing = short_timing(width, height)
+    settings = dict(bccr=0x304050, gain=16, zplane=zplane, thresh=0x0200, slant=2, offset=3)
+    start(stim, width, height, timing, **settings)
+
+    def scene(variant):
+        return generic_scene(width, height, noise, zplane, 1500, variant)
+
+    for frame in range(3):
+        send_frame(stim, scene(frame), noise)
+    stim.wait_output(3)
+
+    # two-cycle pulse with credits in use
+    def pulse(stim):
+        stim.core_reset(2)
+
+    send_frame(stim, scene(3), noise, {PULSE_AT: pulse})
+    program(stim, width, height, timing, **settings)
+    for frame in range(4, 6):
+        send_frame(stim, scene(frame), noise)
+    stim.end()
+
+
+# ----------------------------------------------------------------------------
+# Case 14: reload cancel
+# ----------------------------------------------------------------------------
+CANCEL_WIDTH  = 40
+CANCEL_HEIGHT = 3
+CANCEL_ZPLANE = 0x8000
+
+# Written behind each immediate marker with no marker after it. A slice that
+# kept the blanking reload armed would load them at the next frame start.
+CANCEL_LATE = [
+    {vse.ADDR_DEPTH: depth_reg(-128, CANCEL_ZPLANE), vse.ADDR_BCCR: 0xC02060,
+     vse.ADDR_L1CACR: 0x60},
+    {vse.ADDR_DEPTH: depth_reg(40, CANCEL_ZPLANE), vse.ADDR_BCCR: 0x20C0A0,
+     vse.ADDR_L1CACR: 0xB0},
+]
+CANCEL_MARKERS = [vse.SRCR_IMR, vse.SRCR_IMR | vse.SRCR_VBR]
+
+
+def cancel_scene(width, height, noise, variant):
+    """Far ramp with a near bar and a translucent bar."""
+    scene = Scene(width, height, textured(CANCEL_ZPLANE + 600, noise, 40),
+                  gradient((40 + 50 * variant, 90, 170), (200, 150, 50), width, noise=noise, grain=4))
+    scene.paint(6 + 3 * variant, 15 + 3 * variant, 0, height - 1,
+                textured(CANCEL_ZPLANE - 500, noise, 30),
+                gradient((240, 220, 60), (220, 90, 30), 10, noise=noise, grain=5))
+    scene.paint(24, 33, 1, height - 1, textured(CANCEL_ZPLANE - 150, noise, 20),
+                gradient((60, 230, 200), (30, 60, 240), 10, alpha=120, noise=noise, grain=5))
+    return scene
+
+
+def case_reload_cancel(stim, noise):
+    width, height = CANCEL_WIDTH, CANCEL_HEIGHT
+    timing = short_timing(width, height)
+    start(stim, width, height, timing, bccr=0x405020, gain=127, zplane=CANCEL_ZPLANE,
+          thresh=0x0200, slant=1, offset=6)
+    send_frame(stim, cancel_scene(width, height, noise, 0), noise)
+
+    for frame, (marker, late) in enumerate(zip(CANCEL_MARKERS, CANCEL_LATE), 1):
+        stim.reload_vblank()
+        stim.write(vse.ADDR_SRCR, marker)
+        for addr in sorted(late):
+            stim.write(addr, late[addr])
+        send_frame(stim, cancel_scene(width, height, noise, frame), noise)
+    stim.end()
+
+
+class ArmedCopies(vse.RegisterCopies):
+    """Slice copies whose reload at once leaves a blanking reload armed, and
+    whose armed reload loads one register alone."""
+
+    def __init__(self, addresses, loaded):
+        self.loaded = loaded
+        super().__init__(addresses)
+
+    def write(self, addr, value):
+        armed = self.armed
+        super().write(addr, value)
+        if addr == vse.ADDR_SRCR and value & vse.SRCR_IMR:
+            self.armed = armed
+
+    def frame_start(self):
+        if self.armed:
+            self.active[self.loaded] = self.shadow[self.loaded]
+            self.armed = False
+
+
+class ArmedModel(vse.Model):
+    def __init__(self, loaded):
+        self.loaded = loaded
+        super().__init__()
+
+    def clear_core(self):
+        super().clear_core()
+        self.slice = ArmedCopies(vse.SLICE_REGS, self.loaded)
+
+
+def check_reload_cancel(model, stim):
+    # Each late write, loaded at the next frame start, changes line 0.
+    for addr in sorted(CANCEL_LATE[0]):
+        armed = ArmedModel(addr)
+        armed.run(stim.words)
+        for frame in range(1, len(CANCEL_LATE) + 1):
+            if armed.frames[frame].lines[0] == model.frames[frame].lines[0]:
+                raise ValueError("reload_cancel: the write to 0x%03X does not show in line 0 of frame %d"
+                                 % (addr, frame))
+
+
+# ----------------------------------------------------------------------------
+# Case 15: marker reset
+# ----------------------------------------------------------------------------
+MARKER_WIDTH  = 48
+MARKER_HEIGHT = 2
+MARKER_TIMING = dict(hsync=12, hback=12, hfront=20)
+MARKER_GCR    = 0xA0000000
+MARKER_BCCR   = 0x60A040
+MARKER_PIXELS = 8
+MARKER_DELAY  = 4
+
+
+def case_marker_reset(stim, noise):
+    width, height = MARKER_WIDTH, MARKER_HEIGHT
+    zplane = 0x8000
+    timing = short_timing(width, height)
+    panel = Timing(width, height, **MARKER_TIMING)
+    settings = dict(gain=20, zplane=zplane, thresh=0x0300, slant=4, offset=2)
+    start(stim, width, height, timing, bccr=0x203040, **settings)
+
+    def scene(variant):
+        return generic_scene(width, height, noise, zplane, 1500, variant)
+
+    send_frame(stim, scene(0), noise)
+    stim.wait_output(1)
+
+    # The new set is marked behind the first pixels of a frame, so the core
+    # reset cuts that frame and the next one is found by a resync.
+    for addr in sorted(panel.regs):
+        stim.write(addr, panel.regs[addr])
+    stim.write(vse.ADDR_GCR, MARKER_GCR)
+    stim.write(vse.ADDR_BCCR, MARKER_BCCR)
+    cut = scene(1)
+    for x in range(MARKER_PIXELS):
+        stim.pixel(encode(cut.colour[0][x], stim.pf, noise), cut.depth[0][x], x == 0, False)
+    stim.reload_now()
+    stim.idle(MARKER_DELAY)
+    stim.core_reset(2 * timing.total_lines * timing.line_cycles)
+
+    program(stim, width, height, panel, gcr=MARKER_GCR, bccr=MARKER_BCCR, **settings)
+    for frame in range(2, 4):
+        send_frame(stim, scene(frame), noise)
+    stim.end()
+
+
+# ----------------------------------------------------------------------------
 # Case list
 # ----------------------------------------------------------------------------
 Case = collections.namedtuple("Case", "name build check seed")
 
 CASES = [
-    Case("workload",     case_workload,     check_workload,   0x5A1E0001),
-    Case("formats",      case_formats,      None,             0x5A1E0002),
-    Case("reload",       case_reload,       None,             0x5A1E0003),
-    Case("saturation",   case_saturation,   check_saturation, 0x5A1E0004),
-    Case("width",        case_width,        None,             0x5A1E0005),
-    Case("edges",        case_edges,        check_edges,      0x5A1E0006),
-    Case("forward",      case_forward,      check_forward,    0x5A1E0007),
-    Case("backpressure", case_backpressure, None,             0x5A1E0008),
-    Case("core_reset",   case_core_reset,   None,             0x5A1E0009),
-    Case("olink_reset",  case_olink_reset,  None,             0x5A1E000A),
-    Case("late",         case_late,         None,             0x5A1E000B),
-    Case("protocol",     case_protocol,     check_protocol,   0x5A1E000C),
+    Case("workload",      case_workload,      check_workload,      0x5A1E0001),
+    Case("formats",       case_formats,       None,                0x5A1E0002),
+    Case("reload",        case_reload,        None,                0x5A1E0003),
+    Case("saturation",    case_saturation,    check_saturation,    0x5A1E0004),
+    Case("width",         case_width,         None,                0x5A1E0005),
+    Case("edges",         case_edges,         check_edges,         0x5A1E0006),
+    Case("forward",       case_forward,       check_forward,       0x5A1E0007),
+    Case("backpressure",  case_backpressure,  None,                0x5A1E0008),
+    Case("core_reset",    case_core_reset,    None,                0x5A1E0009),
+    Case("olink_reset",   case_olink_reset,   None,                0x5A1E000A),
+    Case("late",          case_late,          None,                0x5A1E000B),
+    Case("protocol",      case_protocol,      check_protocol,      0x5A1E000C),
+    Case("reset_pulse",   case_reset_pulse,   None,                0x5A1E000D),
+    Case("reload_cancel", case_reload_cancel, check_reload_cancel, 0x5A1E000E),
+    Case("marker_reset",  case_marker_reset,  None,                0x5A1E000F),
 ]
 
 
