@@ -181,14 +181,17 @@ module slice_in
   assign write_ilv    = config_item && config_addr == ADDR_ILV;
   assign marker       = config_item && config_addr == ADDR_SRCR;
 
-  // IMR reloads at the marker. VBR alone arms a reload for the next
-  // frame-start position, which waits one cycle in the output stage for it.
+  // IMR reloads at the marker and cancels an armed reload. VBR alone arms a
+  // reload for the next frame-start position, which waits one cycle in the
+  // output stage for it.
   assign reload = (marker && config_value[0]) || (out_valid && reload_wait);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reload_armed <= 1'b0;
-    end else if (marker && config_value[1] && !config_value[0]) begin
+    end else if (marker && config_value[0]) begin
+      reload_armed <= 1'b0;
+    end else if (marker && config_value[1]) begin
       reload_armed <= 1'b1;
     end else if (out_valid && reload_wait) begin
       reload_armed <= 1'b0;

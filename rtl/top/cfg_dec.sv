@@ -139,10 +139,12 @@ module cfg_dec
   logic             reset_seen_q;
   logic             resend_q;
   logic             pending_q;
+  logic             reset_offer_q;
   logic             send_resend;
   logic             send_pending;
   logic             send_marker;
   logic             offer_load;
+  logic             reset_load;
   logic             pending_load;
   logic [SET_W-1:0] offer;
   logic [SET_W-1:0] pending;
@@ -154,30 +156,35 @@ module cfg_dec
   );
 
   assign request_open = request_q ^ ack_sync;
-  assign link_idle    = ~request_open & ~olink_reset_seen;
+  assign link_idle    = rst_n & ~request_open & ~olink_reset_seen;
   assign send_resend  = link_idle & resend_q;
   assign send_pending = link_idle & ~resend_q & pending_q;
   assign send_marker  = link_idle & ~resend_q & ~pending_q & marker;
   assign offer_load   = send_pending | send_marker;
-  assign pending_load = marker & ~send_marker;
+  assign reset_load   = (~rst_n | reset_offer_q) & ~request_open & ~offer_load;
+  assign pending_load = rst_n & marker & ~send_marker;
 
-  // The request flop is held low while an output-link reset is seen and is
-  // toggled afterwards, because the acknowledge flop returns to 0 in that
-  // reset. A core reset loads it from the acknowledge, so it opens nothing.
+  // A core reset leaves the request flop and an open request's set alone
+  // until the acknowledge returns, so the output side never captures a set
+  // that changes under it. The request flop is cleared only while an
+  // output-link reset is seen, because the acknowledge flop returns to 0 in
+  // that reset, and is toggled again afterwards.
+  always_ff @(posedge clk) begin
+    if (olink_reset_seen) begin
+      request_q <= 1'b0;
+    end else if (send_resend || offer_load) begin
+      request_q <= ~request_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_q    <= ack_sync;
-      reset_seen_q <= 1'b0;
-      resend_q     <= 1'b0;
-      pending_q    <= 1'b0;
+      reset_seen_q  <= 1'b0;
+      resend_q      <= 1'b0;
+      pending_q     <= 1'b0;
+      reset_offer_q <= 1'b1;
     end else begin
       reset_seen_q <= olink_reset_seen;
-
-      if (olink_reset_seen) begin
-        request_q <= 1'b0;
-      end else if (send_resend || offer_load) begin
-        request_q <= ~request_q;
-      end
 
       if (reset_seen_q && !olink_reset_seen) begin
         resend_q <= 1'b1;
@@ -190,6 +197,10 @@ module cfg_dec
       end else if (send_pending) begin
         pending_q <= 1'b0;
       end
+
+      if (reset_load || offer_load) begin
+        reset_offer_q <= 1'b0;
+      end
     end
   end
 
@@ -197,12 +208,14 @@ module cfg_dec
   // Offered and pending sets
   // ==========================================================================
 
+  // The offer returns to the reset values after a core reset, once no
+  // request is open.
   logic offer_clk;
   logic pending_clk;
 
   clock_gate u_offer_gate (
     .clk         (clk),
-    .enable      (offer_load || !rst_n),
+    .enable      (offer_load || reset_load),
     .test_enable (scan_en),
     .gated_clk   (offer_clk)
   );
@@ -215,7 +228,7 @@ module cfg_dec
   );
 
   always_ff @(posedge offer_clk) begin
-    if (!rst_n) begin
+    if (reset_load) begin
       offer <= RESET_SET;
     end else if (send_pending) begin
       offer <= pending;
@@ -247,7 +260,7 @@ module cfg_dec
   // Assertions
   // ==========================================================================
 
-  a_set_stable : assert property (@(posedge clk) disable iff (!rst_n)
-    !(request_open && offer_load));
+  a_set_stable : assert property (@(posedge clk) disable iff (olink_reset_seen)
+    !(request_open && (offer_load || reset_load)));
 
 endmodule

@@ -36,38 +36,63 @@ module reset_tree
     .reset_out_n (core_sync_n)
   );
 
-  // Trunk and unit branches
-  // Every branch is kept as its own register, so that placement can put it
-  // next to its unit and synthesis does not merge the copies.
+  // Trunk
+  // Every captured reset is held on the trunk for at least eight cycles, so
+  // that credit pulses and items in flight between the units are flushed
+  // before any unit leaves reset.
+  logic [2:0] width_count;
+
   always_ff @(posedge core_clk) begin
-    core_trunk_n <= core_sync_n;
+    if (!core_sync_n) begin
+      width_count <= '0;
+    end else if (width_count != 3'd7) begin
+      width_count <= width_count + 3'd1;
+    end
+    core_trunk_n <= core_sync_n && width_count == 3'd7;
+  end
+
+  // Unit branches
+  // Each top unit sits three register levels below the trunk, as the units
+  // inside a slice do (one level here and two inside the slice), so both
+  // ends of every credit interface enter and leave reset on the same edge.
+  // Every branch is kept as its own registers, so that placement can put
+  // them next to their unit and synthesis does not merge the copies.
+  (* keep *) logic [1:0] fmt_chain_n;
+  (* keep *) logic [1:0] cfg_chain_n;
+  (* keep *) logic [1:0] split_chain_n;
+  (* keep *) logic [1:0] bcast_chain_n;
+  (* keep *) logic [1:0] ilv_chain_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    fmt_chain_n <= {fmt_chain_n[0], core_trunk_n};
+    fmt_rst_n   <= fmt_chain_n[1];
+  end
+
+  assign fmt_ready_rst_n = fmt_chain_n[1];
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    cfg_chain_n <= {cfg_chain_n[0], core_trunk_n};
+    cfg_rst_n   <= cfg_chain_n[1];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    fmt_rst_n <= core_trunk_n;
-  end
-
-  assign fmt_ready_rst_n = core_trunk_n;
-
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    cfg_rst_n <= core_trunk_n;
+    split_chain_n <= {split_chain_n[0], core_trunk_n};
+    split_rst_n   <= split_chain_n[1];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    split_rst_n <= core_trunk_n;
+    bcast_chain_n <= {bcast_chain_n[0], core_trunk_n};
+    bcast_rst_n   <= bcast_chain_n[1];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    bcast_rst_n <= core_trunk_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    ilv_core_rst_n <= core_trunk_n;
+    ilv_chain_n    <= {ilv_chain_n[0], core_trunk_n};
+    ilv_core_rst_n <= ilv_chain_n[1];
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
@@ -78,8 +103,8 @@ module reset_tree
   end
 
   // Stretch for the output side
-  // A core reset can be shorter than one olink_clk period, so it is held for
-  // eight more core cycles before it crosses.
+  // The trunk's eight cycles are only two olink_clk periods, so the reset is
+  // held for eight more core cycles before it crosses.
   logic [2:0] stretch_count;
   logic       core_hold_n;
 
