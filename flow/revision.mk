@@ -46,7 +46,7 @@ REV_HOLD_MARGIN_slice_rev2        := 5.0
 REV_SETUP_MOVES_slice_rev2        := vt_swap,sizeup,clone
 REV_NEIGHBOUR_PINS_slice_rev2     := 16
 REV_SWAP_ONLY_slice_rev2          := 0
-REV_REROUTE_NETS_slice_rev2       := net7231
+REV_REROUTE_NETS_slice_rev2       :=
 REV_KEEP_REGISTERS_slice_rev2     := 1
 
 REV_SETUP_MARGIN_slice_rev3       := 10.0
@@ -57,7 +57,6 @@ REV_SWAP_ONLY_slice_rev3          := 0
 REV_REROUTE_NETS_slice_rev3       :=
 REV_KEEP_REGISTERS_slice_rev3     := 1
 REV_REGISTER_SWAPS_slice_rev3     := 1
-REV_ISOLATE_NETS_slice_rev3       := _25522_ _16932_ _07882_ _41769_
 
 REV_SETUP_MARGIN_slice_rev4       := 10.0
 REV_HOLD_MARGIN_slice_rev4        := 5.0
@@ -77,7 +76,13 @@ REV_REROUTE_NETS_slice_rev5       :=
 REV_KEEP_REGISTERS_slice_rev5     := 1
 REV_SIZING_slice_rev5             := 1
 REV_SIZING_ARRIVAL_slice_rev5     := 0.0
-REV_ISOLATE_NETS_slice_rev5       := u_splat.g_view[1].g_bank[1].u_bank.open_cover[4]
+
+# Named nets of the slice layout at commit 091519d, where rounds 2, 3 and 5
+# rerouted and isolated them. Net names change with every synthesis, so the
+# settings are kept under names that no round reads.
+REV_REROUTE_NETS_slice_rev2_091519d := net7231
+REV_ISOLATE_NETS_slice_rev3_091519d := _25522_ _16932_ _07882_ _41769_
+REV_ISOLATE_NETS_slice_rev5_091519d := u_splat.g_view[1].g_bank[1].u_bank.open_cover[4]
 
 REV_SETUP_MARGIN_salerno_vse_rev1 := 10.0
 REV_HOLD_MARGIN_salerno_vse_rev1  := 0.0
