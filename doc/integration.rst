@@ -279,9 +279,11 @@ Top port registers from the mean            48.6 ps        First whole sign-off 
 Both resets are low active, asserted asynchronously and released
 synchronously to their own clock. Each pin reaches only the two-stage
 synchronizer of its domain, within 874 ps of the pin in both revisions and
-with no hold check. Each must be held for at least one cycle of its own
-clock, and the clock must run while it is asserted, since every register
-resets synchronously. At power-up both must be asserted together for at
+with no hold check. Each must be held for at least two cycles of its own
+clock, because a pulse of one cycle gives a single sampling edge, which can
+fall in the setup or hold window of the first stage and miss the reset. The
+clock must run while a reset is asserted, since every register resets
+synchronously. At power-up both must be asserted together for at
 least 64 `core_clk` cycles (16 `olink_clk` cycles), so that the crossings
 between the domains start from a reset state on both sides.
 

@@ -47,8 +47,9 @@ scan_out          out    8     Scan chain outputs
 A pixel word carries ARGB or a packed format in `in_data[31:0]` and depth in
 `in_data[47:32]`. A configuration packet carries the register value in
 `in_data[31:0]` and the byte address in `in_data[43:32]`. For a packet,
-`in_sof` and `in_eol` are ignored. `in_ready` comes straight from a register,
-and every input is captured straight into a register.
+`in_data[47:44]`, `in_sof` and `in_eol` are ignored. `in_ready` comes
+straight from a register, and every input is captured straight into a
+register.
 
 2.2 Slice
 ---------
@@ -81,9 +82,10 @@ constant at the top and is static in every mode.
 =============
 
 A word transfers on a rising edge of `core_clk` with `in_valid` and
-`in_ready` both high. `in_sof` marks the first pixel of a frame and `in_eol`
-the last pixel of a line. A line holds exactly SIZE.WIDTH pixels and the
-stream must mark its last pixel with `in_eol`. `in_sof` may come only on the
+`in_ready` both high. A word that has not been taken may be changed or
+withdrawn. `in_sof` marks the first pixel of a frame and `in_eol` the last
+pixel of a line. A line holds exactly SIZE.WIDTH pixels and the stream must
+mark its last pixel with `in_eol`. `in_sof` may come only on the
 first pixel of a line. Configuration packets may come between any two pixels
 and travel in stream order with them.
 
@@ -103,8 +105,11 @@ The formats of the pixel word are listed in the specification, section 4.2.
 
 The timing generator counts h from 0 to TOTALW and v from 0 to TOTALH.
 Horizontal sync is active for h <= HSW and vertical sync for v <= VSH. Data
-enable is active for AHBP < h <= AAW on lines AVBP < v <= AAH. The outputs
-are registered, with the polarities of GCR (1 active high).
+enable is active for AHBP < h <= AAW on lines AVBP < v <= AAH, and the pixel
+outputs are zero outside data enable. The outputs are registered, with the
+polarities of GCR (1 active high). The holds and the stand below fall at
+h = AHBP, after the horizontal sync pulse, because the horizontal back porch
+is at least one clock (section 5.1).
 
 The generator holds at two points until the FIFO is ready, with all outputs
 inactive meanwhile:
@@ -128,20 +133,23 @@ core reset is sent as underrun, because the pixels that follow the reset
 belong to the next frame.
 
 A received output-side set is applied at the last clock of line AAH, after
-its front porch. The counters keep their values when a set is applied there,
-so a line counter at or past the new TOTALH returns to 0 at the end of its
-line, and lines that the new set makes active before the next frame start
-are sent as underrun.
+its front porch. Line AAH ends under the set in use, so the line counter
+moves to AAH + 1 and counts on under the new set. If AAH + 1 is at or past
+the new TOTALH, the counter returns to 0 at the end of that line. Lines that
+the new set makes active before the next frame start take the hold of later
+lines, so the generator holds at h = AHBP until an entry arrives, and a head
+with the frame-start tag sends the line as underrun.
 
 A set that arrives after that clock is applied at the start position of the
 next frame (h = AHBP of line AVBP + 1), whether or not the generator holds
-there. The generator stands at that position for two clocks with all
-outputs inactive, applies the set and loads its counters with the start
-position of the new set on the second clock, and judges the start hold on
-the new set from the next. A set sent during the start hold, or a blanking
-reload that reaches the output side after line AAH, is therefore in use for
-the next frame shown. During a core reset no set is applied at the start
-position.
+there. The generator stands at that position for two clocks, with all
+outputs at the inactive levels of the set in use before it. It applies the
+set and loads its counters with the start position of the new set on the
+second clock, and judges the start hold on the new set from the next. A set
+received on the second clock of the stand is applied by a second stand of
+two clocks. A set sent during the start hold, or a blanking reload that
+reaches the output side after line AAH, is therefore in use for the next
+frame shown. During a core reset no set is applied at the start position.
 
 The first set after an output-link reset is applied at once.
 
@@ -182,9 +190,11 @@ Address Name     Fields                                           Reset        U
 
 The horizontal timing fields count `olink_clk` cycles, each of two pixels, and
 the vertical fields count lines, both as accumulated values less one in the
-manner of the LTDC. The reset values are the CTA 3840 x 2160 timing (2200
-clocks by 2250 lines). SIZE.WIDTH must be even and at most 3840, and
-SIZE.HEIGHT at least 2. The active area of the panel timing must equal SIZE.
+manner of the LTDC. The reset values give the counts of the CTA 3840 x 2160
+timing (2200 clocks by 2250 lines) with active-low syncs. SIZE.WIDTH must be
+even and at most 3840, and SIZE.HEIGHT at least 2. The active area of the
+panel timing must equal SIZE, and its horizontal back porch must be at least
+one clock (AHBP > HSW).
 
 5.2 Shadow and active copies
 ----------------------------
@@ -199,14 +209,15 @@ unit's shadow copy when it passes. A write to SRCR is the reload marker.
   registers when the next frame-start pixel reaches it, before using that
   pixel. Writes that pass the unit between the marker and that pixel are
   included.
-* With neither bit set, nothing is reloaded, and an armed reload stays armed.
+* With neither bit set, nothing is reloaded, an armed reload stays armed,
+  and no output-side set is sent.
 * With both bits set, the reload is immediate.
 * An immediate reload cancels an armed one.
 
 `in_fmt` takes an armed reload at the `in_sof` pixel. The output side of
 `layer_split` and `slice_in` take it at the first position of the frame that
 they emit. A core reset returns every register copy in the core domain to its
-reset value. The output side keeps the set it has.
+reset value.
 
 `in_fmt`, the output side of `layer_split`, `slice_in` and `cfg_dec` switch
 when the marker reaches them. A slice applies its active DEPTH, CACR, BFCR
@@ -215,11 +226,16 @@ ILV to whole lines: the drain of a line uses the copies that were active when
 the first position of that line left `slice_in`.
 
 The output side of `view_ilv` receives the output-side set (SSCR, BPCR, AWCR,
-TWCR, GCR, BCCR) from `cfg_dec` through a handshake each time a marker passes
-`cfg_dec`, and applies it when the last active line of its frame ends or at
-the next start position (section 4). The set carries the shadow values at the time the marker
-passed, whatever its kind. A set offered while the previous handshake is open
-waits, and only the newest waiting set is sent.
+TWCR, GCR, BCCR) from `cfg_dec` through a handshake each time an immediate or
+blanking marker passes `cfg_dec`, and applies it when the last active line of
+its frame ends or at the next start position (section 4). The set carries the
+shadow values at the time the marker passed. A set offered while the previous
+handshake is open waits, and only the newest waiting set is sent.
+
+A core reset sends no set and drops a waiting one. It leaves an open
+handshake and its set unchanged until the acknowledge returns, so the output
+side keeps the set it has or applies the set of that handshake, never the
+reset values.
 
 6. Resets
 =========
@@ -227,10 +243,10 @@ waits, and only the newest waiting set is sent.
 `core_rst_n` and `olink_rst_n` are synchronized into their own domains by
 `reset_sync` and distributed through registered trees. Each reset is also
 synchronized into the other domain. Every register uses synchronous reset.
-A reset may be as short as one cycle of its own clock, but at power-up both
-must be asserted together for at least 64 `core_clk` cycles (16 `olink_clk`
-cycles). From an unknown start, a shorter power-up reset leaves the
-output-side set unknown in a four-state simulation of the netlist.
+Each reset must be held for at least two cycles of its own clock, and at
+power-up both must be asserted together for at least 64 `core_clk` cycles
+(16 `olink_clk` cycles). From an unknown start, a shorter power-up reset
+leaves the output-side set unknown in a four-state simulation of the netlist.
 
 During a core reset `in_ready` is low, the FIFO is flushed, and the output
 side runs the programmed timing without holds and shows the background
@@ -240,13 +256,20 @@ at the end of vertical blanking for a frame-start pixel.
 
 During an output-link reset the outputs are held inactive (syncs at the
 inactive level of the reset polarities, data enable low, pixels zero), and
-the FIFO is flushed. After it `cfg_dec` resends the output-side set, which
-the output side applies at once, and the core side of `view_ilv` discards
-drained pixels until one carries the frame-start tag.
+the FIFO is flushed. The core side of `view_ilv` discards drained pixels
+during the reset and after it until one carries the frame-start tag, and the
+input link keeps taking words, so a frame that drains during the reset is
+not shown.
+
+After an output-link reset the generator starts at h = 0, v = 0 on the reset
+values until the resent set is applied. `cfg_dec` resends the set it last
+offered, or the reset values if a core reset has passed since then and any
+handshake open at that reset has closed. The output side applies the resent
+set at once, and a set that was waiting follows as a normal set.
 
 The FIFO flush holds both pointers at zero until both sides have seen the
-reset, with the read side empty and the write side full meanwhile, so a reset
-pulse shorter than one output-link period is still seen.
+reset. The read side is empty and the write side takes no entry meanwhile,
+so a reset pulse shorter than one output-link period is still seen.
 
 6.1 Latencies
 -------------
@@ -313,9 +336,15 @@ Core reset against traffic                      Every item in the core pipeline 
                                                 cleared, the FIFO is flushed, and the rest of the frame on the
                                                 panel is underrun. Output resumes with the first frame whose
                                                 start pixel enters after the reset.
-Output-link reset against traffic               The panel outputs go inactive, the FIFO is flushed, and the
-                                                core side discards drained pixels up to the next frame start.
-                                                The output-side set is sent again and applied at once.
+Core reset against an open set handshake        The handshake and its set are left alone until the acknowledge
+                                                returns. The output side keeps its set or applies the set of
+                                                that handshake, never the reset values. A waiting set is
+                                                dropped.
+Output-link reset against traffic               The panel outputs go inactive and the FIFO is flushed. The core
+                                                side discards drained pixels during the reset and after it up
+                                                to the next frame-start pixel while input goes on, so a frame
+                                                that drains during the reset is not shown. The output-side set
+                                                is sent again and applied at once (section 6).
 Core reset against output-link reset            Both take effect. The order of their release is free.
 Frame-start entry at the FIFO head mid-frame    The entry is kept for the next frame, and the line is sent as
                                                 underrun.

@@ -143,6 +143,9 @@ the frame and *W* the active SIZE.WIDTH.
   accepts further input.
 * An `in_sof` that arrives before HEIGHT lines have ended first flushes the
   last complete line as the last line of its frame, then starts the new frame.
+  After a frame cut short, SIZE must not be reloaded before the `in_sof` that
+  flushes its last complete line, because the reload would be emitted ahead
+  of that line and apply to it.
 * Lines after line HEIGHT - 1 and before the next `in_sof` are accepted and
   dropped.
 

@@ -68,7 +68,7 @@ reason = "toggle handshake of the output-side register set; each side changes it
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.ocfg_set"]
-reason = "the offered set is held stable from the request toggle until the acknowledge returns, and is loaded only on the synchronized request"
+reason = "the offered set is held stable from the request toggle until the acknowledge returns, a core reset included, and is loaded only on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
