@@ -89,12 +89,12 @@ mark its last pixel with `in_eol`. `in_sof` may come only on the
 first pixel of a line. Configuration packets may come between any two pixels
 and travel in stream order with them.
 
-The reset of the input logic changes at the fourth rising edge of `core_clk`
-after `core_rst_n` changes, and the logic is in reset from the fifth edge.
-`in_ready` falls at the fourth edge after `core_rst_n` falls, so no word is
-taken while the input logic is in reset, and a word taken at the fourth edge
-or before is lost with the rest of the stream. `in_ready` stays low while the
-input logic is in reset and for at least the first cycle after it. The input may be offered at one word per cycle. The design accepts a
+The reset of the input logic changes at the sixth rising edge of `core_clk`
+after `core_rst_n` falls, and the logic is in reset from the seventh edge.
+`in_ready` falls at the sixth edge, so no word is taken while the input logic
+is in reset, and a word taken at the sixth edge or before is lost with the
+rest of the stream. `in_ready` stays low while the input logic is in reset
+and for at least the first cycle after it. The input may be offered at one word per cycle. The design accepts a
 sustained rate of one pixel every two cycles and may accept faster for a
 short time while its buffers fill.
 
@@ -274,14 +274,20 @@ so a reset pulse shorter than one output-link period is still seen.
 6.1 Latencies
 -------------
 
-A reset pin reaches the logic of its own domain at the fourth rising edge of
-that domain's clock after the pin changes, through a two-stage synchronizer
-and two register levels. A core reset reaches the output side through an
-eight-cycle stretch and a second synchronizer, and an output-link reset
-reaches the core side through a synchronizer of its own. The slice receives
-`rst_n` from the top as a registered signal and takes a further two register
-levels inside. `bc_valid` is low in the first two cycles after `rst_n` rises
-at the slice, and the slice accepts items from the third.
+A core reset reaches every unit of the core domain at the sixth rising edge
+of `core_clk` after `core_rst_n` falls, through a two-stage synchronizer, a
+trunk register and three register levels. In a slice the first of these
+levels is the slice's `rst_n`, registered at the top, and the other two are
+inside the slice, so both ends of every slice port enter and leave reset on
+the same edge. The trunk holds every reset that the synchronizer captures for
+at least eight cycles, so the units leave reset at the thirteenth edge after
+the pin rises, or later. An output-link reset reaches the output side at the
+fourth rising edge of `olink_clk` after `olink_rst_n` changes, through a
+two-stage synchronizer and two register levels. A core reset reaches the
+output side through a further eight-cycle stretch and a second synchronizer,
+and an output-link reset reaches the core side through a synchronizer of its
+own. `bc_valid` is low in the first two cycles after `rst_n` rises at the
+slice, and the slice accepts items from the third.
 
 7. Slice transfers
 ==================
