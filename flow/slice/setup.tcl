@@ -28,7 +28,10 @@ set port_buffer       {BUFx2_ASAP7_75t_L A Y}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set start_utilization 0.52
+# 52.5% keeps the outline of the RTL freeze, which the die area goals of both
+# levels hold, around the netlist of the reset and reload mends (52.7% of the
+# core in the floorplan's own count)
+set start_utilization 0.525
 set aspect_ratio      [expr {86.0 / 128.0}]
 set core_margin       1.08
 set macro_halo        1.08
