@@ -519,19 +519,20 @@ clock domain and never ends on a synchronizer's first stage.
 13.1 Slice
 ----------
 
-The slice outline is derived from the scan netlist and the macros at the
-starting utilization of 52%, in the 128:86 proportion of its slot beside the
-spine. The figures of the frozen RTL (section 15) are listed in the
-following table.
+The slice outline is derived from the scan netlist and the macros at a
+starting utilization of 52.5%, in the 128:86 proportion of its slot beside
+the spine. That value keeps the outline of the first freeze, which the die
+area goals of both levels hold, around the netlist of the base RTL. The
+figures of the base RTL (section 15) are listed in the following table.
 
 ======================== ==================
 Quantity                 Value
 ======================== ==================
-Standard cells (scan)    7,403 um2
+Standard cells (scan)    7,486 um2
 Tile macros (8)          2,247 um2
 Core                     166.104 x 111.240 um
 Die                      168.264 x 113.400 um
-Starting utilization     52.2%
+Starting utilization     52.7%
 ======================== ==================
 
 Every pin is on the south edge of the slice, which faces the spine in both
@@ -625,8 +626,8 @@ the first frozen RTL and of the base RTL (section 15) side by side.
 ============ =========== ============ =========== ===========
 Level        Estimate    Planned      First RTL   Base RTL
 ============ =========== ============ =========== ===========
-slice        27,000      51,000       50,890      50,890
-salerno_vse  16,000      20,000       19,963      22,599
+slice        27,000      51,000       50,890      51,494
+salerno_vse  16,000      20,000       19,963      22,499
 ============ =========== ============ =========== ===========
 
 The counts are those of synthesis, before scan, clock tree and repair, with
@@ -643,18 +644,19 @@ synth-top`).
 
 The RTL of the base revision is frozen at the commit that carries this
 section. The netlist synthesized from it is the start of the ECO revision.
-The floorplan derives both outlines at a starting utilization of 52% in the
-slice, and the figures are listed in the following table.
+The floorplan derives both outlines from the slice's starting utilization
+(section 13.1), and the figures are listed in the following table.
 
 ============ ========== ======================= ============
 Level        Cells      Die                     Die area
 ============ ========== ======================= ============
-slice        50,890     168.264 x 113.400 um    19,081 um2
-salerno_vse  22,599     487.08 x 243.54 um      118,624 um2
+slice        51,494     168.264 x 113.400 um    19,081 um2
+salerno_vse  22,499     487.08 x 243.54 um      118,624 um2
 ============ ========== ======================= ============
 
 The cell counts are those of synthesis, before scan, clock tree and repair.
-The slice RTL is that of the first freeze at commit 775f9bb. A later change
+The slice RTL is that of the first freeze at commit 775f9bb but for item C4,
+with which synthesis gives 51,494 cells against 50,890 before. A later change
 to the RTL must name the report, review item or failing test that calls for
 it, and is recorded in the following table.
 
@@ -669,7 +671,22 @@ C1     A set sent during the start hold after an    `ilv_timing` applies a set t
        item C1)                                     `start_take`.
 C2     A farther splat behind a translucent, fully  None. The order dependence is specified
        covering splat is hidden in one order and    as the behaviour of the design (section
-       shown in the other (design review, item C2)  8.2), since the slice RTL stays frozen.
+       shown in the other (design review, item C2)  8.2).
+C3     A core reset of two cycles in traffic left   `reset_tree` holds every captured core
+       credit pulses and drained items crossing     reset at least eight cycles and gives
+       into units that had left reset, so the       each top unit three register levels
+       credit counters passed their limit (bench    below the trunk, as a slice's units
+       case `reset_pulse`)                          have (interface specification, section
+                                                    6.1).
+C4     An immediate marker behind a blanking        `slice_in` clears its armed reload at a
+       marker left the slices' reload armed, so     marker with IMR, as `in_fmt` and
+       later writes were loaded at the next frame   `layer_split` do.
+       start (bench case `reload_cancel`)
+C5     A core reset a few cycles after a marker     `cfg_dec` clears its request flop only in
+       reloaded the request flop and the offered    an output-link reset, and loads the reset
+       set of an open handshake, so the output      values into the offer only while no
+       side applied the reset values (bench case    request is open (interface specification,
+       `marker_reset`)                              section 5.2).
 ====== ============================================ =========================================
 
 The undecided `u_ilv.fifo_head` registers of the first top sign-off run
