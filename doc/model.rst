@@ -261,13 +261,15 @@ A frame of near content is compared and waited for. The next frame, also
 near, gets a core reset of 24 cycles before pixel 200 of line 1, and the
 rest of that line is offered in the first cycle after it and dropped. After
 the registers are written again, a third near frame gets a core reset of 2
-cycles before pixel 300 of line 1, followed at once by the configuration
-words. The first of them, SSCR, is taken at the fourth edge after the reset
-starts and is lost, so the output side goes on with the reset SSCR. A frame
-of far content then follows and must match exactly, which it does only if
-the tile buffers were cleared. ILV is not written after either core reset,
-so the last frame is interleaved with its reset value and shows a slice
-copy that kept the value from before the reset.
+cycles before pixel 300 of line 1, and the configuration words follow after
+three idle cycles. The first of them, SSCR, is taken at the sixth edge after
+the reset starts, where `in_ready` falls, and is lost with the stream. The
+output side therefore goes on with the reset SSCR, and BPCR waits until the
+input logic leaves reset. A frame of far content then follows and must
+match exactly, which it does only if the tile buffers were cleared. ILV is
+not written after either core reset, so the last frame is interleaved with
+its reset value and shows a slice copy that kept the value from before the
+reset.
 
 3.10 olink_reset
 ----------------

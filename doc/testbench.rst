@@ -113,18 +113,22 @@ Op   Name          Execution
 
 The input checker applies the rules of the following table at every core
 clock. A core reset is counted in cycles from its first clock with
-`core_rst_n` low.
+`core_rst_n` low, and the count goes on after `core_rst_n` rises.
 
-===================================================== ============================
+===================================================== ====================================
 Rule                                                  Applies
-===================================================== ============================
+===================================================== ====================================
 No word is accepted while `core_rst_n` is low         every cycle of a core reset
 `in_ready` is low                                     from cycle 8 of a core reset
-`in_ready` is low                                     first cycle after a core reset
-===================================================== ============================
+`in_ready` is low                                     first cycle after a core reset, or
+                                                      cycle 8 if that is later
+===================================================== ====================================
 
-The margin of eight cycles covers the reset synchronizer and the registered
-reset tree in front of `in_ready`.
+`in_ready` falls at the sixth rising edge after `core_rst_n` falls
+(interface specification, section 3), so it is low from cycle 7 and the
+limit of cycle 8 leaves one cycle of margin. A reset shorter than six
+cycles can end while `in_ready` is still high, so a reset that ends before
+cycle 8 is checked in cycle 8 instead.
 
 6. Output-link checks
 =====================
@@ -134,7 +138,7 @@ reset tree in front of `in_ready`.
 
 The checker decodes SSCR, BPCR, AWCR, TWCR, GCR and BCCR from the
 configuration words that the input link accepts. A core reset restores their
-reset values. A word accepted at the fourth rising edge after `core_rst_n`
+reset values. A word accepted at the sixth rising edge after `core_rst_n`
 falls, or before, is lost with the stream (interface specification, section
 3) and is not decoded. Every SRCR write, and every end of an output-link reset,
 records the decoded values as a candidate output-side set. The sets are

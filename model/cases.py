@@ -806,8 +806,13 @@ def case_core_reset(stim, noise):
     send_frame(stim, near(1), noise, {(1, 200): long_reset})
     program(stim, width, height, timing, skip=(vse.ADDR_ILV,), **settings)
 
+    # The reset operation ends at the second falling edge, so three idle
+    # cycles offer SSCR for the sixth rising edge, the last one that takes a
+    # word before in_ready falls. SSCR is lost with the stream, and BPCR
+    # waits until the input logic leaves reset.
     def short_reset(stim):
         stim.core_reset(2)
+        stim.idle(3)
         program(stim, width, height, timing, skip=(vse.ADDR_ILV,), **settings)
 
     send_frame(stim, near(2), noise, {(1, 300): short_reset})

@@ -39,7 +39,7 @@ module tb_olink_check (
     localparam int  OLINK_RESET_SETTLE = 8;
     localparam real DISTURB_PERIODS    = 64.0;
     localparam real BACKGROUND_PERIODS = 16.0;
-    localparam int  RESET_LOST_EDGES   = 4;
+    localparam int  RESET_LOST_EDGES   = 6;
 
     localparam logic [31:0] RESET_SSCR = 32'h002B_0009;
     localparam logic [31:0] RESET_BPCR = 32'h00BF_0051;
@@ -226,7 +226,7 @@ module tb_olink_check (
         if (core_reset_edges < RESET_LOST_EDGES)
             core_reset_edges++;
 
-    // A word taken at the fourth rising edge after core_rst_n falls, or
+    // A word taken at the sixth rising edge after core_rst_n falls, or
     // before, is lost with the rest of the stream, so it is not decoded. The
     // sample at a falling edge shows the word taken at the next rising edge.
     always @(negedge core_clk) begin
