@@ -64,7 +64,7 @@ line.
 fixed seed, writes `stim.hex` and `expect.hex` into `tests/cases/CASE/`, and
 checks with the model that each directed case shows what it is meant to
 show. The make targets of `model/cases.mk` are listed in the following
-table. Generating all thirteen cases takes about 7 s.
+table. Generating all sixteen cases takes about 7 s.
 
 ============== =================================================================
 Target         Action
@@ -111,29 +111,33 @@ The cases are listed in the following table. The frames are given as the
 number expected plus the number left out, and the input pixels include those
 that the splitter drops.
 
-============ =========== ======= ====== ==================================================
-Case         Size        Frames  Pixels Shows (sections)
-============ =========== ======= ====== ==================================================
-workload     3840 x 2,   8       29360  Lines in slots of the panel line period, input
-             514 x 4,                   rate, line-start wait (4.1, 9.1)
-             544 x 4,
-             692 x 4
-formats      512 x 4     2       4096   Every PF, reloads between lines and mid-line (4.2)
-reload       512 x 3     3       4608   Reloads at once and in blanking in flight (5.2)
-saturation   768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
-width        1000 x 2    2 + 1   6000   Partial tile, flush, early in_sof (5.3)
-edges        1024 x 2    3       6144   Background drop, hole fill into next tile (7.2, 9.3)
-forward      512 x 3     1       1536   Same-pixel distances 2 to 6, blend order (8.2, 10.3)
-backpressure 512 x 3     2       3072   Output FIFO full, back-pressure to in_ready (11)
-core_reset   512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
-olink_reset  512 x 3,    2 + 1   4224   Output-link reset mid-frame, set taken at the
-             384 x 3                    start hold (12.2)
-late         512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
-protocol     16 x 24 to  6       7104   Protocol counterexamples, lead record, size and
-             1552 x 2                   timing changes at the start hold (9, 11.2)
-bad_blanking 514 x 4     2       4112   Horizontal blanking short of the line-start wait,
-                                        not a run of the bench (9.1)
-============ =========== ======= ====== ==================================================
+============= =========== ======= ====== ==================================================
+Case          Size        Frames  Pixels Shows (sections)
+============= =========== ======= ====== ==================================================
+workload      3840 x 2,   8       29360  Lines in slots of the panel line period, input
+              514 x 4,                   rate, line-start wait (4.1, 9.1)
+              544 x 4,
+              692 x 4
+formats       512 x 4     2       4096   Every PF, reloads between lines and mid-line (4.2)
+reload        512 x 3     3       4608   Reloads at once and in blanking in flight (5.2)
+saturation    768 x 2     2       3072   d16 at and beyond +-511, 17-bit t (7.1)
+width         1000 x 2    2 + 1   6000   Partial tile, flush, early in_sof (5.3)
+edges         1024 x 2    3       6144   Background drop, hole fill into next tile (7.2, 9.3)
+forward       512 x 3     1       1536   Same-pixel distances 2 to 6, blend order (8.2, 10.3)
+backpressure  512 x 3     2       3072   Output FIFO full, back-pressure to in_ready (11)
+core_reset    512 x 2     2 + 2   4096   Core reset mid-line and a 2-cycle pulse (12.2)
+olink_reset   512 x 3,    2 + 1   4224   Output-link reset mid-frame, set taken at the
+              384 x 3                    start hold (12.2)
+late          512 x 3     2 + 1   4608   Input stall of 4000 cycles, fast output link (11.2)
+protocol      16 x 24 to  6       7104   Protocol counterexamples, lead record, size and
+              1552 x 2                   timing changes at the start hold (9, 11.2)
+reset_pulse   64 x 3      5 + 1   1152   Core reset of 2 cycles, credits in use (6.4, 12.2)
+reload_cancel 40 x 3      3       360    Reload at once cancels an armed reload (5.2)
+marker_reset  48 x 2      3 + 1   296    Core reset behind a reload marker, output-side
+                                         set kept or taken (5.2, 12.2)
+bad_blanking  514 x 4     2       4112   Horizontal blanking short of the line-start wait,
+                                         not a run of the bench (9.1)
+============= =========== ======= ====== ==================================================
 
 3.1 workload
 ------------
@@ -283,13 +287,15 @@ A frame of near content is compared and waited for. The next frame, also
 near, gets a core reset of 24 cycles before pixel 200 of line 1, and the
 rest of that line is offered in the first cycle after it and dropped. After
 the registers are written again, a third near frame gets a core reset of 2
-cycles before pixel 300 of line 1, followed at once by the configuration
-words. The first of them, SSCR, is taken at the fourth edge after the reset
-starts and is lost, so the output side goes on with the reset SSCR. A frame
-of far content then follows and must match exactly, which it does only if
-the tile buffers were cleared. ILV is not written after either core reset,
-so the last frame is interleaved with its reset value and shows a slice
-copy that kept the value from before the reset.
+cycles before pixel 300 of line 1, and the configuration words follow after
+three idle cycles. The first of them, SSCR, is taken at the sixth edge after
+the reset starts, where `in_ready` falls, and is lost with the stream. The
+output side therefore goes on with the reset SSCR, and BPCR waits until the
+input logic leaves reset. A frame of far content then follows and must
+match exactly, which it does only if the tile buffers were cleared. ILV is
+not written after either core reset, so the last frame is interleaved with
+its reset value and shows a slice copy that kept the value from before the
+reset.
 
 3.10 olink_reset
 ----------------
@@ -393,7 +399,49 @@ SIZE and a reload at once, which leaves the output-side set unchanged. The
 timing thus changes five times and the polarity four times, each time at the
 start hold.
 
-3.13 bad_blanking
+3.13 reset_pulse
+----------------
+
+Three frames of 64 x 3 are offered at one word a cycle and waited for. The
+fourth frame gets a core reset of 2 cycles before pixel 32 of line 2, while
+broadcast items and drained pixels of line 1 are in flight, and is left out.
+The rest of its line is offered after the reset and dropped. All registers
+are then written again with a reload at once, and the last two frames are
+expected after a resync. They are compared with the model, so a credit count
+that the pulse leaves wrong shows even with the design's assertions off.
+
+3.14 reload_cancel
+------------------
+
+The first frame of 40 x 3 is shown with GAIN 127 (DEPTH 0x007F_8000). Before
+each of the other two frames a reload in blanking is armed and followed at
+once by a reload at once, SRCR = 1 before frame 1 and SRCR = 3 before frame
+2. DEPTH, BCCR and L1CACR are then written with no marker behind them, GAIN
+-128 before frame 1 and GAIN 40 before frame 2. The reload at once cancels
+the armed one, so frame 1 uses the registers of frame 0, and frame 2 uses
+the writes made before frame 1. `model/cases.py` checks that each of the
+three writes, loaded at the next frame start, would change line 0 of that
+frame. Each of them changes at least 119 of the 120 pixels of a frame.
+
+3.15 marker_reset
+-----------------
+
+The first frame of 48 x 2 is shown with the short timing and waited for.
+SSCR to TWCR, GCR and BCCR are then written for a timing with a sync width
+of 12 clocks, a back porch of 12 and HSPOL and DEPOL high, and the first 8
+pixels of frame 1 follow. The reload at once comes next, and `core_rst_n`
+falls after an idle of 4 cycles, 4.5 cycles after the marker is taken. The
+pixels ahead of the marker make the reset cut a frame, so the frames shown
+during the reset are passed over by the resync. The reset lasts 2720 cycles,
+two frames of the short timing. All registers are then written again with
+the new timing and a reload at once, and two frames follow.
+
+The output side may keep the set of frame 0 or take the marker's set, and
+the testbench follows both. The reset values of the output-side registers
+(sync width 44, 2200 clocks by 2250 lines) match neither, so a design that
+sends them fails the timing checks of the testbench.
+
+3.16 bad_blanking
 -----------------
 
 Two frames of 514 x 4 as in the workload, with a horizontal blanking of 70
@@ -443,10 +491,12 @@ expansion, the blend factor codes, a near and a far blend, the output
 colour, hole fill including an equal depth, R at pixels 63 and 64 of the
 next tile and a line without cover, the interleave mask, the background
 drop rule, the reload points through the splitter, a frame against a direct
-computation, a change of SIZE between frames, and an early `in_sof` with its
-resync. Broken copies of the model (div255, the depth compare, the drop
-rule, a blend code, the disparity rounding, the hole-fill compare, the
-64-pixel limit and the SIZE taken at the frame start) each fail it.
+computation, a change of SIZE between frames, an early `in_sof` with its
+resync, and a reload at once that cancels an armed reload in blanking.
+Broken copies of the model (div255, the depth compare, the drop rule, a blend
+code, the disparity rounding, the hole-fill compare, the 64-pixel limit, the
+SIZE taken at the frame start and a reload at once that leaves the armed
+reload in place) each fail it.
 
 `model/cases.py` fails when the workload disparities leave +-300 to +-340 in
 view 7, when the saturation depths miss d16 of +-510 and +-511 or raw values
@@ -459,8 +509,10 @@ protocol case when a frame has another width, when a hole run of section
 frame 4 or pixel 1044 has another writer, when a late write below pixel 1088
 shows the colour of pixel 1044, when the runs of frame 4 or tile 1 of frame 2
 miss an odd tile, when bit 7 of an alpha operand does not show in views 4
-and 5, and when a narrow line other than the last issues an operation. Each
-of these was seen to fail on a changed case, except the check on the late
+and 5, and when a narrow line other than the last issues an operation. It
+fails the reload_cancel case when a write behind a reload at once, loaded at
+the next frame start, would leave line 0 of that frame unchanged. Each of
+these was seen to fail on a changed case, except the check on the late
 write.
 
 6. Decisions
@@ -476,7 +528,8 @@ choices are listed below.
 2. A reload at once cancels a reload in blanking that is still armed in the
    same unit, since its shadow values are already active. A write to SRCR
    with neither bit leaves an armed reload armed, and one with both bits
-   acts as a reload at once. No case depends on these.
+   acts as a reload at once. The reload_cancel case depends on the first and
+   the last of these.
 3. SIZE is written only before the first frame or between frames, followed
    by a reload at once. The model refuses a reload in blanking that changes
    SIZE.WIDTH and a slice SIZE.WIDTH that differs from the line of the

@@ -8,8 +8,8 @@ salerno-vse testbench
 The testbench `salerno_vse_tb` instantiates `salerno_vse` once, as `dut`, drives
 its input link from a stimulus file and checks its output link against the
 reference model's expected output. It treats the design as a black box and
-sees only its ports. Each run executes one case folder. The bench consists
-of the modules of the following table.
+sees only its ports. Each run executes one case folder, or a few in turn. The
+bench consists of the modules of the following table.
 
 ================ =====================================================================
 Module           Function
@@ -31,26 +31,27 @@ stable there, so no result depends on the order of events at a rising edge.
 
 A run is selected and set up by the plusargs of the following table.
 
-============ ============= ===========================================================
-Plusarg      Default       Meaning
-============ ============= ===========================================================
-+test=NAME   none          Case folder to run (required)
-+cases=DIR   tests/cases   Folder that holds the case folders
-+period_ns=P 0.874         Core clock period in ns
-============ ============= ===========================================================
+============= ============= ===========================================================
+Plusarg       Default       Meaning
+============= ============= ===========================================================
++test=NAMES   none          Case folders to run in turn, separated by commas (required)
++cases=DIR    tests/cases   Folder that holds the case folders
++period_ns=P  0.874         Core clock period in ns
+============= ============= ===========================================================
 
 The bench reads `DIR/NAME/stim.hex` and `DIR/NAME/expect.hex` with
-`$readmemh`, into arrays of 32,768 words each. A file that is missing, has
-no end entry or does not fit fails the run.
+`$readmemh`, into arrays of 32,768 words each. A run holds at most eight
+cases, and the expected words of all its cases must fit into one array. A
+file that is missing, has no end entry or does not fit fails the run.
 
 2.2 Cases
 ---------
 
-There is one run for each case of the following table. The cases are written
-by the reference model.
+The cases are listed in the following table. They are written by the
+reference model.
 
 ============= ====================================================================
-Run           Subject
+Case          Subject
 ============= ====================================================================
 workload      Lines in slots of the panel's line period at widths 3840, 514, 544 and
               692, gives the input rate figure
@@ -66,7 +67,16 @@ olink_reset   Output-link reset in mid-frame
 late          Output link slightly fast, input stalled in mid-line
 protocol      Tile-buffer protocol counterexamples, frame size and panel timing
               changed between frames
+reset_pulse   Core reset of two cycles with broadcast and drain credits in use
+reload_cancel Reload at once behind an armed reload in blanking
+marker_reset  Core reset a few cycles behind a reload marker
 ============= ====================================================================
+
+The sign-off accepts at most twelve runs of the bench. Each case has a run of
+its own, except reset_pulse, reload_cancel and marker_reset, which follow
+backpressure, reload and olink_reset in the runs
+`+test=backpressure,reset_pulse`, `+test=reload,reload_cancel` and
+`+test=olink_reset,marker_reset`.
 
 The case bad_blanking is not a run of the bench. Its lines of 514 pixels
 have a horizontal blanking of 280 cycles, short of the 436 cycles that the
@@ -82,9 +92,10 @@ that period until a stimulus operation 5 sets another one. It starts a third
 of a core period late, so at the default periods no edge of the two clocks
 meets.
 
-At the start of every run `core_rst_n` is held low for 64 core cycles and
+At the start of every case `core_rst_n` is held low for 64 core cycles and
 `olink_rst_n` for 16 output-link cycles. Both are released at about the same
-time, after which the stimulus starts.
+time, after which the stimulus starts. A later case of a run also returns
+`olink_clk` to four core periods.
 
 The design's assertions are turned off at time zero and on again 32 core
 cycles after both resets have been released. A netlist run starts from
@@ -106,17 +117,18 @@ Op   Name          Execution
                    offered at one word a cycle
 1    line          Counts from the cycle in which the previous line operation
                    went on
-7    slot          Counts from the start of the previous slot, whenever the
-                   previous slot operation went on, so a late source offers the
-                   next line at once and stays late. The first slot of a run,
-                   and a slot with N = 0, starts the count where it goes on
 3    core reset    From cycle 8 of the reset the next word, if any, is offered, so
                    that an accept in reset is seen and the word goes in the first
                    cycle that `in_ready` allows after the reset
 4    olink reset   Runs beside the stimulus, which goes on at once
 6    wait output   Waits until the number of frames checked since the start of
-                   the run reaches F
-15   end           Waits until every expected frame has been checked
+                   the case reaches F
+7    slot          Counts from the start of the previous slot, whenever the
+                   previous slot operation went on, so a late source offers the
+                   next line at once and stays late. The first slot of a case,
+                   and a slot with N = 0, starts the count where it goes on
+15   end           Waits until every expected frame of the case has been checked,
+                   then starts the next case of the run or ends the run
 ==== ============= ================================================================
 
 5. Input-link checks
@@ -124,18 +136,22 @@ Op   Name          Execution
 
 The input checker applies the rules of the following table at every core
 clock. A core reset is counted in cycles from its first clock with
-`core_rst_n` low.
+`core_rst_n` low, and the count goes on after `core_rst_n` rises.
 
-===================================================== ============================
+===================================================== ====================================
 Rule                                                  Applies
-===================================================== ============================
+===================================================== ====================================
 No word is accepted while `core_rst_n` is low         every cycle of a core reset
 `in_ready` is low                                     from cycle 8 of a core reset
-`in_ready` is low                                     first cycle after a core reset
-===================================================== ============================
+`in_ready` is low                                     first cycle after a core reset, or
+                                                      cycle 8 if that is later
+===================================================== ====================================
 
-The margin of eight cycles covers the reset synchronizer and the registered
-reset tree in front of `in_ready`.
+`in_ready` falls at the sixth rising edge after `core_rst_n` falls
+(interface specification, section 3), so it is low from cycle 7 and the
+limit of cycle 8 leaves one cycle of margin. A reset shorter than six
+cycles can end while `in_ready` is still high, so a reset that ends before
+cycle 8 is checked in cycle 8 instead.
 
 6. Output-link checks
 =====================
@@ -145,7 +161,7 @@ reset tree in front of `in_ready`.
 
 The checker decodes SSCR, BPCR, AWCR, TWCR, GCR and BCCR from the
 configuration words that the input link accepts. A core reset restores their
-reset values. A word accepted at the fourth rising edge after `core_rst_n`
+reset values. A word accepted at the sixth rising edge after `core_rst_n`
 falls, or before, is lost with the stream (interface specification, section
 3) and is not decoded. Every SRCR write, and every end of an output-link reset,
 records the decoded values as a candidate output-side set. The sets are
@@ -158,7 +174,10 @@ a hypothesis with its own timing and pixel state:
 
 * At the end of the last active line of a frame, every newer set that
   differs starts a hypothesis, which begins checking at the end of the next
-  vertical sync pulse. The old hypothesis goes on unchanged.
+  vertical sync pulse. The old hypothesis goes on unchanged. A hypothesis
+  that sees vertical sync active for more than (VSH + 2) x (TOTALW + 1)
+  clocks before it begins checking is dropped, because no pulse under its
+  set is that long.
 * From the end of a vertical sync pulse, or from the start of checking after
   an output-link reset, until the first data enable of the frame, every
   newer set that differs, including sets recorded meanwhile, starts a
@@ -227,11 +246,12 @@ values. A line with the wrong number of pixels, a frame with the wrong number
 of lines and an active line after the last line of a frame also fail.
 
 After a resync entry with count N the next expected frame is compared with
-the first of the next N output frames whose first line matches. A frame that
-starts with a matching line is then compared in full. It is given up, and the
-search goes on, only when a reset was active within 64 output-link periods of
-its start or during it. An output-link reset in the middle of a frame that was
-not found by a resync fails the run.
+the first of the next N output frames whose first line matches. The first
+frame of every case after the first in a run is found in the same way, with
+N = 4. A frame that starts with a matching line is then compared in full. It
+is given up, and the search goes on, only when a reset was active within 64
+output-link periods of its start or during it. An output-link reset in the
+middle of a frame that was not found by a resync fails the run.
 
 7. Watchdog and result
 ======================
@@ -258,15 +278,15 @@ FIGURE pixels_checked      Expected pixels checked
 BENCH PASS                 Last line of a passing run
 ========================== ==================================================================
 
-A line is measured when a slot operation (section 4) came before it, and
-every measured line must have a slot of its own, or the run fails. The
-cycles of a line are those in which the source holds a pixel of the line
-that has not yet been taken, since the line's pixels are ready from the
-start of its slot. A line that waits behind the one before therefore counts
-its wait, and so does a line whose slot comes while the source is still
-behind from earlier lines. A line taken on time at the sustained rate gives
-two cycles per pixel less the few pixels that the input buffers take at one
-a cycle.
+A line is measured when a slot operation of its case (section 4) came
+before it, and every measured line must have a slot of its own, or the run
+fails. The cycles of a line are those in which the source holds a pixel of
+the line that has not yet been taken, since the line's pixels are ready from
+the start of its slot. A line that waits behind the one before therefore
+counts its wait, and so does a line whose slot comes while the source is
+still behind from earlier lines. A line taken on time at the sustained rate
+gives two cycles per pixel less the few pixels that the input buffers take
+at one a cycle.
 
 The figure is the worst line and not the mean over a frame, because the
 first line of every frame only fills the splitter's line buffer and is taken
@@ -289,9 +309,10 @@ The bench does not check the following:
   reset.
 * The line count of the first frame after an output-link reset assumes that
   no active line came in the first 32 cycles after the reset.
-* The vertical sync and front porch of the frame in which a new set takes
-  effect are not checked under the new set. Lines that a new set makes
-  active after the last line of that frame are not compared either.
+* The front porch of the frame in which a new set takes effect is not
+  checked under the new set, and its vertical sync only against the upper
+  bound of section 6.1. Lines that a new set makes active after the last
+  line of that frame are not compared either.
 * A set taken at the start hold is checked from the first data enable, so
   the back porch of that line and the lines before it are checked only under
   the old set.

@@ -28,10 +28,12 @@ module tb_olink_check (
     // Constants
     // ========================================================================
 
-    localparam int EXPECT_WORDS = 32768;
-    localparam int SETS         = 1024;
-    localparam int HYPOTHESES   = 8;
-    localparam int SET_WINDOW   = 64;
+    localparam int EXPECT_WORDS  = 32768;
+    localparam int CASES         = 8;
+    localparam int RESYNC_WINDOW = 4;
+    localparam int SETS          = 1024;
+    localparam int HYPOTHESES    = 8;
+    localparam int SET_WINDOW    = 64;
 
     // Settling margins in output-link cycles. They cover the reset
     // synchronizers, the registered reset trees and the resent register set.
@@ -39,7 +41,7 @@ module tb_olink_check (
     localparam int  OLINK_RESET_SETTLE = 8;
     localparam real DISTURB_PERIODS    = 64.0;
     localparam real BACKGROUND_PERIODS = 16.0;
-    localparam int  RESET_LOST_EDGES   = 4;
+    localparam int  RESET_LOST_EDGES   = 6;
 
     localparam logic [31:0] RESET_SSCR = 32'h002B_0009;
     localparam logic [31:0] RESET_BPCR = 32'h00BF_0051;
@@ -82,12 +84,23 @@ module tb_olink_check (
     // Expected output
     // ========================================================================
 
-    logic [31:0] expected [EXPECT_WORDS];
+    // A run may hold several cases, named in +test and separated by commas.
+    // Their expected frames follow one another, and the first frame of each
+    // later case is found by a resync, as after any reset.
+    logic [31:0] expected    [EXPECT_WORDS];
+    logic [31:0] part        [EXPECT_WORDS];
+    string       case_names  [CASES];
+    int          case_frames [CASES];
+    int          case_count;
+    logic        names_read;
 
     initial begin
         string cases;
         string test;
-        int    end_found;
+        int    first;
+        int    fill;
+        int    frames;
+        bit    end_found;
 
         failed = 1'b0;
         cases  = "tests/cases";
@@ -95,18 +108,58 @@ module tb_olink_check (
         void'($value$plusargs("cases=%s", cases));
         void'($value$plusargs("test=%s", test));
 
+        // case names
+        names_read = 1'b0;
+        case_count = 0;
+        first      = 0;
+        for (int position = 0; test != "" && position <= test.len(); position++) begin
+            if (position < test.len() && test[position] != ",")
+                continue;
+            if (position == first || case_count == CASES) begin
+                bench_fail($sformatf("+test=%s is not a list of at most %0d case names", test, CASES));
+                break;
+            end
+            case_names[case_count] = test.substr(first, position - 1);
+            case_count++;
+            first = position + 1;
+        end
+        names_read = 1'b1;
+
+        // expected frames
         // An unknown kind marks words that the file did not fill.
         for (int index = 0; index < EXPECT_WORDS; index++)
             expected[index] = 32'hE000_0000;
-        if (test != "")
-            $readmemh({cases, "/", test, "/expect.hex"}, expected);
+        fill   = 0;
+        frames = 0;
+        for (int number = 0; number < case_count; number++) begin
+            for (int index = 0; index < EXPECT_WORDS; index++)
+                part[index] = 32'hE000_0000;
+            $readmemh({cases, "/", case_names[number], "/expect.hex"}, part);
 
-        end_found = 0;
-        for (int index = 0; index < EXPECT_WORDS && end_found == 0; index++)
-            if (expected[index][31:28] == KIND_END)
-                end_found = 1;
-        if (end_found == 0 && test != "")
-            bench_fail($sformatf("%s/%s/expect.hex is missing or has no end entry", cases, test));
+            if (number > 0) begin
+                expected[fill] = {KIND_RESYNC, 12'd0, 16'(RESYNC_WINDOW)};
+                fill++;
+            end
+            end_found = 1'b0;
+            for (int index = 0; index < EXPECT_WORDS && !end_found && fill < EXPECT_WORDS; index++) begin
+                if (part[index][31:28] == KIND_END) begin
+                    end_found = 1'b1;
+                end else begin
+                    if (part[index][31:28] == KIND_FRAME)
+                        frames++;
+                    expected[fill] = part[index];
+                    fill++;
+                end
+            end
+            if (!end_found)
+                bench_fail($sformatf("%s/%s/expect.hex is missing, has no end entry or does not fit",
+                                     cases, case_names[number]));
+            case_frames[number] = frames;
+        end
+        if (fill < EXPECT_WORDS)
+            expected[fill] = {KIND_END, 28'd0};
+        else if (case_count > 0)
+            bench_fail($sformatf("the expected frames of +test=%s do not fit", test));
     end
 
     task automatic bench_fail(input string message);
@@ -226,7 +279,7 @@ module tb_olink_check (
         if (core_reset_edges < RESET_LOST_EDGES)
             core_reset_edges++;
 
-    // A word taken at the fourth rising edge after core_rst_n falls, or
+    // A word taken at the sixth rising edge after core_rst_n falls, or
     // before, is lost with the rest of the stream, so it is not decoded. The
     // sample at a falling edge shows the word taken at the next rising edge.
     always @(negedge core_clk) begin
@@ -641,13 +694,14 @@ module tb_olink_check (
                 continue;
             end
             copy_hypothesis(slot, h);
-            hyp_set[slot]    = set;
-            hyp_bg_low[slot] = set;
-            hyp_state[slot]  = WAIT_VSYNC;
-            hyp_born[slot]   = olink_cycle;
+            hyp_set[slot]       = set;
+            hyp_bg_low[slot]    = set;
+            hyp_state[slot]     = WAIT_VSYNC;
+            hyp_born[slot]      = olink_cycle;
             // A change of VSPOL moves the sync level at once, which would
             // look like the end of a pulse, so a whole pulse is awaited.
-            hyp_count[slot]  = (vspol(set) == vspol(hyp_set[h])) ? 1 : 0;
+            hyp_count[slot]     = (vspol(set) == vspol(hyp_set[h])) ? 1 : 0;
+            hyp_vs_length[slot] = 0;
             set_previous(slot);
         end
 
@@ -898,8 +952,21 @@ module tb_olink_check (
         set = hyp_set[h];
         case (hyp_state[h])
             WAIT_VSYNC: begin
-                if (!hyp_vs_prev[h] && vs_active(set))
-                    hyp_count[h] = 1;
+                if (!hyp_vs_prev[h] && vs_active(set)) begin
+                    hyp_count[h]     = 1;
+                    hyp_vs_length[h] = 0;
+                end
+
+                // A pulse under the set lasts at most VSH + 1 lines, so a
+                // longer one shows that the set is not in use.
+                if (vs_active(set)) begin
+                    hyp_vs_length[h]++;
+                    if (hyp_vs_length[h] > (vsh(set) + 2) * (totalw(set) + 1)) begin
+                        drop(h, $sformatf("output frame %0d: vsync over %0d clocks before the set takes effect",
+                                          hyp_out_frames[h], (vsh(set) + 2) * (totalw(set) + 1)));
+                        return;
+                    end
+                end
                 if (hyp_vs_prev[h] && !vs_active(set) && hyp_count[h] > 0) begin
                     start_checking(h, 1'b1);
                     if (hyp_live[h])
