@@ -375,8 +375,8 @@ RATE_WIDTHS     = (514, 544, 692)
 RATE_LINES      = 4
 RATE_FRAMES     = 2
 
-# Line-start wait in core cycles at the least remainder, less two for each
-# further pixel of the short tile
+# Blanking in core cycles that covers the line-start wait, less two for each
+# pixel of the short last tile
 LINE_START_WAIT = 440
 
 

@@ -150,11 +150,25 @@ late          22 us, 1.81 s       22 us, 1.55 s
 protocol      53 us, 3.22 s       53 us, 3.00 s
 ============= =================== ===================
 
+The bench's rule that every measured line has a slot of its own was seen
+to fail once, outside sign-off, on bad_blanking with its second slot
+operation removed (`BENCH FAIL a measured line has no slot operation of its
+own`). `make rate-bad` pointed at the workload instead ended with
+`rate-bad: refused for another reason`, since the rate goal passed there.
+
+Main (commit b02958f), with the reset and reload mends and three more cases
+in the runs of backpressure, reload and olink_reset, was then merged at
+commit e0892c0. The same commands gave the same RATE lines and 1.99 for the
+workload, every run passed, and the runs' simulation took 25.4 s. The case
+bad_blanking gave 2.47 and 3.28, and `make rate-bad` refused it again.
+
 A line taken on time gives two cycles a pixel less the pixels that the
 input buffers take at one a cycle, about 20 at these widths, so a line late
-by less than that still passes. No full 2160-line frame was simulated,
-coverage and mutants were not run on this change, and the rate was
-measured only at the exact 4:1 clock ratio.
+by less than that still passes. At commit e0892c0, `signoff run
+signoff/salerno_vse.toml --only coverage,mutants -j 4` passed with 99.5% of
+lines and 98.9% of branches covered and 30 of 30 and 20 of 20 mutants
+caught, in 7 min 15 s. No full 2160-line frame was simulated, and the rate
+was measured only at the exact 4:1 clock ratio.
 
 5. Line-start wait
 ==================
