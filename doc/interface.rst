@@ -94,9 +94,12 @@ after `core_rst_n` falls, and the logic is in reset from the seventh edge.
 `in_ready` falls at the sixth edge, so no word is taken while the input logic
 is in reset, and a word taken at the sixth edge or before is lost with the
 rest of the stream. `in_ready` stays low while the input logic is in reset
-and for at least the first cycle after it. The input may be offered at one word per cycle. The design accepts a
-sustained rate of one pixel every two cycles and may accept faster for a
-short time while its buffers fill.
+and for at least the first cycle after it.
+
+The input may be offered at one word per cycle. The design accepts a
+sustained rate of one pixel every two cycles when the horizontal blanking of
+the input covers the wait at the start of a line (specification, section
+9.1), and may accept faster for a short time while its buffers fill.
 
 The formats of the pixel word are listed in the specification, section 4.2.
 
