@@ -179,7 +179,7 @@ position with the panel pacing the output as 398 - 2\ *m* cycles, and up to
 measured with a probe bound into `salerno_vse` outside the testbench, which
 printed the issue of each line's first and last position in `u_slice0`, the
 release of each tile and the panel's data enable. The stimulus came from a
-script outside the repository that built frames with the helpers of the
+script outside the repository that built frames with the functions of the
 case generator. Neither is kept.
 
 The horizontal blanking was 32 cycles, so that the input ran late and the
