@@ -67,14 +67,14 @@
     "plusargs": [
       "+test=workload",
       "+test=formats",
-      "+test=reload",
+      "+test=reload,reload_cancel",
       "+test=saturation",
       "+test=width",
       "+test=edges",
       "+test=forward",
-      "+test=backpressure",
+      "+test=backpressure,reset_pulse",
       "+test=core_reset",
-      "+test=olink_reset",
+      "+test=olink_reset,marker_reset",
       "+test=late",
       "+test=protocol"
     ],

@@ -146,12 +146,30 @@ slice        rev4      +23.2 ps     -9.0 ps     -17 ps       +7.7 ps  n/a       
 slice        rev5      +25.5 ps     -6.7 ps     -8 ps        +7.7 ps  n/a       55,125
 ============ ========= ============ =========== ============ ======== ========= ========
 
-The release 1.1 run (runs/release.rst) built these rounds again by one
+The release 1.1 run (runs/release_1_1.rst) built these rounds again by one
 call of make from an empty build folder. Its sizing sessions read round 3
 at -12.9 ps (TNS -140.7 ps) and round 4 at -9.0 ps (TNS -16.8 ps) on
 sign-off's extraction, and its sign-off run of round 5 read -6.7 ps
 (-6.688 ps), as in the table; the other rounds' figures of that run were
 not read.
+
+The release 1.2 run (runs/release.rst) laid out the RTL of the reset and
+reload mends (specification, section 15, items C3 to C5) from an empty build
+folder and ran the five rounds on it, without the named nets of the earlier
+layout. Each round's result is given in the following table, timed at SS on
+sign-off's extraction of it by the next round, and the last by the
+revision's sign-off run. Hold is the worst of both modes at FF.
+
+============ ========== ============ ============ ======== =============================================
+Level        Database   WNS 0.8418   TNS 0.8418   Hold     Changes
+============ ========== ============ ============ ======== =============================================
+slice        eco        -22.1 ps     -904.0 ps    +8.8 ps  Base, signed off at +10.1 ps (0.874 ns)
+slice        rev1       -6.4 ps      -11.7 ps     +8.8 ps  677 threshold swaps
+slice        rev2       +5.0 ps      0            +8.8 ps  28 resized, 23 swapped, 3 clones, 10 moved
+slice        rev3       +10.1 ps     0            +8.8 ps  13 registers swapped to SLVT
+slice        rev4       +10.1 ps     0            +8.8 ps  9 sizes from sign-off's parasitics
+slice        rev5       +10.1 ps     0            +8.8 ps  1 size; signed off at +10.1 ps (0.8418 ns)
+============ ========== ============ ============ ======== =============================================
 
 2. Run records
 ==============
@@ -198,10 +216,13 @@ eco.rst                         ECO revision of the slice: threshold swaps, sizi
 release_1_0.rst                 Release 1.0 run at 8bded43: both revisions by one call of make from
                                 an empty build folder; base signed off at both levels, flat
                                 timing met; ECO revision fails on the slice only; hand-off
-release.rst                     Release 1.1 run at ab1802c: both revisions and all five slice
+release_1_1.rst                 Release 1.1 run at ab1802c: both revisions and all five slice
                                 rounds by one call of make from an empty build folder; base
                                 signed off, revision open on the slice's -6.7 ps; 4 open,
                                 0 failed; hand-off with the top's views
+release.rst                     Release 1.2 run at 2c8c071: the RTL of the reset and reload
+                                mends laid out anew; base and revision signed off at both
+                                levels
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main
