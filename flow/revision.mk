@@ -251,14 +251,16 @@ $(foreach level,slice salerno_vse,$(eval $(call rev_arrival_rules,$(level))))
 clock-arrivals-rev-slice clock-arrivals-rev-top: clock-arrivals-rev-%: \
     $$(BUILD)/$$(subst top,salerno_vse,$$*)/reports/base_arrivals.tsv $$(BUILD)/$$(subst top,salerno_vse,$$*)/reports/rev_arrivals.tsv \
     checks/eco/compare_arrivals.py
+	@mkdir -p $(VERDICTS)
 	@$(PYTHON) checks/eco/compare_arrivals.py --before $(word 1,$^) --after $(word 2,$^) --limit-ps $(REV_ARRIVAL_LIMIT) \
-	  | tee $(dir $(word 2,$^))rev_arrivals.rpt
+	  --name $@ --pending $(TIMING_PENDING) --verdict $(VERDICTS)/$@ | tee $(dir $(word 2,$^))rev_arrivals.rpt
 
 # The slice's revision, whose register swaps move arrivals by a fraction of
 # a picosecond, must be refused at a limit of 0.
-clock-arrivals-rev-bad: $(BUILD)/slice/reports/base_arrivals.tsv $(BUILD)/slice/reports/rev_arrivals.tsv
+clock-arrivals-rev-bad: $(BUILD)/slice/reports/base_arrivals.tsv $(BUILD)/slice/reports/rev_arrivals.tsv $(timing_no_pending)
 	@mkdir -p $(BUILD)/eco/bad
 	@if $(PYTHON) checks/eco/compare_arrivals.py --before $(word 1,$^) --after $(word 2,$^) --limit-ps 0 \
+	  --name clock-arrivals-rev-slice --pending $(timing_no_pending) --verdict $(BUILD)/eco/bad/arrivals.verdict \
 	  > $(BUILD)/eco/bad/arrivals.out; then echo "clock-arrivals: accepted the revision at 0 ps"; exit 1; fi
 	@if grep -q "^FAIL arrival at .* changed by" $(BUILD)/eco/bad/arrivals.out; then \
 	  echo "clock-arrivals: refused as expected: $$(grep -m1 '^FAIL' $(BUILD)/eco/bad/arrivals.out)"; \
@@ -357,8 +359,8 @@ boundary-split-rev: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_v
 	  TIMING_TOP_RUN=$(BUILD)/signoff/salerno_vse_eco TIMING_SLICE_RUN=$(BUILD)/signoff/slice_eco
 
 # The revision's own checks, with verdicts as those of the base
-own_checks_eco_ran    := touched-rev-slice touched-rev-top boundary-split-rev clock-arrivals-rev-slice
-own_checks_eco_judged := vt-mix-rev-slice vt-mix-rev-top flat-timing-rev
+own_checks_eco_ran    := touched-rev-slice touched-rev-top boundary-split-rev
+own_checks_eco_judged := vt-mix-rev-slice vt-mix-rev-top flat-timing-rev clock-arrivals-rev-slice
 
 own-checks-eco: $(BUILD)/signoff/slice_eco.status $(BUILD)/signoff/salerno_vse_eco.status
 	@mkdir -p $(VERDICTS) && rm -f $(addprefix $(VERDICTS)/,$(own_checks_eco_ran) $(own_checks_eco_judged))

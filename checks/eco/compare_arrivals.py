@@ -3,8 +3,12 @@
 # compare_arrivals.py : clock arrival change between two layouts
 # ============================================================================
 import argparse
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "timing"))
+import verdict  # noqa: E402
 
 
 def footprint(master):
@@ -36,11 +40,16 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--name", default="clock-arrivals")
+    parser.add_argument("--key", default="clock_arrivals_rev")
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--verdict")
     args = parser.parse_args()
 
     before = read_table(args.before)
     after = read_table(args.after)
     failures = []
+    misses = []
 
     # Tree cells and connections
     for pin in sorted(set(before) ^ set(after)):
@@ -62,18 +71,26 @@ def main():
         if abs(change) > abs(worst[0]):
             worst = (change, pin)
         if abs(change) > args.limit_ps:
-            failures.append(f"arrival at {pin} changed by {change:+.3f} ps")
+            misses.append(f"arrival at {pin} changed by {change:+.3f} ps")
 
     for pin, old, new, change in resized:
         print(f"resized sink {pin}: {old} to {new}, own arrival {change:+.3f} ps")
-    for failure in failures[:20]:
+    for failure in (failures + misses)[:20]:
         print(f"FAIL {failure}")
-    if len(failures) > 20:
-        print(f"FAIL ... {len(failures) - 20} more")
+    if len(failures) + len(misses) > 20:
+        print(f"FAIL ... {len(failures) + len(misses) - 20} more")
     print(f"summary: clock_arrivals {len(set(before) & set(after))} pins compared, "
           f"worst change {worst[0]:+.3f} ps at {worst[1] or 'none'}, limit {args.limit_ps:.3f} ps, "
-          f"{len(resized)} resized sinks, {len(failures)} failures")
-    return 1 if failures else 0
+          f"{len(resized)} resized sinks, {len(failures) + len(misses)} failures")
+
+    # A moved or missing pin fails whatever the pending list holds, and an
+    # arrival over the limit is open while its key stands in the list.
+    figure = f"worst change {worst[0]:+.3f} ps of {len(set(before) & set(after))} pins, limit {args.limit_ps:.1f} ps"
+    over = [f"{len(misses)} pins over the limit, worst {worst[0]:+.3f} ps at {worst[1]}"] if misses else []
+    line, status = verdict.decide(args.name, figure, over, failures[:3], args.key, args.pending)
+    if args.verdict:
+        verdict.record(line, args.verdict)
+    return status
 
 
 if __name__ == "__main__":
