@@ -848,23 +848,20 @@ Ports                           Direction *t*\ :sub:`t` Outside      Margin
 =============================== ========= ============= ============ ============
 
 Every group fits with margin, the drain group with the least. The
-constraints keep the starting split of 50%, since the top meets its side
-of it in both revisions and only the slice revision misses, on paths
-inside the slice that no port budget reaches.
+constraints keep the starting split of 50%, since both levels meet their
+sides of it in both revisions (release 1.2 run, commit 2c8c071).
 
 16.3 Frozen items and limits
 ----------------------------
 
-The base was signed off at commit e6da050, the commit of release 1.0,
-whose flow rebuilds both levels' eco databases, and that commit is the
-frozen design. Its RTL and its flow up to the eco stage are those of commit
-ce7850c, whose clock tree differs from that of the earlier base (commit
-3e27ae0) only in the feed of the slice clock pins; commit e6da050 changes
-only the eco stage, which now routes the nets of the design repair's
-buffers. After base
-sign-off the netlist, floorplan, pins, macros and clock tree are frozen. ECO rounds may resize cells, swap their threshold flavour, insert
-buffers and move cells. The limits of the revision are given in the
-following table.
+The base of the RTL of section 15 was signed off in the release 1.2 run, a
+clone of commit 2c8c071 whose flow rebuilds both levels' eco databases from
+an empty build folder, and that commit is the frozen design. The base of the
+RTL before items C3 to C5 was signed off at commit e6da050, the commit of
+release 1.0. After base sign-off the netlist, floorplan, pins, macros and
+clock tree are frozen. ECO rounds may resize cells, swap their threshold
+flavour, insert buffers and move cells. The limits of the revision are given
+in the following table.
 
 =========================================== ======================================
 Limit                                       Value
