@@ -220,8 +220,8 @@ slice enters the views only through its own Liberty view, which holds the
 slice's port arcs alone, so a path inside a slice counts only through the
 slice's insertion delay and where it reaches a top port (`scan_out[0]` to
 `scan_out[6]`). The worst setup slack of the flat timing at func SS,
-+9.5 ps (Release 1.1 run record, section 4), equals the slice's own and lies inside a
-slice, so the views have no counterpart to it. What the views leave out is
++6.0 ps (Release 1.2 run record, section 4), lies 0.9 ps below the top's own
+and on a register-to-register path, so the views have no counterpart to it. What the views leave out is
 listed in the following table with the view or run that covers it.
 
 ================================== =================================================
@@ -241,11 +241,12 @@ Power                              Section 8
 
 The top's views of both revisions were written with the commands of `make
 abstract-top` and `make abstract-rev-top` from the release 1.0 run's
-databases, and the figures of this section come from them. The release 1.1
-run built them with `make handoff` into both hand-off folders, from top
-databases that gave the same sign-off figures (Release 1.1 run record,
-sections 3 and 5); the views of the two runs were not compared file by
-file.
+databases, and the figures of sections 3.2 and 3.3 come from them. The
+release 1.2 run laid out both levels anew from the RTL of the reset and
+reload mends and built the views with `make handoff` into both hand-off
+folders (Release 1.2 run record, section 5). Its views were not timed
+against sign-off as in section 3.3, so the figures of sections 3.2 and 3.3
+are those of the release 1.0 layout, not of the release 1.2 views.
 
 4. Clocks and resets
 ====================
@@ -346,22 +347,21 @@ order and the parity of the data at the scan output.
 ======== =========== ============================================== ============ ======
 Chain    Clock       Order, scan input to scan output               Stages       Parity
 ======== =========== ============================================== ============ ======
-0        core_clk    1,003 top core flops, then `u_slice0` chain 0  5,179        1
-1        core_clk    1,003 top core flops, then `u_slice0` chain 1  5,178        0
-2        core_clk    1,003 top core flops, then `u_slice1` chain 0  5,179        1
-3        core_clk    1,003 top core flops, then `u_slice1` chain 1  5,178        0
-4        core_clk    1,003 top core flops, then `u_slice2` chain 0  5,179        1
-5        core_clk    1,003 top core flops, then `u_slice2` chain 1  5,178        0
-6        core_clk    1,003 top core flops, then `u_slice3` chains   9,354        0
+0        core_clk    1,005 top core flops, then `u_slice0` chain 0  5,181        1
+1        core_clk    1,005 top core flops, then `u_slice0` chain 1  5,180        0
+2        core_clk    1,005 top core flops, then `u_slice1` chain 0  5,181        1
+3        core_clk    1,005 top core flops, then `u_slice1` chain 1  5,180        0
+4        core_clk    1,005 top core flops, then `u_slice2` chain 0  5,181        1
+5        core_clk    1,005 top core flops, then `u_slice2` chain 1  5,180        0
+6        core_clk    1,005 top core flops, then `u_slice3` chains   9,356        0
                      0 and 1
-7        olink_clk   425 output-link flops of the top               425          1
+7        olink_clk   426 output-link flops of the top               426          0
 slice 0  core_clk    Slice flops, `scan_in[0]` to `scan_out[0]`     4,176        0
 slice 1  core_clk    Slice flops, `scan_in[1]` to `scan_out[1]`     4,175        1
 ======== =========== ============================================== ============ ======
 
 The lengths and parities are those of the netlist trace of `make
-scan-flush-top` on the final netlists of the top's first run and the
-slice's second run. Each parity is the length modulo 2, and no chain has a
+scan-flush-top` on the eco netlists of the release 1.2 run. Each parity is the length modulo 2, and no chain has a
 lockup latch. The ECO keeps the netlist, so the chains are the same in both
 revisions.
 
@@ -426,21 +426,20 @@ starts from changes.
 10. Known limits
 ================
 
-Both levels are signed off in the base revision (Release 1.1 run record). The
-misses that remain are given in the following table.
+Both levels are signed off in the base revision and in the ECO revision
+(Release 1.2 run record). The misses that remain are given in the
+following table.
 
 ============ ==========================================================================
 Item         Miss
 ============ ==========================================================================
 boundary     Across the slice boundary the capture side's clock arrives on average
-             5.2 to 23.5 ps after the launch side's at SS, within the aim of 45 ps,
-             but single pairs from the slices reach +70.8 ps at FF (`u_slice2`
-             into `u_ilv`), which costs hold margin on those links
-slice ECO    Setup -6.7 ps at 0.8418 ns on 3 endpoints after five rounds, on paths
-             that are SLVT over their whole length; the flat timing of the revision
-             misses by the same paths
-top ECO      Passes every sign-off check at 0.8418 ns but `levels`, which fails
-             with the slice revision
+             -39.1 to +27.4 ps after the launch side's, SS to FF, within the aim of
+             45 ps, but single pairs reach +60.0 ps from `u_slice0` and -48.7 ps
+             into `u_slice3` at FF, which costs hold margin on the first and setup
+             margin on the second
+clock tree   In the ECO revision one clock pin of the slice (`g_drain[1]`) arrives
+             1.054 ps earlier than in the base, against the own limit of 1 ps
 ============ ==========================================================================
 
 The top is timed at sign-off by the slice's Liberty view, so its slack

@@ -644,11 +644,11 @@ view, less 20 ps. The 20 ps allow for the routed tree, which came out about
 40 ps faster than its placement estimate at the top's flops and only 10 to
 30 ps faster at the slice pins.
 
-After the tree, each scan chain is put in the order of the tree's leaves,
-so that shift-mode links stay within one branch. Eight slice chains share
-the seven core_clk scan ports, so one top chain carries two of them, and
-its length (9,354 stages) sets the shift time. The shortest possible
-longest chain is 8,351 stages.
+After the tree, each scan chain is put in the order of the tree's leaves, so
+that shift-mode links stay within one branch. Eight slice chains share the
+seven core_clk scan ports, so one top chain carries two of them, and its
+length (9,356 stages in the release 1.2 netlist) sets the shift time. The
+shortest possible longest chain is 8,351 stages.
 
 14. Size
 ========
