@@ -130,7 +130,8 @@ specification settles each as shown.
 
 The changes of section 4 were read again against the requirements, with the
 same method. Item C7 was found later by the four-state reset check on the
-placed netlist. The following table gives the faults found, the action taken
+placed netlist, and items C8 to C10 by probes at the ports of the frozen
+RTL. The following table gives the faults found, the action taken
 and what covers them. Bench cases are named by their folder under
 tests/cases/.
 
@@ -170,13 +171,28 @@ tests/cases/.
    * - C6
      - low
      - in_ready falls at the fifth edge after core_rst_n falls while the input logic is in reset from the fourth, so one word can be taken by logic in reset; the slice takes reset one edge later than the interface states
-     - Fixed: in_ready is cleared from the trunk of the reset tree, one level ahead of the input logic; the interface states the slice's first accepted cycle as the third
+     - Fixed: in_ready is cleared from the register level ahead of the input logic's in the reset tree; the interface states the slice's first accepted cycle as the third
      - Bench case core_reset (the bench allows up to eight cycles for in_ready to fall, so the exact edge is not checked)
    * - C7
      - low
      - In a four-state simulation of the placed netlist from an unknown start, with both resets held for one cycle of their own clock, the output-side set (`u_ilv.hsw` and the rest) turns unknown a few output-link cycles after reset, and so do `olink_hsync`, `olink_vsync` and `olink_de`. The RTL from the same start resolves, so this was read as the netlist's X pessimism in the configuration handshake, which is not proven
      - The interface specification now asks for a power-up reset of both domains together for at least 64 core cycles (16 output-link cycles), with which the netlist resolves. The handshake is not changed
      - Own check four-state-top (power-up reset of 64 and 16 cycles)
+   * - C8
+     - high
+     - A core reset of one or two cycles in traffic puts bcast and the core side of view_ilv in reset two cycles before the slices' units and releases them two cycles earlier, so bc_credit pulses and drained items of the last cycles cross into counters that were just reloaded, and the credit counters pass their limit
+     - Fixed: the reset tree holds every captured core reset at least eight cycles and gives every top unit three register levels below the trunk, as a slice's units have, so both ends of each slice port enter and leave reset on the same edge (specification, section 15; interface specification, section 6.1)
+     - Bench case reset_pulse (a two-cycle core reset before pixel 32 of line 2 of the fourth 64 x 3 frame, the last two frames compared). The RTL before the fix fails it on `a_drain_credit`
+   * - C9
+     - high
+     - An immediate marker after a blanking marker reloads the slices at once but leaves their reload armed, so a DEPTH, BCCR or CACR write after it is loaded at the next frame start
+     - Fixed: slice_in clears its armed reload at a marker with IMR, as in_fmt and layer_split do
+     - Bench case reload_cancel (SRCR 2 then 1, and 2 then 3, each followed by writes to DEPTH, BCCR and L1CACR with no marker). The RTL before the fix fails it at the first pixel of the next frame
+   * - C10
+     - medium
+     - A core reset a few cycles after a marker reloads cfg_dec's request flop and offered set while the handshake is open, so the output side captures the reset values and applies them
+     - Fixed: the request flop is cleared only in an output-link reset, and the offer takes the reset values only while no request is open (interface specification, section 5.2)
+     - Bench case marker_reset (a new set, SRCR 1 and a core reset of 2,720 cycles four cycles later). The RTL before the fix fails it on the vertical sync of the reset values
 
 4. Changes to the plan
 ======================

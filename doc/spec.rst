@@ -699,7 +699,7 @@ salerno_vse  22,499     487.08 x 243.54 um      118,624 um2
 ============ ========== ======================= ============
 
 The cell counts are those of synthesis, before scan, clock tree and repair.
-The slice RTL is that of the first freeze at commit 775f9bb but for item C4,
+The slice RTL is that of the first freeze at commit 775f9bb but for item C9,
 with which synthesis gives 51,494 cells against 50,890 before. A later change
 to the RTL must name the report, review item or failing test that calls for
 it, and is recorded in the following table.
@@ -716,21 +716,21 @@ C1     A set sent during the start hold after an    `ilv_timing` applies a set t
 C2     A farther splat behind a translucent, fully  None. The order dependence is specified
        covering splat is hidden in one order and    as the behaviour of the design (section
        shown in the other (design review, item C2)  8.2).
-C3     A core reset of two cycles in traffic left   `reset_tree` holds every captured core
+C8     A core reset of two cycles in traffic left   `reset_tree` holds every captured core
        credit pulses and drained items crossing     reset at least eight cycles and gives
        into units that had left reset, so the       each top unit three register levels
-       credit counters passed their limit (bench    below the trunk, as a slice's units
-       case `reset_pulse`)                          have (interface specification, section
+       credit counters passed their limit (design   below the trunk, as a slice's units
+       review, item C8)                             have (interface specification, section
                                                     6.1).
-C4     An immediate marker behind a blanking        `slice_in` clears its armed reload at a
+C9     An immediate marker behind a blanking        `slice_in` clears its armed reload at a
        marker left the slices' reload armed, so     marker with IMR, as `in_fmt` and
        later writes were loaded at the next frame   `layer_split` do.
-       start (bench case `reload_cancel`)
-C5     A core reset a few cycles after a marker     `cfg_dec` clears its request flop only in
+       start (design review, item C9)
+C10    A core reset a few cycles after a marker     `cfg_dec` clears its request flop only in
        reloaded the request flop and the offered    an output-link reset, and loads the reset
        set of an open handshake, so the output      values into the offer only while no
-       side applied the reset values (bench case    request is open (interface specification,
-       `marker_reset`)                              section 5.2).
+       side applied the reset values (design        request is open (interface specification,
+       review, item C10)                            section 5.2).
 ====== ============================================ =========================================
 
 The undecided `u_ilv.fifo_head` registers of the first top sign-off run
@@ -857,7 +857,7 @@ sides of it in both revisions (release 1.2 run, commit 2c8c071).
 The base of the RTL of section 15 was signed off in the release 1.2 run, a
 clone of commit 2c8c071 whose flow rebuilds both levels' eco databases from
 an empty build folder, and that commit is the frozen design. The base of the
-RTL before items C3 to C5 was signed off at commit e6da050, the commit of
+RTL before items C8 to C10 was signed off at commit e6da050, the commit of
 release 1.0. After base sign-off the netlist, floorplan, pins, macros and
 clock tree are frozen. ECO rounds may resize cells, swap their threshold
 flavour, insert buffers and move cells. The limits of the revision are given

@@ -154,7 +154,7 @@ sign-off's extraction, and its sign-off run of round 5 read -6.7 ps
 not read.
 
 The release 1.2 run (runs/release.rst) laid out the RTL of the reset and
-reload mends (specification, section 15, items C3 to C5) from an empty build
+reload mends (specification, section 15, items C8 to C10) from an empty build
 folder and ran the five rounds on it, without the named nets of the earlier
 layout. Each round's result is given in the following table, timed at SS on
 sign-off's extraction of it by the next round, and the last by the

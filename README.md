@@ -16,65 +16,92 @@ four times, with 40 SRAM macros in all.
 ## Status
 
 The RTL is frozen at the commit that carries section 15 of the
-specification, which lists the changes since the first freeze (review item
-C1). Each level runs through the flow to an eco stage that repairs the last
-violations of the routed database with sign-off's extraction, and is signed
-off on that stage's database. The ECO revision at 1.188 GHz is built on
-those databases by five rounds in the slice and one at the top. The
-figures below come from the release 1.1 run (runs/release.rst), which built
-both revisions from a fresh clone of commit ab1802c, in a build folder that
+specification, which lists the changes since the first freeze (items C1,
+C2 and C8 to C10, the last three the reset and reload mends). Each level runs through the
+flow to an eco stage that repairs the last violations of the routed
+database with sign-off's extraction, and is signed off on that stage's
+database. The ECO revision at 1.188 GHz is built on those databases by five
+rounds in the slice and one at the top. The figures below come from the
+release 1.2 run (runs/release.rst), which laid out both levels of the
+mended RTL from a fresh clone of commit 2c8c071, in a build folder that
 began empty, with one call of make (`make -k -j2 signoff handoff THREADS=6
-SIGNOFF_FLAGS=--record`, 3 h 42 min). Both levels gave SIGNOFF PASS at
-1.144 GHz there, with 27 and 28 checks passed, since the lock check had no
-locked limits to compare in that clone, and 28 and 29 checks when run
-again with --release. The following table gives the targets against those
-results.
+SIGNOFF_FLAGS=--record`, 3 h 26 min), and then ran the slice's two sign-off
+runs again with the bench cases of the mends (section 3 of that record).
+All four sign-off runs gave SIGNOFF PASS: the slice and the top at
+1.144 GHz with 27 and 28 checks passed, and both at 1.188 GHz with 28 and
+29, since the lock check had no locked limits to compare in that clone. The
+following table gives the targets against those results.
 
 | Target | Required | Slice | Top |
 |---|---|---|---|
-| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +9.5 ps | +11.1 ps |
-| Hold at SS, TT and FF, modes func and shift | >= 0 | +7.7 ps (shift, FF) | +7.3 ps (FF) |
-| Setup at 0.8418 ns (1.188 GHz), ECO revision | WNS >= 0 | -6.7 ps on 3 endpoints after five rounds | +11.1 ps after one round |
-| Clock pin slew at TT | <= 60 ps | 44.9 ps | 47.7 ps |
-| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 203 ps, 50.0 ps | 452 ps, 122.0 ps |
-| Port register skew at SS | <= 43.7 ps (core_clk) | 32.1 ps (sign-off); own check 24.8 ps | 69.7 ps over both clocks (sign-off); own check 36.3 ps (core_clk), 61.1 ps (olink_clk) |
-| Port register skew across the slice boundary | own aim 45 ps | n/a | means 5.2 to 23.5 ps at SS; pairs -43.5 to +70.8 ps, SS to FF |
-| Hold and delay buffers of hold repair | well under 5% of cells | 2,185 of 55,115 (4.0%) | 4,949 of 30,926 (16.0%) |
+| Setup at 1.144 GHz (0.874 ns), SS, 5% OCV | WNS >= 0 | +10.1 ps | +6.9 ps |
+| Hold at SS, TT and FF, modes func and shift | >= 0 | +8.8 ps (shift, FF) | +3.3 ps (FF) |
+| Setup at 0.8418 ns (1.188 GHz), ECO revision | WNS >= 0 | +10.1 ps after five rounds | +11.0 ps after one round |
+| Clock pin slew at TT | <= 60 ps | 51.2 ps | 41.9 ps |
+| Clock latency and skew at SS | own aims: skew 45 ps (slice), 60 ps (top) | 199 ps, 50.8 ps | 426 ps, 115.6 ps |
+| Port register skew at SS | <= 43.7 ps (core_clk) | 31.3 ps (sign-off); own check 24.3 ps | 66.8 ps over both clocks (sign-off); own check 28.4 ps (core_clk), 66.0 ps (olink_clk) |
+| Port register skew across the slice boundary | own aim 45 ps | n/a | means -39.1 to +27.4 ps, SS to FF; pairs -48.7 to +60.0 ps |
+| Hold and delay buffers of hold repair | well under 5% of cells | 2,108 of 54,831 (3.8%) | 4,721 of 30,982 (15.2%) |
 | DRC, LVS, routing | clean | DRC 0 beyond stock classes, LVS clean, 0 router violations | DRC 0 beyond stock classes, LVS clean, 0 router violations |
-| Static IR drop | 1% (slice) and 2% (top) | 0.46% (0.48% revision) | 1.80% (1.85% revision) |
-| SLVT share of cells | <= 28% (20% planned); 32% in the revision | 13.5% (15.3% revision) | 10.3% (10.5% revision) |
-| Instances touched by the ECO rounds | <= 4% | 1.913% | 0.139% |
-| Clock arrival change from the ECO rounds, resized flops aside | own limit 1 ps | +0.997 ps | n/a |
-| Starting utilization | 52% | 52.2% | n/a |
-| Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 50,882 | 22,587 |
+| Static IR drop | 1% (slice) and 2% (top) | 0.46% (0.48% revision) | 1.76% (1.81% revision) |
+| SLVT share of cells | <= 28% (20% planned); 32% in the revision | 12.6% (13.9% revision) | 12.5% (12.7% revision) |
+| Instances touched by the ECO rounds | <= 4% | 1.313% | 0.219% |
+| Clock arrival change from the ECO rounds, resized flops aside | own limit 1 ps | -1.054 ps at one pin of 10,748 (open) | n/a |
+| Starting utilization | 52% | 52.7% | n/a |
+| Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 51,486 | 22,487 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
 | Sustained input rate, lines at the panel's line rate with the horizontal blanking of salerno-vse specification, section 9.1 | <= 2.0 cycles per pixel | n/a | 1.99 (bench workload at widths 3840, 514, 544 and 692, worst line counted from its slot, Workload throughput record, section 4) |
 | Bench runs, in place and on the final netlist | all pass | pass | pass |
-| Coverage, lines and branches | 90% | 100%, 99.1% | 98.8%, 98.2% |
+| Coverage, lines and branches | 90% | 100%, 99.1% | 99.5%, 98.9% |
 | Mutants caught | 85% and 70% | 93.3%, 100% | 100%, 100% |
-| Flat timing with the slices' netlists | every mode and corner met | n/a | met, +9.5 ps at func SS; -6.7 ps at 0.8418 ns, func SS, on the slice revision's paths; every other mode and corner met |
+| Flat timing with the slices' netlists | every mode and corner met | n/a | met, +6.0 ps at func SS; +10.1 ps at 0.8418 ns |
 | Scan flush, four-state reset check | pass | pass | pass |
-| Verdict, base | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (28 with --release) | **SIGNOFF PASS**, 28 checks (29 with --release) |
-| Verdict, ECO revision | SIGNOFF PASS | SIGNOFF OPEN (slack open), 27 checks passed | SIGNOFF OPEN (levels open), 28 checks passed |
+| Verdict, base | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks |
+| Verdict, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
 
-What is open stands in signoff/pending, with its figure. The 1.188 GHz
-revision's slice misses setup by 6.7 ps on 3 endpoints after five rounds:
-threshold swaps, resizer sizing and cloning, register threshold swaps with
-load isolation, and two rounds of sizes chosen on sign-off's parasitics,
-with 1.913% of its cells touched and 15.3% SLVT (runs/eco.rst, section
-12). The worst path has 29 SLVT stages and a launch clock 38.9 ps after its
-capture clock in the frozen tree. The top's round swapped 57 cells, and its
-revision run passed every check but `levels`, which stays open with the
-slice revision, and the revision's flat timing misses on the slice's own
-paths alone. Across the slice boundary, single register pairs from the
-slices reach +70.8 ps against the aim of 45 ps, while the means stay within
-it. The clock skew aims (45 ps in the slice, 60 ps at the top) and the aim
-for hold repair (well under 5% of cells) are missed, the top's by most:
-122.0 ps of skew and 16.0% of its cells in hold buffers. `make signoff`
-therefore ends with 4 open, 0 failed and 17 passed, and exits non-zero.
-The run records of the base are runs/slice_closure.rst,
+What is open stands in signoff/pending, with its figure. The sign-off runs
+of both revisions pass at both levels, and the own checks leave two items
+open. Across the slice boundary single register pairs reach +60.0 ps from
+`u_slice0` and -48.7 ps into `u_slice3` against the aim of 45 ps, while the
+means stay within it. In the slice revision one clock pin arrives 1.054 ps
+earlier than in the base, against the own limit of 1 ps; the move comes
+with round 2. The clock skew aims (45 ps in the slice, 60 ps at the top)
+and the aim for hold repair (well under 5% of cells) are missed, the top's
+by most: 115.6 ps of skew and 15.2% of its cells in hold buffers. `make
+signoff` therefore ends with 2 open, 0 failed and 19 passed, and exits
+non-zero. The run records of the base are runs/slice_closure.rst,
 runs/top_closure.rst, runs/eco_stage.rst, runs/closure_signoff.rst,
-runs/clean_build.rst, runs/release_1_0.rst and runs/release.rst.
+runs/clean_build.rst, runs/release_1_0.rst, runs/release_1_1.rst and
+runs/release.rst.
+
+The round settings of flow/revision.mk that name nets, the reroute net of
+round 2 and the isolation nets of rounds 3 and 5, belong to the slice
+layout of commit 091519d (release 1.1), where they run. Net names change
+with every synthesis, so they stand under names that no round of the
+present layout reads (`REV_*_091519d`).
+
+## Release 1.2
+
+Release 1.2 is the commit that records the release 1.2 run, which laid
+out the RTL of the reset and reload mends (specification, section 15,
+items C8 to C10) anew at both levels. The run's clone was made at commit
+2c8c071 and brought to later commits that change only the bench, its
+cases, the documents, signoff/pending and designs/slice.json, none of them
+read by the layout (runs/release.rst, section 1). All four sign-off
+configurations gave SIGNOFF PASS, and `make signoff` ends with two own
+checks open under their pending rows. The hand-off of both revisions was
+built by the same call.
+
+Closed since release 1.1: the core reset, the immediate reload in the
+slices and the set handshake under a core reset are mended, each with a
+bench case that fails before the mend; the slice revision meets setup at
+0.8418 ns (+10.1 ps), and with it the top revision's `levels` and the
+revision's flat timing; the bench measures the input rate per line from
+its slot at four widths, and the line-start wait is derived with the panel
+pacing the output. Open: single pairs of the port register skew across the
+slice boundary; one clock pin of the slice revision 54 fs over the own
+limit of clock arrival change; the clock skew aims; the aim for hold
+repair buffers.
 
 ## Release 1.1
 
@@ -84,21 +111,10 @@ runs/signoff.csv alone. One call of make from a clean checkout built the
 base and all five slice rounds of the revision, gave SIGNOFF PASS on
 signoff/slice.toml and signoff/salerno_vse.toml, SIGNOFF OPEN on
 signoff/slice_eco.toml (slack open, -6.7 ps) and
-signoff/salerno_vse_eco.toml (levels open), passed every own check but
-port-skew and flat-timing-rev, which are open with their pending rows,
-and built the hand-off of both revisions with the top's LEF and Liberty
-(runs/release.rst; doc/integration.rst). `signoff run --release` then gave
-SIGNOFF PASS on both base configurations (28 and 29 checks passed); the
-revision's configurations, each with an open item, were not run with it.
-
-Closed since release 1.0: the five rounds are all built by make, and the
-revision's slice misses by 6.7 ps instead of 17.5 ps; the own checks judge
-their bars, each with a `-bad` target; `make signoff` exits non-zero while
-anything is open and names it; the hand-off holds the top's abstract and
-timing models; `make -j2` no longer stalls between jobs. Open: the slice
-revision's setup, with the top revision's `levels` and the revision's flat
-timing that follow from it; single pairs of the port register skew across
-the slice boundary; the clock skew aims; the aim for hold repair buffers.
+signoff/salerno_vse_eco.toml (levels open), and built the hand-off of both
+revisions with the top's LEF and Liberty (runs/release_1_1.rst).
+`signoff run --release` then gave SIGNOFF PASS on both base configurations
+(28 and 29 checks passed).
 
 ## Release 1.0
 
