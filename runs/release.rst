@@ -156,7 +156,25 @@ on the gated clock net `g_drain[1].u_drain.fetch_clk_clone_1`. Which
 resized, cloned or moved cell, or which rerouted neighbour, moved it was
 not traced.
 
-CLOSING_TABLE
+After the slice's runs of section 3, the clone was brought to commit
+6558499. The clock arrival check was run there by its own command line,
+with the arguments of its make target, because its target would have
+remade the rounds: the runs of section 3 extracted the base again, and the
+first round's stamp hashes those SPEF files with their dates. The closing
+table was then made again by `make signoff-verdict`. Its last lines read
+as follows.
+
+::
+
+   clock-arrivals-rev-slice  OPEN     worst change -1.054 ps of 10748 pins, limit 1.0 ps; 1 pins over the limit, worst -1.054 ps at g_drain\[1\].u_drain.fetched_even\[55\]$_DFF_P_/CLK; pending clock_arrivals_rev
+
+   open:   port-skew (port_register_skew), clock-arrivals-rev-slice (clock_arrivals_rev)
+   failed: none
+   NOT SIGNED OFF: 2 open, 0 failed, 19 passed
+
+Every sign-off run and every other own check passed. At a limit of 0 the
+check refuses the revision (`FAIL arrival at bc_credit$_SDFF_PN0_/CLK
+changed by -0.014 ps`), as `make clock-arrivals-rev-bad` asks.
 
 The other own checks gave the following figures.
 
