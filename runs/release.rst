@@ -222,6 +222,11 @@ SPEF of both levels at SS, TT and FF, and the SDC of both modes of both
 levels. None of the files is committed. The views were not timed against
 sign-off as in the integration notes, section 3.3.
 
+The pictures runs/layout_top.png (the top's eco GDS) and
+runs/layout_slice.png (the slice at global route) were drawn from this
+run's databases with the commands of `make pictures`, run by hand for the
+reason given in section 4.
+
 6. What failed and what was not run
 ===================================
 
