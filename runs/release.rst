@@ -127,7 +127,21 @@ ports, logic, clock tree, pins, pin order or outline against the base.
 The slice's figures are those of the runs made again after the call
 (section 3), whose figures equal the call's runs.
 
-The four configurations were not run with --release in this run.
+After the closing table, all four configurations were run again with
+--release in the clone at commit 28e58cc, each into an output folder of its
+own at 3 parallel jobs, side by side, from 04:00 UTC. The record check
+compared their figures with runs/signoff.csv of that commit. The slice's
+two runs gave SIGNOFF PASS with the release flag set in the report:
+
+::
+
+   SIGNOFF PASS slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Their record checks passed 17 of 17 items, and the runs ended at 04:41:31
+and 04:40:13. The top's two runs had passed every check up to the DRC deck
+when this record was written, at 05:15 UTC, and their DRC windows were
+still running, so they have no verdict here.
 
 4. Own checks and the closing table
 ===================================
@@ -236,7 +250,8 @@ reason given in section 4.
 - The slice's two sign-off runs of the call left out three bench cases and
   were made again (section 3).
 - The clock arrival check fails its own limit by 54 fs (section 4).
-- `signoff run --release` was not run on any configuration.
+- The top's two runs with --release had not ended when this record was
+  written (section 3).
 - The protocol models (`make model`) are outside `make signoff` and were
   not run.
 - The sign-off run of the slice made again after the call writes new
