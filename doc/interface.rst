@@ -267,8 +267,13 @@ not shown.
 After an output-link reset the generator starts at h = 0, v = 0 on the reset
 values until the resent set is applied. `cfg_dec` resends the set it last
 offered, or the reset values if a core reset has passed since then and any
-handshake open at that reset has closed. The output side applies the resent
-set at once, and a set that was waiting follows as a normal set.
+handshake open at that reset has closed. If the output-link reset ends while
+a core reset lasts, no set is resent, and the first set that `cfg_dec` sends
+after the core reset is applied at once. This holds where `olink_rst_n` rises
+at least 30 `core_clk` cycles after `core_rst_n` falls and at least 30 cycles
+before it rises; nearer either edge, either may happen. The output side
+applies the resent set at once, and a set that was waiting follows as a
+normal set.
 
 The FIFO flush holds both pointers at zero until both sides have seen the
 reset. The read side is empty and the write side takes no entry meanwhile,
@@ -354,7 +359,9 @@ Output-link reset against traffic               The panel outputs go inactive an
                                                 to the next frame-start pixel while input goes on, so a frame
                                                 that drains during the reset is not shown. The output-side set
                                                 is sent again and applied at once (section 6).
-Core reset against output-link reset            Both take effect. The order of their release is free.
+Core reset against output-link reset            Both take effect. The order of their release is free. An
+                                                output-link reset that ends during the core reset is followed
+                                                by no resent set (section 6).
 Frame-start entry at the FIFO head mid-frame    The entry is kept for the next frame, and the line is sent as
                                                 underrun.
 Hold at the start of a line against late        Entries without the line-start tag are read and discarded.
