@@ -38,11 +38,14 @@ sdc_func           = constraints/$*/func.sdc
 # rest as stamp_also: under make -j, a target whose prerequisites are still
 # being made is considered again on every path to it, so each further
 # path to a deep chain multiplies the time that make spends between jobs.
+# The file of new hashes carries the shell's process number, so that two
+# makes in one build folder never write the same file.
+stamp_hash := sh flow/stamp_hash.sh
 stamp_also :=
 define write_stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@sha256sum $(filter-out FORCE,$^) $(stamp_also) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(stamp_hash) $(filter-out FORCE,$^) $(stamp_also) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Each stage ends its log with its run time in seconds.
@@ -418,9 +421,9 @@ $(BUILD)/signoff/%_final/report.json $(foreach corner,SS TT FF,$(BUILD)/signoff/
 $(BUILD)/%/eco.stamp: $(BUILD)/%/final.odb $$(firstword $$(eco_parasitics)) $$(stage_common) $$(ECO_FUNC_SDC) \
                       $$(ECO_SHIFT_SDC) flow/common/eco.tcl flow/common/checks.tcl FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@{ sha256sum $< $(eco_parasitics) $(filter-out $< $(firstword $(eco_parasitics)) FORCE,$^); \
-	   echo '$(eco_settings)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(stamp_hash) $< $(eco_parasitics) $(filter-out $< $(firstword $(eco_parasitics)) FORCE,$^); \
+	   echo '$(eco_settings)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # A net that the router leaves open fails the stage, even where it counts
 # no violation.

@@ -140,10 +140,10 @@ $(BUILD)/$1/$2.stamp: $(if $(filter eco,$3),,$4/report.json) $(call rev_view_lef
                       constraints/$1/func.sdc constraints/$1/shift.sdc FORCE \
                       $(if $(filter eco,$3),$(if $(call rev_after_base,$1),| $(call rev_after_base,$1)))
 	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@{ sha256sum $(filter-out %/report.json,$(if $(filter eco,$3),$(call rev_base,$1),$(BUILD)/$1/$3.odb $(call rev_extraction,$4)) \
-	                                        $(call rev_views,$1) $$(filter-out FORCE $(call rev_views,$1),$$^)); \
-	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@{ $(stamp_hash) $(filter-out %/report.json,$(if $(filter eco,$3),$(call rev_base,$1),$(BUILD)/$1/$3.odb $(call rev_extraction,$4))) \
+	     $(call rev_views,$1) $$(filter-out FORCE %/report.json $(call rev_views,$1),$$^); \
+	   echo '$(call rev_settings,$1,$2,$3,$4)'; } > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 # A round of swaps alone lists its swaps in one session and applies them to
 # the start database in a second. A round with register swaps or sizing
