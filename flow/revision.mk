@@ -16,6 +16,11 @@ rev_slice_views := $(addprefix $(BUILD)/slice/,rev_slice.lef rev_slice_slow.lib 
 
 REV_CLOCK_SLEW    := 57.0
 
+# Set to 1, every round that routes keeps the wires of neighbours' nets
+# that run beside a clock wire (flow/common/eco.tcl). The release rounds
+# were made with 0.
+REV_KEEP_CLOCK_NEIGHBOURS := 0
+
 # A resized flop may move the other pins of its clock net by this much in
 # the sizing session (ps), which leaves room within REV_ARRIVAL_LIMIT for
 # the leaf net's new wire. The session counts from its own round's start,
@@ -116,6 +121,7 @@ rev_settings = ECO_FROM=$3 ECO_TO=$2 ECO_SIGNOFF=$4 \
                ECO_SWAP_ONLY=$(REV_SWAP_ONLY_$1_$2) ECO_REROUTE_NETS="$(REV_REROUTE_NETS_$1_$2)" \
                ECO_KEEP_REGISTERS=$(REV_KEEP_REGISTERS_$1_$2) \
                ECO_CLOCK_SLEW=$(REV_CLOCK_SLEW) ECO_CLOCK_NETS= $(call rev_view_prefix,$1) \
+               ECO_KEEP_CLOCK_NEIGHBOURS=$(REV_KEEP_CLOCK_NEIGHBOURS) \
                $(if $(filter 1,$(REV_REGISTER_SWAPS_$1_$2)),ECO_REGISTER_LIST=$(BUILD)/$1/$2_registers.txt) \
                $(if $(filter 1,$(REV_SIZING_$1_$2)),ECO_RESIZE_LIST=$(BUILD)/$1/$2_sizes.txt ECO_ARRIVAL_LIMIT=$(or $(REV_SIZING_ARRIVAL_$1_$2),$(REV_SIZING_ARRIVAL))) \
                $(if $(REV_ISOLATE_NETS_$1_$2),ECO_ISOLATE_NETS="$(REV_ISOLATE_NETS_$1_$2)")

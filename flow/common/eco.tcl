@@ -623,7 +623,96 @@ set neighbour_net_pins 0
 if {[info exists ::env(ECO_NEIGHBOUR_NET_PINS)] && $::env(ECO_NEIGHBOUR_NET_PINS) ne ""} {
   set neighbour_net_pins $::env(ECO_NEIGHBOUR_NET_PINS)
 }
+# ECO_KEEP_CLOCK_NEIGHBOURS set to 1 keeps the wires of neighbours' nets
+# that run beside a clock wire, on the next track of its layer for 2 um or
+# more. A 3-pin net rerouted away from a gated leaf net took 0.93 fF of
+# coupling with it and moved the far flop's clock by 1.05 ps.
+set keep_clock_neighbours [expr {[info exists ::env(ECO_KEEP_CLOCK_NEIGHBOURS)]
+                                 && $::env(ECO_KEEP_CLOCK_NEIGHBOURS) eq "1"}]
+set clock_run [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+proc wire_segments {net} {
+  set segments {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $segments
+}
+
+# Clock wires of 2 um and more, in bins of 5 um
+set clock_bin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set clock_boxes [dict create]
+set layer_pitch [dict create]
+if {$keep_clock_neighbours} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set layer_pitch [$layer getName] [$layer getPitch]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach segment [wire_segments $net] {
+      lassign $segment layer x_min y_min x_max y_max
+      if {$x_max - $x_min < $clock_run && $y_max - $y_min < $clock_run} {
+        continue
+      }
+      set reach [dict get $layer_pitch $layer]
+      for {set bin_x [expr {($x_min - $reach) / $clock_bin}]} {$bin_x <= ($x_max + $reach) / $clock_bin} {incr bin_x} {
+        for {set bin_y [expr {($y_min - $reach) / $clock_bin}]} {$bin_y <= ($y_max + $reach) / $clock_bin} {incr bin_y} {
+          dict lappend clock_boxes "$layer $bin_x $bin_y" [lrange $segment 1 4]
+        }
+      }
+    }
+  }
+  puts "eco: clock wires in [dict size $clock_boxes] bins"
+}
+
+# A segment is beside a clock wire where the two run side by side for at
+# least the run length, at most one pitch apart from edge to edge.
+proc beside_clock {net} {
+  global clock_boxes clock_bin clock_run layer_pitch
+  foreach segment [wire_segments $net] {
+    lassign $segment layer x_min y_min x_max y_max
+    if {![dict exists $layer_pitch $layer]} {
+      continue
+    }
+    set pitch [dict get $layer_pitch $layer]
+    for {set bin_x [expr {$x_min / $clock_bin}]} {$bin_x <= $x_max / $clock_bin} {incr bin_x} {
+      for {set bin_y [expr {$y_min / $clock_bin}]} {$bin_y <= $y_max / $clock_bin} {incr bin_y} {
+        if {![dict exists $clock_boxes "$layer $bin_x $bin_y"]} {
+          continue
+        }
+        foreach box [dict get $clock_boxes "$layer $bin_x $bin_y"] {
+          lassign $box clock_x_min clock_y_min clock_x_max clock_y_max
+          set run_x [expr {min($x_max, $clock_x_max) - max($x_min, $clock_x_min)}]
+          set run_y [expr {min($y_max, $clock_y_max) - max($y_min, $clock_y_min)}]
+          if {($run_x >= $clock_run && -$run_y <= $pitch) || ($run_y >= $clock_run && -$run_x <= $pitch)} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set neighbours 0
+set kept_nets [dict create]
 foreach inst $changed {
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $row_height}]
@@ -639,15 +728,27 @@ foreach inst $changed {
       incr neighbours
       foreach iterm [$near getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
-            && ($neighbour_net_pins <= 0 || [$net getITermCount] <= $neighbour_net_pins)} {
-          dict set dirty [$net getName] 1
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+            || ($neighbour_net_pins > 0 && [$net getITermCount] > $neighbour_net_pins)} {
+          continue
+        }
+        set name [$net getName]
+        if {[dict exists $dirty $name] || [dict exists $kept_nets $name]} {
+          continue
+        }
+        if {$keep_clock_neighbours && [beside_clock $net]} {
+          dict set kept_nets $name 1
+        } else {
+          dict set dirty $name 1
         }
       }
     }
   }
 }
 puts "eco: $neighbours cells beside the changed ones"
+if {$keep_clock_neighbours} {
+  puts "eco: [dict size $kept_nets] of their nets kept beside clock wires"
+}
 
 proc destroy_wires {names} {
   set count 0
