@@ -420,8 +420,10 @@ after the base's sign-off, and `make signoff-eco` and `make own-checks-eco`
 run the revision's part alone.
 
 The rounds are made by `make rev`. Each round is a stamped stage, so a
-round runs again only when its script, its settings or the database it
-starts from changes.
+round runs again only when its script, its settings, the database it
+starts from or the parasitics it reads change. A SPEF file is compared
+without its date line, and a sign-off report not at all, so a sign-off run
+made again on the same layout leaves the rounds as they are.
 
 10. Known limits
 ================

@@ -140,8 +140,28 @@ two runs gave SIGNOFF PASS with the release flag set in the report:
 
 Their record checks passed 17 of 17 items, and the runs ended at 04:41:31
 and 04:40:13. The top's two runs had passed every check up to the DRC deck
-when this record was written, at 05:15 UTC, and their DRC windows were
-still running, so they have no verdict here.
+at 05:15 UTC and were stopped in it, without a verdict, when the session
+that ran them ended.
+
+The top's two configurations were run with --release again in the same
+clone and build folder, brought to commit edb0686 (documents only since
+28e58cc), each into its own output folder at 6 parallel jobs, side by
+side. salerno_vse ran from 06:12:54 to 07:00:26 UTC, salerno_vse_eco from
+06:22 to 07:05:11. Both gave SIGNOFF PASS with the release flag set in the
+report:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2843 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS salerno_vse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS salerno_vse_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The drc and record lines are salerno_vse's. Their figures equal those of
+the call's runs in the table above (setup +6.9 and +11.0 ps, hold +3.3 ps).
+The record check, not applicable in the call's runs, which wrote
+runs/signoff.csv, compared their figures with that file and passed, so
+each counts one check more than its run of the call.
 
 4. Own checks and the closing table
 ===================================
@@ -250,8 +270,8 @@ reason given in section 4.
 - The slice's two sign-off runs of the call left out three bench cases and
   were made again (section 3).
 - The clock arrival check fails its own limit by 54 fs (section 4).
-- The top's two runs with --release had not ended when this record was
-  written (section 3).
+- The top's first two runs with --release were stopped in DRC without a
+  verdict; the runs made again gave SIGNOFF PASS (section 3).
 - The protocol models (`make model`) are outside `make signoff` and were
   not run.
 - The sign-off run of the slice made again after the call writes new

@@ -30,9 +30,8 @@ runs again with the bench cases of the mends (section 3 of that record).
 All four sign-off runs gave SIGNOFF PASS: the slice and the top at
 1.144 GHz with 27 and 28 checks passed, and both at 1.188 GHz with 28 and
 29, since the lock check had no locked limits to compare in that clone.
-Run again with --release, the slice's two configurations gave SIGNOFF PASS
-with 28 and 29 checks; the top's two such runs had not ended when the
-record was written. The following table gives the targets against those
+Run again with --release, all four configurations gave SIGNOFF PASS: the
+slice with 28 and 29 checks, the top with 29 and 30. The following table gives the targets against those
 results.
 
 | Target | Required | Slice | Top |
