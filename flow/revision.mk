@@ -16,10 +16,10 @@ rev_slice_views := $(addprefix $(BUILD)/slice/,rev_slice.lef rev_slice_slow.lib 
 
 REV_CLOCK_SLEW    := 57.0
 
-# Set to 1, every round that routes keeps the wires of neighbours' nets
-# that run beside a clock wire (flow/common/eco.tcl). The release rounds
-# were made with 0.
-REV_KEEP_CLOCK_NEIGHBOURS := 0
+# Every round that routes keeps the wires of neighbours' nets that run
+# beside a clock wire (flow/common/eco.tcl), so that the clock keeps its
+# coupling. Rerouted, one such net moved a flop's clock by 1.05 ps.
+REV_KEEP_CLOCK_NEIGHBOURS := 1
 
 # A resized flop may move the other pins of its clock net by this much in
 # the sizing session (ps), which leaves room within REV_ARRIVAL_LIMIT for
