@@ -53,9 +53,10 @@ rev5                714 s        n/a          Sizing session included
 
 The rounds ran without the named nets of the release 1.1 layout, whose
 names change with every synthesis (flow/revision.mk). Round 1 took the
-slice from -22.1 ps to -6.4 ps at 0.8418 ns, round 2 to +5.0 ps and round 3
-to +10.1 ps on sign-off's extraction of each, and rounds 4 and 5 left that
-figure (salerno-vse runs, section 1). The top's global route took 514 s,
+slice from -22.1 ps to -6.4 ps at 0.8418 ns, round 2 to +0.2 ps, round 3
+to +5.0 ps, round 4 to +9.2 ps and round 5 to +10.1 ps on sign-off's
+extraction of each (salerno-vse runs, section 1; rounds 2 to 4 timed after
+the run). The top's global route took 514 s,
 against 2,264 s in the release 1.1 run, with 706 hold buffers against 911.
 
 2. Stale pending rows

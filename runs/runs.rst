@@ -157,17 +157,20 @@ The release 1.2 run (runs/release.rst) laid out the RTL of the reset and
 reload mends (specification, section 15, items C8 to C10) from an empty build
 folder and ran the five rounds on it, without the named nets of the earlier
 layout. Each round's result is given in the following table, timed at SS on
-sign-off's extraction of it by the next round, and the last by the
-revision's sign-off run. Hold is the worst of both modes at FF.
+sign-off's extraction of it, the base and round 1 by the next round, rounds
+2 to 4 by flow/common/eco_timing.tcl after the run, and the last by the
+revision's sign-off run. Hold is the worst of both modes at FF. (The next
+round's own reading of rounds 2 to 4 already holds its register swaps or
+sizes, which are applied before it times the database.)
 
 ============ ========== ============ ============ ======== =============================================
 Level        Database   WNS 0.8418   TNS 0.8418   Hold     Changes
 ============ ========== ============ ============ ======== =============================================
 slice        eco        -22.1 ps     -904.0 ps    +8.8 ps  Base, signed off at +10.1 ps (0.874 ns)
 slice        rev1       -6.4 ps      -11.7 ps     +8.8 ps  677 threshold swaps
-slice        rev2       +5.0 ps      0            +8.8 ps  28 resized, 23 swapped, 3 clones, 10 moved
-slice        rev3       +10.1 ps     0            +8.8 ps  13 registers swapped to SLVT
-slice        rev4       +10.1 ps     0            +8.8 ps  9 sizes from sign-off's parasitics
+slice        rev2       +0.2 ps      0            +8.8 ps  28 resized, 23 swapped, 3 clones, 10 moved
+slice        rev3       +5.0 ps      0            +8.8 ps  13 registers swapped to SLVT
+slice        rev4       +9.2 ps      0            +8.8 ps  9 sizes from sign-off's parasitics
 slice        rev5       +10.1 ps     0            +8.8 ps  1 size; signed off at +10.1 ps (0.8418 ns)
 ============ ========== ============ ============ ======== =============================================
 
