@@ -429,7 +429,8 @@ made again on the same layout leaves the rounds as they are.
 ================
 
 Both levels are signed off in the base revision and in the ECO revision
-(Release 1.2 run record). The misses that remain are given in the
+(Release 1.2 run record, and the record Clock coupling in the slice
+revision for the revision's rounds). The miss that remains is given in the
 following table.
 
 ============ ==========================================================================
@@ -440,8 +441,6 @@ boundary     Across the slice boundary the capture side's clock arrives on avera
              45 ps, but single pairs reach +60.0 ps from `u_slice0` and -48.7 ps
              into `u_slice3` at FF, which costs hold margin on the first and setup
              margin on the second
-clock tree   In the ECO revision one clock pin of the slice (`g_drain[1]`) arrives
-             1.054 ps earlier than in the base, against the own limit of 1 ps
 ============ ==========================================================================
 
 The top is timed at sign-off by the slice's Liberty view, so its slack

@@ -189,7 +189,7 @@ the pin moves with round 2: round 1 leaves every pin within +0.138 ps,
 round 2 moves this one by -1.016 ps and round 4 by -1.054 ps. The pin hangs
 on the gated clock net `g_drain[1].u_drain.fetch_clk_clone_1`. Which
 resized, cloned or moved cell, or which rerouted neighbour, moved it was
-not traced.
+not traced when this section was written (see section 7).
 
 After the slice's runs of section 3, the clone was brought to commit
 6558499. The clock arrival check was run there by its own command line,
@@ -289,7 +289,9 @@ figure.
 - port_register_skew: single pairs across the slice boundary reach
   +60.0 ps and -48.7 ps against the aim of 45 ps (section 4).
 - clock_arrivals_rev: one clock pin of the slice revision moves by
-  -1.054 ps against the own limit of 1 ps (section 4).
+  -1.054 ps against the own limit of 1 ps (section 4). The cause and the
+  revision made again within the limit are given in the record Clock
+  coupling in the slice revision.
 - clock_skew_aim and hold_cells_aim: clock skew of 50.8 ps (slice) and
   115.6 ps (top) against aims of 45 and 60 ps, and 15.2% of the top's
   cells in hold repair buffers (section 3).

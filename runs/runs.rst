@@ -226,6 +226,9 @@ release_1_1.rst                 Release 1.1 run at ab1802c: both revisions and a
 release.rst                     Release 1.2 run at 2c8c071: the RTL of the reset and reload
                                 mends laid out anew; base and revision signed off at both
                                 levels
+clock_coupling.rst              Rounds keep the wires of nets beside clock wires; revision
+                                made again on the release 1.2 base, worst clock arrival
+                                change +0.245 ps, signed off at both levels
 =============================== ===============================================================
 
 runs/signoff.csv is written by `signoff run --record` and holds the main

@@ -60,4 +60,4 @@ slice_eco,power_mw,88.1189
 slice_eco,setup_slack_ns,0.010141
 slice_eco,synth_cells,51486
 slice_eco,timed_endpoints,37458
-slice_eco,wire_length_um,275233
+slice_eco,wire_length_um,275234

@@ -31,7 +31,11 @@ All four sign-off runs gave SIGNOFF PASS: the slice and the top at
 1.144 GHz with 27 and 28 checks passed, and both at 1.188 GHz with 28 and
 29, since the lock check had no locked limits to compare in that clone.
 Run again with --release, all four configurations gave SIGNOFF PASS: the
-slice with 28 and 29 checks, the top with 29 and 30. The following table gives the targets against those
+slice with 28 and 29 checks, the top with 29 and 30. The revision's rounds
+were then made again on the same base with the ECO stage keeping the wires
+of nets that run beside clock wires (runs/clock_coupling.rst), which brings
+the clock arrival change within its limit; both revision configurations
+gave SIGNOFF PASS again with the same figures. The following table gives the targets against those
 results.
 
 | Target | Required | Slice | Top |
@@ -48,7 +52,7 @@ results.
 | Static IR drop | 1% (slice) and 2% (top) | 0.46% (0.48% revision) | 1.76% (1.81% revision) |
 | SLVT share of cells | <= 28% (20% planned); 32% in the revision | 12.6% (13.9% revision) | 12.5% (12.7% revision) |
 | Instances touched by the ECO rounds | <= 4% | 1.313% | 0.219% |
-| Clock arrival change from the ECO rounds, resized flops aside | own limit 1 ps | -1.054 ps at one pin of 10,748 (open) | n/a |
+| Clock arrival change from the ECO rounds, resized flops aside | own limit 1 ps | +0.245 ps, worst of 10,748 pins (Clock coupling record) | n/a |
 | Starting utilization | 52% | 52.7% | n/a |
 | Cells at synthesis (estimate 27,000 and 16,000) | planned 51,000 and 20,000 | 51,486 | 22,487 |
 | SRAM macros | 40 | 8 each | 8 + 32 in slices |
@@ -62,16 +66,14 @@ results.
 | Verdict, ECO revision | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
 
 What is open stands in signoff/pending, with its figure. The sign-off runs
-of both revisions pass at both levels, and the own checks leave two items
+of both revisions pass at both levels, and the own checks leave one item
 open. Across the slice boundary single register pairs reach +60.0 ps from
 `u_slice0` and -48.7 ps into `u_slice3` against the aim of 45 ps, while the
-means stay within it. In the slice revision one clock pin arrives 1.054 ps
-earlier than in the base, against the own limit of 1 ps; the move comes
-with round 2. The clock skew aims (45 ps in the slice, 60 ps at the top)
+means stay within it. The clock skew aims (45 ps in the slice, 60 ps at the top)
 and the aim for hold repair (well under 5% of cells) are missed, the top's
-by most: 115.6 ps of skew and 15.2% of its cells in hold buffers. `make
-signoff` therefore ends with 2 open, 0 failed and 19 passed, and exits
-non-zero. The run records of the base are runs/slice_closure.rst,
+by most: 115.6 ps of skew and 15.2% of its cells in hold buffers. The closing table of `make
+signoff` (`make signoff-verdict`) therefore reads 1 open, 0 failed and 20
+passed, and exits non-zero (Clock coupling record, section 5). The run records of the base are runs/slice_closure.rst,
 runs/top_closure.rst, runs/eco_stage.rst, runs/closure_signoff.rst,
 runs/clean_build.rst, runs/release_1_0.rst, runs/release_1_1.rst and
 runs/release.rst.
@@ -100,10 +102,18 @@ bench case that fails before the mend; the slice revision meets setup at
 0.8418 ns (+10.1 ps), and with it the top revision's `levels` and the
 revision's flat timing; the bench measures the input rate per line from
 its slot at four widths, and the line-start wait is derived with the panel
-pacing the output. Open: single pairs of the port register skew across the
-slice boundary; one clock pin of the slice revision 54 fs over the own
-limit of clock arrival change; the clock skew aims; the aim for hold
-repair buffers.
+pacing the output. Open at the release run: single pairs of the port register
+skew across the slice boundary; one clock pin of the slice revision 54 fs
+over the own limit of clock arrival change; the clock skew aims; the aim
+for hold repair buffers.
+
+After the release run, the cause of the clock pin's move was found in a
+neighbour's rerouted wire, whose coupling the leaf net lost. The ECO stage
+now keeps the wires of nets that run beside clock wires, and the
+revision's rounds were made again on the release base
+(runs/clock_coupling.rst): the same cell changes, setup +10.1 ps, the
+worst arrival change +0.245 ps, and SIGNOFF PASS on both revision
+configurations. The revision's hand-off was not written again.
 
 ## Release 1.1
 
