@@ -278,7 +278,8 @@ reason given in section 4.
 - The sign-off run of the slice made again after the call writes new
   extractions into build/signoff/slice, whose SPEF files carry the date of
   their extraction. The first round's stamp hashes them, so a later call
-  of make in that build folder would run the five rounds again.
+  of make in that build folder would run the five rounds again. Since
+  commit a4d1dcd the stamps hash a SPEF file without its date line.
 
 7. Open items
 =============
