@@ -105,6 +105,16 @@ its clock arrivals and shift-mode slacks differ by less than 1 fs and
 0.05 ps. The top's round listed the same 90 threshold swaps and wrote the
 same DEF as before.
 
+Run again with --release, each into an output folder of its own, both
+gave SIGNOFF PASS, their record checks comparing their figures with
+runs/signoff.csv as the runs above left it (slice_eco from 08:25 to 08:51
+UTC, salerno_vse_eco from 09:27 to 10:11):
+
+::
+
+   SIGNOFF PASS slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS salerno_vse_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 The revision's own checks were run by their make targets in the same
 build folder, and `make signoff-verdict` then read the base's verdicts of
 the release 1.2 run, copied in, with the revision's of this run. Its last

@@ -35,7 +35,7 @@ slice with 28 and 29 checks, the top with 29 and 30. The revision's rounds
 were then made again on the same base with the ECO stage keeping the wires
 of nets that run beside clock wires (runs/clock_coupling.rst), which brings
 the clock arrival change within its limit; both revision configurations
-gave SIGNOFF PASS again with the same figures. The following table gives the targets against those
+gave SIGNOFF PASS again with the same figures, and again with --release. The following table gives the targets against those
 results.
 
 | Target | Required | Slice | Top |
